@@ -1,0 +1,86 @@
+// Configuration bus register placed next to one slice
+module atu_cfg_stage
+  import atu_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        test_mode,
+
+  // from the register file
+  input  logic                        cfg_valid_in,
+  input  logic [1:0]                  cfg_op_in,
+  input  logic [9:0]                  cfg_addr_in,
+  input  logic [WINDOW_WORD_BITS-1:0] cfg_wdata_in,
+  input  logic                        cfg_pause_in,
+  output logic                        cfg_done_out,
+  output logic [63:0]                 cfg_rdata_out,
+  output logic                        cfg_idle_out,
+
+  // to the slice
+  output logic                        cfg_valid,
+  output logic [1:0]                  cfg_op,
+  output logic [9:0]                  cfg_addr,
+  output logic [WINDOW_WORD_BITS-1:0] cfg_wdata,
+  output logic                        cfg_pause,
+  input  logic                        cfg_done,
+  input  logic [63:0]                 cfg_rdata,
+  input  logic                        cfg_idle
+);
+
+  logic command_clk;
+  logic result_clk;
+  logic outstanding;
+
+  // control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_valid <= 1'b0;
+      cfg_done_out <= 1'b0;
+      cfg_pause <= 1'b0;
+      outstanding <= 1'b0;
+    end else begin
+      cfg_valid <= cfg_valid_in;
+      cfg_done_out <= cfg_done;
+      cfg_pause <= cfg_pause_in;
+      if (cfg_valid_in) begin
+        outstanding <= 1'b1;
+      end else if (cfg_done) begin
+        outstanding <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_idle_out <= cfg_idle;
+  end
+
+  // command, loaded only with an operation
+  clock_gate u_command_gate (
+    .clk(clk),
+    .enable(cfg_valid_in),
+    .test_mode(test_mode),
+    .gated_clk(command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    cfg_op <= cfg_op_in;
+    cfg_addr <= cfg_addr_in;
+    cfg_wdata <= cfg_wdata_in;
+  end
+
+  // result, loaded only with a done pulse
+  clock_gate u_result_gate (
+    .clk(clk),
+    .enable(cfg_done),
+    .test_mode(test_mode),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    cfg_rdata_out <= cfg_rdata;
+  end
+
+  one_operation: assert property (@(posedge clk) disable iff (rst) cfg_valid_in |-> !outstanding);
+  done_expected: assert property (@(posedge clk) disable iff (rst) cfg_done |-> outstanding);
+
+endmodule

@@ -1,0 +1,226 @@
+// Error log, event counters and interrupt status of the core domain.
+// Slice drop reports, corrected errors and egress handshakes are registered on
+// entry, since they come from across the die, and counted the cycle after.
+// The lowest reporting slice fills an empty log, and every other report
+// counts in MORE, which stops at 255.
+module atu_error_log (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             test_mode,
+
+  // events from the slices and banks
+  input  logic [3:0]       drop_valid,
+  input  logic [3:0][2:0]  drop_class,
+  input  logic [3:0][61:0] drop_addr,
+  input  logic [3:0]       leaf_corrected,
+  input  logic [3:0]       dir_corrected,
+
+  // egress handshakes
+  input  logic [3:0]       egr_valid,
+  input  logic [3:0]       egr_ready,
+  input  logic [3:0]       egr_drop,
+
+  // register writes
+  input  logic             write_irq_status,
+  input  logic             write_irq_enable,
+  input  logic             write_err_info,
+  input  logic             write_cnt_pieces,
+  input  logic             write_cnt_drops,
+  input  logic             write_cnt_corrected,
+  input  logic [2:0]       write_data,
+
+  // register values
+  output logic [2:0]       irq_status,
+  output logic [2:0]       irq_enable,
+  output logic [31:0]      err_info,
+  output logic [63:0]      err_addr,
+  output logic [31:0]      cnt_pieces,
+  output logic [31:0]      cnt_drops,
+  output logic [31:0]      cnt_corrected,
+  output logic             irq_level,
+  output logic             log_valid,
+  output logic             uncorrectable
+);
+
+  import atu_pkg::ERR_DIR_ECC;
+  import atu_pkg::ERR_LEAF_ECC;
+
+  logic [3:0]       report;
+  logic [3:0][2:0]  report_class;
+  logic [3:0][61:0] report_addr;
+  logic [3:0]       leaf_fixed;
+  logic [3:0]       dir_fixed;
+  logic [3:0]       handshake_valid;
+  logic [3:0]       handshake_ready;
+  logic [3:0]       handshake_drop;
+
+  logic [3:0]       handshake;
+  logic [2:0]       pieces_step;
+  logic [2:0]       drops_step;
+  logic [3:0]       corrected_step;
+  logic [2:0]       report_count;
+  logic [1:0]       first_slice;
+  logic [3:0]       ecc_drop;
+
+  logic             log_empty;
+  logic [7:0]       more;
+  logic [7:0]       more_base;
+  logic [8:0]       more_sum;
+  logic [2:0]       more_step;
+  logic [2:0]       log_class;
+  logic [1:0]       log_slice;
+  logic [61:0]      log_addr;
+
+  // entry registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      report <= '0;
+      leaf_fixed <= '0;
+      dir_fixed <= '0;
+      handshake_valid <= '0;
+    end else begin
+      report <= drop_valid;
+      leaf_fixed <= leaf_corrected;
+      dir_fixed <= dir_corrected;
+      handshake_valid <= egr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    handshake_ready <= egr_ready;
+    handshake_drop <= egr_drop;
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_report
+    logic        report_clk;
+    logic [2:0]  class_q;
+    logic [61:0] addr_q;
+
+    clock_gate u_report_gate (
+      .clk(clk),
+      .enable(drop_valid[s]),
+      .test_mode(test_mode),
+      .gated_clk(report_clk)
+    );
+
+    always_ff @(posedge report_clk) begin
+      class_q <= drop_class[s];
+      addr_q <= drop_addr[s];
+    end
+
+    assign report_class[s] = class_q;
+    assign report_addr[s] = addr_q;
+
+    assign ecc_drop[s] = report[s] && (report_class[s] == ERR_DIR_ECC || report_class[s] == ERR_LEAF_ECC);
+  end
+
+  // event counts
+  assign handshake = handshake_valid & handshake_ready;
+
+  always_comb begin
+    pieces_step = 3'd0;
+    drops_step = 3'd0;
+    corrected_step = 4'd0;
+    report_count = 3'd0;
+    for (int s = 0; s < 4; s++) begin
+      pieces_step = pieces_step + {2'd0, handshake[s]};
+      drops_step = drops_step + {2'd0, handshake[s] && handshake_drop[s]};
+      corrected_step = corrected_step + {3'd0, leaf_fixed[s]} + {3'd0, dir_fixed[s]};
+      report_count = report_count + {2'd0, report[s]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || write_cnt_pieces) begin
+      cnt_pieces <= 32'd0;
+    end else begin
+      cnt_pieces <= cnt_pieces + {29'd0, pieces_step};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || write_cnt_drops) begin
+      cnt_drops <= 32'd0;
+    end else begin
+      cnt_drops <= cnt_drops + {29'd0, drops_step};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || write_cnt_corrected) begin
+      cnt_corrected <= 32'd0;
+    end else begin
+      cnt_corrected <= cnt_corrected + {28'd0, corrected_step};
+    end
+  end
+
+  // error log
+  always_comb begin
+    first_slice = 2'd0;
+    for (int s = 3; s >= 0; s--) begin
+      if (report[s]) begin
+        first_slice = 2'(s);
+      end
+    end
+  end
+
+  // A clearing write in the same cycle as a report leaves the report logged.
+  assign log_empty = !log_valid || write_err_info;
+  assign more_base = write_err_info ? 8'd0 : more;
+  assign more_step = (log_empty && report != '0) ? report_count - 3'd1 : report_count;
+  assign more_sum = {1'b0, more_base} + {6'd0, more_step};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      log_valid <= 1'b0;
+      more <= 8'd0;
+    end else begin
+      if (report != '0) begin
+        log_valid <= 1'b1;
+      end else if (write_err_info) begin
+        log_valid <= 1'b0;
+      end
+      more <= more_sum[8] ? 8'd255 : more_sum[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      log_class <= 3'd0;
+      log_slice <= 2'd0;
+      log_addr <= 62'd0;
+    end else if (log_empty && report != '0) begin
+      log_class <= report_class[first_slice];
+      log_slice <= first_slice;
+      log_addr <= report_addr[first_slice];
+    end else if (write_err_info) begin
+      log_class <= 3'd0;
+      log_slice <= 2'd0;
+      log_addr <= 62'd0;
+    end
+  end
+
+  assign err_info = {16'd0, more, 2'd0, log_slice, log_class, log_valid};
+  assign err_addr = {log_addr, 2'b00};
+
+  // interrupt status and enable
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      irq_status <= 3'd0;
+      irq_enable <= 3'd0;
+    end else begin
+      irq_status[0] <= (irq_status[0] && !(write_irq_status && write_data[0])) || report != '0;
+      irq_status[1] <= (irq_status[1] && !(write_irq_status && write_data[1])) || ecc_drop != '0;
+      irq_status[2] <= (irq_status[2] && !(write_irq_status && write_data[2])) || corrected_step != '0;
+      if (write_irq_enable) begin
+        irq_enable <= write_data;
+      end
+    end
+  end
+
+  assign irq_level = (irq_status & irq_enable) != 3'd0;
+  assign uncorrectable = irq_status[1];
+
+  more_saturates: assert property (@(posedge clk) disable iff (rst) (more == 8'd255 && !write_err_info) |=> more == 8'd255);
+
+endmodule
