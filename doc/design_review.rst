@@ -13,7 +13,7 @@ First review
    :header-rows: 1
    :widths: 4 40 8 32 16
 
-   * - #
+   * - No.
      - Failing case
      - Severity
      - Fix, or reason for none
@@ -110,7 +110,7 @@ A second review, of the plan together with the interface specification, found fo
    :header-rows: 1
    :widths: 4 40 8 32 16
 
-   * - #
+   * - No.
      - Failing case
      - Severity
      - Fix, or reason for none
