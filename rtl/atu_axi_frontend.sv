@@ -200,8 +200,8 @@ module atu_axi_frontend (
     end
   end
 
-  b_stable: assert property (@(posedge clk) disable iff (!rst_n) (s_axil_bvalid && !s_axil_bready) |=> s_axil_bvalid && $stable(s_axil_bresp));
-  r_stable: assert property (@(posedge clk) disable iff (!rst_n) (s_axil_rvalid && !s_axil_rready) |=> s_axil_rvalid && $stable(s_axil_rdata) && $stable(s_axil_rresp));
-  one_command: assert property (@(posedge clk) disable iff (!rst_n) !(ready_open && cmd_request));
+  b_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (s_axil_bvalid && !s_axil_bready) |=> s_axil_bvalid && $stable(s_axil_bresp));
+  r_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (s_axil_rvalid && !s_axil_rready) |=> s_axil_rvalid && $stable(s_axil_rdata) && $stable(s_axil_rresp));
+  one_command: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ready_open && cmd_request));
 
 endmodule

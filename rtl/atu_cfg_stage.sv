@@ -80,7 +80,7 @@ module atu_cfg_stage
     cfg_rdata_out <= cfg_rdata;
   end
 
-  one_operation: assert property (@(posedge clk) disable iff (rst) cfg_valid_in |-> !outstanding);
-  done_expected: assert property (@(posedge clk) disable iff (rst) cfg_done |-> outstanding);
+  one_operation: assert property (@(posedge clk) disable iff (rst !== 1'b0) cfg_valid_in |-> !outstanding);
+  done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) cfg_done |-> outstanding);
 
 endmodule

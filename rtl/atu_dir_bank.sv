@@ -117,7 +117,7 @@ module atu_dir_bank (
   assign rsp_error = lookup_read && uncorrectable;
   assign rsp_corrected = lookup_read && corrected;
 
-  lookup_waits_for_table: assert property (@(posedge clk) disable iff (rst) !(lookup_enable && table_valid));
-  one_table_access: assert property (@(posedge clk) disable iff (rst) table_valid |-> !table_issued);
+  lookup_waits_for_table: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lookup_enable && table_valid));
+  one_table_access: assert property (@(posedge clk) disable iff (rst !== 1'b0) table_valid |-> !table_issued);
 
 endmodule

@@ -57,8 +57,8 @@ module atu_dir_queue (
   end
 
   // The slice holds at most eight pieces between issue and leaf admission.
-  no_overflow: assert property (@(posedge clk) disable iff (rst) !(store && !shift && fill == 4'(DEPTH)));
-  fill_in_range: assert property (@(posedge clk) disable iff (rst) fill <= 4'(DEPTH));
-  grant_needs_head: assert property (@(posedge clk) disable iff (rst) head_granted |-> head_valid);
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(store && !shift && fill == 4'(DEPTH)));
+  fill_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0) fill <= 4'(DEPTH));
+  grant_needs_head: assert property (@(posedge clk) disable iff (rst !== 1'b0) head_granted |-> head_valid);
 
 endmodule

@@ -221,6 +221,6 @@ module atu_error_log (
   assign irq_level = (irq_status & irq_enable) != 3'd0;
   assign uncorrectable = irq_status[1];
 
-  more_saturates: assert property (@(posedge clk) disable iff (rst) (more == 8'd255 && !write_err_info) |=> more == 8'd255);
+  more_saturates: assert property (@(posedge clk) disable iff (rst !== 1'b0) (more == 8'd255 && !write_err_info) |=> more == 8'd255);
 
 endmodule

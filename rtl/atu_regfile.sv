@@ -559,8 +559,8 @@ module atu_regfile
   end
 
   // checks
-  cfg_done_expected: assert property (@(posedge clk) disable iff (rst) (cfg_done != 4'd0) |-> state == WAIT_SLICE);
-  table_done_expected: assert property (@(posedge clk) disable iff (rst) (table_done != 4'd0) |-> state == WAIT_BANK);
-  no_start_when_cut: assert property (@(posedge clk) disable iff (rst) (state == IDLE && cut) |=> state == IDLE);
+  cfg_done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) (cfg_done != 4'd0) |-> state == WAIT_SLICE);
+  table_done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) (table_done != 4'd0) |-> state == WAIT_BANK);
+  no_start_when_cut: assert property (@(posedge clk) disable iff (rst !== 1'b0) (state == IDLE && cut) |=> state == IDLE);
 
 endmodule

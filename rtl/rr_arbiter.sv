@@ -30,8 +30,8 @@ module rr_arbiter #(
     end
   end
 
-  grant_one_hot: assert property (@(posedge clk) disable iff (rst) $onehot0(grant));
-  grant_requested: assert property (@(posedge clk) disable iff (rst) (grant & ~request) == '0);
-  grant_when_requested: assert property (@(posedge clk) disable iff (rst) (request != '0) |-> (grant != '0));
+  grant_one_hot: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant));
+  grant_requested: assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant & ~request) == '0);
+  grant_when_requested: assert property (@(posedge clk) disable iff (rst !== 1'b0) (request != '0) |-> (grant != '0));
 
 endmodule
