@@ -99,8 +99,8 @@ scan_clk    core_clk and axi_clk         10 ns       shift   Every scan flop.
 The switch's clock unit divides core_clk by two and delivers both clocks with their rising edges
 aligned at the pins. We declare axi_clk as a generated clock of core_clk at its own port, so the
 paths between the two domains are timed as synchronous. Each of them gets one core period in
-either direction, because the earliest capturing edge of the other clock is always 1,111 ps
-after the launch.
+either direction, because the closest capturing edge of the other clock comes 1,111 ps after
+the launch.
 
 ============  =========  =======  ============================================================
 Mode          test_mode  scan_en  Clocks
@@ -132,10 +132,13 @@ atu_slice  8       scan_in[8p+7:8p]   8,000 flops per slice
 whelk_atu  4       scan_in[35:32]     4,000 flops, at least one chain on axi_clk
 =========  ======  =================  ===========================================
 
-We estimate about 5,000 flops per slice at 16 windows (2,500 of them window state) and about
-6,300 at 24 windows, so the slice chains stay below 800 flops. The top's own logic holds an
-estimated 1,500 to 2,000 flops. The flop counts per level come from the first synthesis run and
-will replace these estimates here.
+We estimate about 5,500 flops per slice at 16 windows (2,500 of them window state and 1,300 in
+the eight in-flight contexts) and about 6,800 at 24 windows, so the slice chains stay below 850
+flops. The top's own logic holds an estimated 2,500 flops, most of them in the configuration bus
+registers beside each slice and in the directory's queues and holding registers. With one chain
+on axi_clk, the other three take at most 3,000 core_clk flops, so the top has less room than the
+slice. The flop counts per level come from the first synthesis run and will replace these
+estimates here.
 
 Floorplan
 ---------
@@ -266,7 +269,8 @@ a pitch of 0.048 um in the kit's technology LEF. The table puts a pin on every s
 (0.096 um).
 
 =========  =====  ===================================================  =====  =======  ==========
-Level      Edge   Ports                                                Pins   Length   Edge
+Level      Side   Ports                                                Pins   Span     Side
+                                                                                       length
 =========  =====  ===================================================  =====  =======  ==========
 whelk_atu  south  ing{p}_*                                             584    56 um    490 um
 whelk_atu  north  egr{p}_*                                             616    59 um    490 um
@@ -322,15 +326,15 @@ dir_rsp_*, cfg inputs (in)                  north  911 ps       in 911 ps     20
 All slice budgets are against core_clk with minimum delays of 0 ps, and the 30 ps of uncertainty
 comes out of the slice's part. For scale, the kit's LVT cells at SS give an SDFH clock-to-output
 of 70 to 85 ps and a BUFx4 delay of 30 to 55 ps at the loads in question, so the slice needs
-about 160 ps of its 241 ps on the egress side, uncertainty included. egr_ready is the tightest slice input, because it
-enables the egress register and the queue's read side and must be buffered as a tree right at
-its pin.
+about 160 ps of its 241 ps on the egress side, uncertainty included. egr_ready is the tightest
+slice input, because it enables the egress register and the queue's read side and must be
+buffered as a tree right at its pin.
 
 Clock insertion at the header ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slice's budgets count from the mean arrival at its own registers, which lies the slice's
-internal insertion delay after its core_clk pin. The top's budgets count from the mean arrival at
+The slice's budgets count from the mean arrival at its own registers, which comes one internal
+insertion delay after the clock reaches the slice's core_clk pin. The top's budgets count from the mean arrival at
 the top's registers. If the top's tree delivered the slices' clock pins at the same time as its
 own registers, the egress data would leave one slice insertion late and fail the 720 ps output
 delay by that amount.
