@@ -26,7 +26,7 @@ module atu_dir_bank (
   output logic        rsp_hit,
   output logic [3:0]  rsp_block,
   output logic        rsp_error,
-  output logic        rsp_corrected
+  output logic        corrected_event
 );
 
   import atu_pkg::DIR_DATA_BITS;
@@ -115,7 +115,15 @@ module atu_dir_bank (
   assign rsp_hit = lookup_read && field[4];
   assign rsp_block = lookup_read ? field[3:0] : 4'd0;
   assign rsp_error = lookup_read && uncorrectable;
-  assign rsp_corrected = lookup_read && corrected;
+
+  // count event, registered here since the error log is far away
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      corrected_event <= 1'b0;
+    end else begin
+      corrected_event <= lookup_read && corrected;
+    end
+  end
 
   lookup_waits_for_table: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lookup_enable && table_valid));
   one_table_access: assert property (@(posedge clk) disable iff (rst !== 1'b0) table_valid |-> !table_issued);

@@ -1,24 +1,19 @@
 // Error log, event counters and interrupt status of the core domain.
-// Slice drop reports, corrected errors and egress handshakes are registered on
-// entry, since they come from across the die, and counted the cycle after.
+// Every event arrives registered next to the slice or bank that raised it.
 // The lowest reporting slice fills an empty log, and every other report
 // counts in MORE, which stops at 255.
 module atu_error_log (
   input  logic             clk,
   input  logic             rst,
-  input  logic             test_mode,
 
-  // events from the slices and banks
-  input  logic [3:0]       drop_valid,
-  input  logic [3:0][2:0]  drop_class,
-  input  logic [3:0][61:0] drop_addr,
-  input  logic [3:0]       leaf_corrected,
-  input  logic [3:0]       dir_corrected,
-
-  // egress handshakes
-  input  logic [3:0]       egr_valid,
-  input  logic [3:0]       egr_ready,
-  input  logic [3:0]       egr_drop,
+  // events from the slice stages and banks
+  input  logic [3:0]       report,
+  input  logic [3:0][2:0]  report_class,
+  input  logic [3:0][61:0] report_addr,
+  input  logic [3:0]       leaf_fixed,
+  input  logic [3:0]       dir_fixed,
+  input  logic [3:0]       piece_out,
+  input  logic [3:0]       drop_out,
 
   // register writes
   input  logic             write_irq_status,
@@ -45,16 +40,6 @@ module atu_error_log (
   import atu_pkg::ERR_DIR_ECC;
   import atu_pkg::ERR_LEAF_ECC;
 
-  logic [3:0]       report;
-  logic [3:0][2:0]  report_class;
-  logic [3:0][61:0] report_addr;
-  logic [3:0]       leaf_fixed;
-  logic [3:0]       dir_fixed;
-  logic [3:0]       handshake_valid;
-  logic [3:0]       handshake_ready;
-  logic [3:0]       handshake_drop;
-
-  logic [3:0]       handshake;
   logic [2:0]       pieces_step;
   logic [2:0]       drops_step;
   logic [3:0]       corrected_step;
@@ -71,60 +56,19 @@ module atu_error_log (
   logic [1:0]       log_slice;
   logic [61:0]      log_addr;
 
-  // entry registers
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      report <= '0;
-      leaf_fixed <= '0;
-      dir_fixed <= '0;
-      handshake_valid <= '0;
-    end else begin
-      report <= drop_valid;
-      leaf_fixed <= leaf_corrected;
-      dir_fixed <= dir_corrected;
-      handshake_valid <= egr_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    handshake_ready <= egr_ready;
-    handshake_drop <= egr_drop;
-  end
-
-  for (genvar s = 0; s < 4; s++) begin : g_report
-    logic        report_clk;
-    logic [2:0]  class_q;
-    logic [61:0] addr_q;
-
-    clock_gate u_report_gate (
-      .clk(clk),
-      .enable(drop_valid[s]),
-      .test_mode(test_mode),
-      .gated_clk(report_clk)
-    );
-
-    always_ff @(posedge report_clk) begin
-      class_q <= drop_class[s];
-      addr_q <= drop_addr[s];
-    end
-
-    assign report_class[s] = class_q;
-    assign report_addr[s] = addr_q;
-
+  for (genvar s = 0; s < 4; s++) begin : g_ecc
     assign ecc_drop[s] = report[s] && (report_class[s] == ERR_DIR_ECC || report_class[s] == ERR_LEAF_ECC);
   end
 
   // event counts
-  assign handshake = handshake_valid & handshake_ready;
-
   always_comb begin
     pieces_step = 3'd0;
     drops_step = 3'd0;
     corrected_step = 4'd0;
     report_count = 3'd0;
     for (int s = 0; s < 4; s++) begin
-      pieces_step = pieces_step + {2'd0, handshake[s]};
-      drops_step = drops_step + {2'd0, handshake[s] && handshake_drop[s]};
+      pieces_step = pieces_step + {2'd0, piece_out[s]};
+      drops_step = drops_step + {2'd0, drop_out[s]};
       corrected_step = corrected_step + {3'd0, leaf_fixed[s]} + {3'd0, dir_fixed[s]};
       report_count = report_count + {2'd0, report[s]};
     end

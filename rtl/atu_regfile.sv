@@ -61,7 +61,7 @@ module atu_regfile
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4154_5501;
-  localparam logic [3:0]  PAUSE_HOLD = 4'd3;
+  localparam logic [3:0]  PAUSE_HOLD = 4'd4;
 
   // global register indices, byte address / 4
   localparam logic [3:0] REG_ID = 4'd0;

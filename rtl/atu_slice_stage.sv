@@ -1,12 +1,12 @@
-// Configuration bus register placed next to one slice
-module atu_cfg_stage
+// Registers between the top and one slice, placed next to the slice
+module atu_slice_stage
   import atu_pkg::*;
 (
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        test_mode,
 
-  // from the register file
+  // configuration bus from the register file
   input  logic                        cfg_valid_in,
   input  logic [1:0]                  cfg_op_in,
   input  logic [9:0]                  cfg_addr_in,
@@ -16,7 +16,7 @@ module atu_cfg_stage
   output logic [63:0]                 cfg_rdata_out,
   output logic                        cfg_idle_out,
 
-  // to the slice
+  // configuration bus to the slice
   output logic                        cfg_valid,
   output logic [1:0]                  cfg_op,
   output logic [9:0]                  cfg_addr,
@@ -24,12 +24,31 @@ module atu_cfg_stage
   output logic                        cfg_pause,
   input  logic                        cfg_done,
   input  logic [63:0]                 cfg_rdata,
-  input  logic                        cfg_idle
+  input  logic                        cfg_idle,
+
+  // events of the slice and its egress port
+  input  logic                        cfg_err_valid,
+  input  logic [2:0]                  cfg_err_class,
+  input  logic [61:0]                 cfg_err_addr,
+  input  logic                        cfg_corrected,
+  input  logic                        egr_valid,
+  input  logic                        egr_ready,
+  input  logic                        egr_drop,
+  output logic                        drop_valid,
+  output logic [2:0]                  drop_class,
+  output logic [61:0]                 drop_addr,
+  output logic                        leaf_corrected,
+  output logic                        piece_out,
+  output logic                        drop_out
 );
 
   logic command_clk;
   logic result_clk;
+  logic report_clk;
   logic outstanding;
+  logic handshake_valid;
+  logic handshake_ready;
+  logic handshake_drop;
 
   // control
   always_ff @(posedge clk) begin
@@ -38,10 +57,16 @@ module atu_cfg_stage
       cfg_done_out <= 1'b0;
       cfg_pause <= 1'b0;
       outstanding <= 1'b0;
+      drop_valid <= 1'b0;
+      leaf_corrected <= 1'b0;
+      handshake_valid <= 1'b0;
     end else begin
       cfg_valid <= cfg_valid_in;
       cfg_done_out <= cfg_done;
       cfg_pause <= cfg_pause_in;
+      drop_valid <= cfg_err_valid;
+      leaf_corrected <= cfg_corrected;
+      handshake_valid <= egr_valid;
       if (cfg_valid_in) begin
         outstanding <= 1'b1;
       end else if (cfg_done) begin
@@ -52,7 +77,14 @@ module atu_cfg_stage
 
   always_ff @(posedge clk) begin
     cfg_idle_out <= cfg_idle;
+    handshake_ready <= egr_ready;
+    handshake_drop <= egr_drop;
   end
+
+  // The egress handshake is taken apart into flops because egr_ready
+  // arrives late at the port.
+  assign piece_out = handshake_valid && handshake_ready;
+  assign drop_out = piece_out && handshake_drop;
 
   // command, loaded only with an operation
   clock_gate u_command_gate (
@@ -78,6 +110,19 @@ module atu_cfg_stage
 
   always_ff @(posedge result_clk) begin
     cfg_rdata_out <= cfg_rdata;
+  end
+
+  // drop report, loaded only with a report
+  clock_gate u_report_gate (
+    .clk(clk),
+    .enable(cfg_err_valid),
+    .test_mode(test_mode),
+    .gated_clk(report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    drop_class <= cfg_err_class;
+    drop_addr <= cfg_err_addr;
   end
 
   one_operation: assert property (@(posedge clk) disable iff (rst !== 1'b0) cfg_valid_in |-> !outstanding);

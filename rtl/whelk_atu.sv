@@ -97,7 +97,16 @@ module whelk_atu
   logic [3:0]                       drop_valid;
   logic [3:0][2:0]                  drop_class;
   logic [3:0][61:0]                 drop_addr;
+  logic [3:0]                       slice_err_valid;
+  logic [3:0][2:0]                  slice_err_class;
+  logic [3:0][61:0]                 slice_err_addr;
+  logic [3:0]                       slice_corrected;
   logic [3:0]                       leaf_corrected;
+  logic [3:0]                       piece_out;
+  logic [3:0]                       drop_out;
+  logic [3:0]                       egr_valid;
+  logic [3:0]                       egr_ready;
+  logic [3:0]                       egr_drop;
 
   // directory banks
   logic [3:0]                       bank_enable;
@@ -207,10 +216,10 @@ module whelk_atu
     .cfg_rdata(slice_cfg_rdata[0]),
     .cfg_pause(slice_cfg_pause[0]),
     .cfg_idle(slice_cfg_idle[0]),
-    .cfg_err_valid(drop_valid[0]),
-    .cfg_err_class(drop_class[0]),
-    .cfg_err_addr(drop_addr[0]),
-    .cfg_corrected(leaf_corrected[0])
+    .cfg_err_valid(slice_err_valid[0]),
+    .cfg_err_class(slice_err_class[0]),
+    .cfg_err_addr(slice_err_addr[0]),
+    .cfg_corrected(slice_corrected[0])
   );
 
   atu_slice u_slice1 (
@@ -242,10 +251,10 @@ module whelk_atu
     .cfg_rdata(slice_cfg_rdata[1]),
     .cfg_pause(slice_cfg_pause[1]),
     .cfg_idle(slice_cfg_idle[1]),
-    .cfg_err_valid(drop_valid[1]),
-    .cfg_err_class(drop_class[1]),
-    .cfg_err_addr(drop_addr[1]),
-    .cfg_corrected(leaf_corrected[1])
+    .cfg_err_valid(slice_err_valid[1]),
+    .cfg_err_class(slice_err_class[1]),
+    .cfg_err_addr(slice_err_addr[1]),
+    .cfg_corrected(slice_corrected[1])
   );
 
   atu_slice u_slice2 (
@@ -277,10 +286,10 @@ module whelk_atu
     .cfg_rdata(slice_cfg_rdata[2]),
     .cfg_pause(slice_cfg_pause[2]),
     .cfg_idle(slice_cfg_idle[2]),
-    .cfg_err_valid(drop_valid[2]),
-    .cfg_err_class(drop_class[2]),
-    .cfg_err_addr(drop_addr[2]),
-    .cfg_corrected(leaf_corrected[2])
+    .cfg_err_valid(slice_err_valid[2]),
+    .cfg_err_class(slice_err_class[2]),
+    .cfg_err_addr(slice_err_addr[2]),
+    .cfg_corrected(slice_corrected[2])
   );
 
   atu_slice u_slice3 (
@@ -312,18 +321,23 @@ module whelk_atu
     .cfg_rdata(slice_cfg_rdata[3]),
     .cfg_pause(slice_cfg_pause[3]),
     .cfg_idle(slice_cfg_idle[3]),
-    .cfg_err_valid(drop_valid[3]),
-    .cfg_err_class(drop_class[3]),
-    .cfg_err_addr(drop_addr[3]),
-    .cfg_corrected(leaf_corrected[3])
+    .cfg_err_valid(slice_err_valid[3]),
+    .cfg_err_class(slice_err_class[3]),
+    .cfg_err_addr(slice_err_addr[3]),
+    .cfg_corrected(slice_corrected[3])
   );
 
   // The top's own chains are stitched by the flow.
   assign scan_out[35:32] = 4'd0;
 
-  // configuration bus, one register next to each slice
-  for (genvar s = 0; s < 4; s++) begin : g_cfg
-    atu_cfg_stage u_cfg_stage (
+  // egress handshakes, counted at the top
+  assign egr_valid = {egr3_valid, egr2_valid, egr1_valid, egr0_valid};
+  assign egr_ready = {egr3_ready, egr2_ready, egr1_ready, egr0_ready};
+  assign egr_drop = {egr3_payload[21], egr2_payload[21], egr1_payload[21], egr0_payload[21]};
+
+  // configuration bus and events, one register stage next to each slice
+  for (genvar s = 0; s < 4; s++) begin : g_stage
+    atu_slice_stage u_slice_stage (
       .clk(core_clk),
       .rst(core_reset),
       .test_mode(test_mode),
@@ -342,7 +356,20 @@ module whelk_atu
       .cfg_pause(slice_cfg_pause[s]),
       .cfg_done(slice_cfg_done[s]),
       .cfg_rdata(slice_cfg_rdata[s]),
-      .cfg_idle(slice_cfg_idle[s])
+      .cfg_idle(slice_cfg_idle[s]),
+      .cfg_err_valid(slice_err_valid[s]),
+      .cfg_err_class(slice_err_class[s]),
+      .cfg_err_addr(slice_err_addr[s]),
+      .cfg_corrected(slice_corrected[s]),
+      .egr_valid(egr_valid[s]),
+      .egr_ready(egr_ready[s]),
+      .egr_drop(egr_drop[s]),
+      .drop_valid(drop_valid[s]),
+      .drop_class(drop_class[s]),
+      .drop_addr(drop_addr[s]),
+      .leaf_corrected(leaf_corrected[s]),
+      .piece_out(piece_out[s]),
+      .drop_out(drop_out[s])
     );
   end
 
@@ -384,7 +411,7 @@ module whelk_atu
     .rsp_hit(bank_rsp_hit[0]),
     .rsp_block(bank_rsp_block[0]),
     .rsp_error(bank_rsp_error[0]),
-    .rsp_corrected(dir_corrected[0])
+    .corrected_event(dir_corrected[0])
   );
 
   atu_dir_bank u_dir_bank1 (
@@ -404,7 +431,7 @@ module whelk_atu
     .rsp_hit(bank_rsp_hit[1]),
     .rsp_block(bank_rsp_block[1]),
     .rsp_error(bank_rsp_error[1]),
-    .rsp_corrected(dir_corrected[1])
+    .corrected_event(dir_corrected[1])
   );
 
   atu_dir_bank u_dir_bank2 (
@@ -424,7 +451,7 @@ module whelk_atu
     .rsp_hit(bank_rsp_hit[2]),
     .rsp_block(bank_rsp_block[2]),
     .rsp_error(bank_rsp_error[2]),
-    .rsp_corrected(dir_corrected[2])
+    .corrected_event(dir_corrected[2])
   );
 
   atu_dir_bank u_dir_bank3 (
@@ -444,7 +471,7 @@ module whelk_atu
     .rsp_hit(bank_rsp_hit[3]),
     .rsp_block(bank_rsp_block[3]),
     .rsp_error(bank_rsp_error[3]),
-    .rsp_corrected(dir_corrected[3])
+    .corrected_event(dir_corrected[3])
   );
 
   // register port
@@ -536,15 +563,13 @@ module whelk_atu
   atu_error_log u_error_log (
     .clk(core_clk),
     .rst(core_reset),
-    .test_mode(test_mode),
-    .drop_valid(drop_valid),
-    .drop_class(drop_class),
-    .drop_addr(drop_addr),
-    .leaf_corrected(leaf_corrected),
-    .dir_corrected(dir_corrected),
-    .egr_valid({egr3_valid, egr2_valid, egr1_valid, egr0_valid}),
-    .egr_ready({egr3_ready, egr2_ready, egr1_ready, egr0_ready}),
-    .egr_drop({egr3_payload[21], egr2_payload[21], egr1_payload[21], egr0_payload[21]}),
+    .report(drop_valid),
+    .report_class(drop_class),
+    .report_addr(drop_addr),
+    .leaf_fixed(leaf_corrected),
+    .dir_fixed(dir_corrected),
+    .piece_out(piece_out),
+    .drop_out(drop_out),
     .write_irq_status(write_irq_status),
     .write_irq_enable(write_irq_enable),
     .write_err_info(write_err_info),
