@@ -457,9 +457,10 @@ field of a directory word; the other slice's result then follows the before and 
 Resets
 ------
 
-core_rst_n and axi_rst_n are asynchronous to assert and are synchronized inside the block, so a
-reset takes effect from the second or third rising edge of its own clock after it falls, and ends
-two or three edges after it rises. Each domain can be reset alone.
+core_rst_n and axi_rst_n are asynchronous active-low inputs. Each is synchronized in its own domain
+and registered once more before use. The domain's ready outputs are low from the first rising edge
+of its clock after the pin falls, its logic clears at the second, and it runs again from the third
+rising edge after the pin rises. Each domain can be reset alone.
 
 Core reset
 ~~~~~~~~~~
