@@ -12,12 +12,18 @@ module atu_dir_queue (
   localparam int DEPTH = 8;
 
   logic [DEPTH-1:0][9:0] entry;
+  logic [DEPTH-1:0][9:0] shifted;
+  logic [DEPTH-1:0][9:0] held;
   logic [3:0]            fill;
+  logic [3:0]            fill_shifted;
+  logic [3:0]            fill_held;
   logic                  empty;
+  logic                  occupied;
   logic                  store;
   logic                  shift;
 
-  assign empty = fill == 4'd0;
+  // A flop of its own, so the bypass select is not decoded from the fill count
+  assign empty = !occupied;
 
   // The head is always entry 0, so no read multiplexer sits on the path to the banks.
   assign head_valid = !empty || push_valid;
@@ -26,39 +32,40 @@ module atu_dir_queue (
   assign store = push_valid && !(empty && head_granted);
   assign shift = head_granted && !empty;
 
+  // Both next states are ready before the grant, which only picks one of them.
+  assign fill_shifted = fill - 4'd1 + {3'd0, push_valid};
+  assign fill_held = fill + {3'd0, push_valid};
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_next
+    if (i < DEPTH - 1) begin : g_inner
+      assign shifted[i] = (push_valid && fill == 4'(i + 1)) ? push_index : entry[i+1];
+    end else begin : g_last
+      assign shifted[i] = entry[i];
+    end
+    assign held[i] = (push_valid && fill == 4'(i)) ? push_index : entry[i];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fill <= 4'd0;
-    end else begin
-      fill <= fill + {3'd0, store} - {3'd0, shift};
+      occupied <= 1'b0;
+    end else if (shift) begin
+      fill <= fill_shifted;
+      occupied <= fill_shifted != 4'd0;
+    end else if (store) begin
+      fill <= fill_held;
+      occupied <= 1'b1;
     end
   end
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic [9:0] next_up;
-
-    if (i < DEPTH - 1) begin : g_inner
-      assign next_up = entry[i+1];
-    end else begin : g_last
-      assign next_up = entry[i];
-    end
-
-    always_ff @(posedge clk) begin
-      if (shift) begin
-        if (store && fill == 4'(i + 1)) begin
-          entry[i] <= push_index;
-        end else begin
-          entry[i] <= next_up;
-        end
-      end else if (store && fill == 4'(i)) begin
-        entry[i] <= push_index;
-      end
-    end
+  always_ff @(posedge clk) begin
+    entry <= shift ? shifted : held;
   end
 
   // The slice holds at most eight pieces between issue and leaf admission.
   no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(store && !shift && fill == 4'(DEPTH)));
   fill_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0) fill <= 4'(DEPTH));
+  empty_matches_fill: assert property (@(posedge clk) disable iff (rst !== 1'b0) empty == (fill == 4'd0));
   grant_needs_head: assert property (@(posedge clk) disable iff (rst !== 1'b0) head_granted |-> head_valid);
 
 endmodule

@@ -8,25 +8,23 @@ module rr_arbiter #(
   output logic [WIDTH-1:0] grant
 );
 
-  logic [WIDTH-1:0] last_grant;
   logic [WIDTH-1:0] after_last;
   logic [WIDTH-1:0] masked;
-  logic [WIDTH-1:0] candidates;
+  logic [WIDTH-1:0] masked_grant;
+  logic [WIDTH-1:0] plain_grant;
 
-  // requesters above the last grant, else all of them
-  assign after_last = ~(last_grant | (last_grant - 1'b1));
+  // lowest requester above the last grant, else the lowest of all
   assign masked = request & after_last;
-  assign candidates = (masked != '0) ? masked : request;
+  assign masked_grant = masked & (~masked + 1'b1);
+  assign plain_grant = request & (~request + 1'b1);
+  assign grant = (masked != '0) ? masked_grant : plain_grant;
 
-  // lowest set bit
-  assign grant = candidates & (~candidates + 1'b1);
-
-  // Reset to the top requester so that requester 0 is first after reset.
+  // The mask of requesters above the last grant is kept in flops.
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_grant <= WIDTH'(1) << (WIDTH - 1);
+      after_last <= '0;
     end else if (request != '0) begin
-      last_grant <= grant;
+      after_last <= ~(grant | (grant - 1'b1));
     end
   end
 
