@@ -1,0 +1,24 @@
+# Picture of a placed level
+
+set kit $::env(KIT_DIR)
+read_lef $kit/lef/tech.lef
+read_lef $kit/lef/cells_R.lef
+read_lef $kit/lef/cells_L.lef
+read_lef $kit/lef/fakeram_256x64.lef
+read_def $::env(DEF_FILE)
+
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/M5" visible true
+gui::set_display_controls "Layers/M6" visible true
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set area [list [expr {[$die xMin] / $unit}] [expr {[$die yMin] / $unit}] \
+  [expr {[$die xMax] / $unit}] [expr {[$die yMax] / $unit}]]
+puts "picture: $::env(IMAGE_FILE)"
+save_image -area $area -width 900 $::env(IMAGE_FILE)

@@ -1,0 +1,34 @@
+# Timing-driven global placement with the chains stitched, then repair of
+# slew and load, legalization and the checks that CI holds the layout to
+
+source flow/common/setup.tcl
+load_design $out/6_scan_stitch.odb
+
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Constraints
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks \
+  > $out/7_place.check_setup.rpt
+set handle [open $out/7_place.check_setup.rpt]
+set setup_text [read $handle]
+close $handle
+puts $setup_text
+stop_on [regexp -all -line {^Warning} $setup_text] "constraint problems in check_setup"
+
+# Timing at the slow corner
+report_design_area
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage 7_place

@@ -1,0 +1,49 @@
+# Shared start of every layout stage
+
+set level $::env(LEVEL)
+set kit $::env(KIT_DIR)
+set out $::env(OUT_DIR)
+set sdc $::env(SDC_FILE)
+source flow/$level/settings.tcl
+
+# Reads the technology, the cells and the slow-corner Liberty, then a netlist
+# or the database of an earlier stage.
+proc load_design {source} {
+  global kit level sdc
+  read_lef $kit/lef/tech.lef
+  read_lef $kit/lef/cells_R.lef
+  read_lef $kit/lef/cells_L.lef
+  read_lef $kit/lef/fakeram_256x64.lef
+  set list_handle [open $kit/lib_SS.list]
+  foreach lib [split [string trim [read $list_handle]] "\n"] {
+    read_liberty $lib
+  }
+  close $list_handle
+  if {[file extension $source] eq ".odb"} {
+    read_db $source
+  } else {
+    read_verilog $source
+    link_design $level
+  }
+  read_sdc $sdc
+  source $kit/set_rc.tcl
+  set_dont_use $::dont_use_cells
+  if {[[ord::get_db_block] getRows] ne ""} {
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  }
+}
+
+proc save_stage {name} {
+  global out
+  write_db $out/$name.odb
+  write_def $out/$name.def
+  write_verilog $out/$name.v
+}
+
+# Fails the stage on anything that the database holds wrongly, so that CI
+# stops at the stage that broke it.
+proc stop_on {count what} {
+  if {$count > 0} {
+    error "$count $what"
+  }
+}
