@@ -1,8 +1,8 @@
 // WHELK-ATU top: four translation slices around a shared directory.
 // Each slice looks up its pieces in the directory through the crossbar and
 // the four banks, and software reaches windows, tables and status through the
-// AXI4-Lite front end and the core-domain register file. Everything between
-// the top and a slice passes through a register stage placed next to it.
+// AXI4-Lite front end and the core-domain register file. The configuration
+// bus and the slice events pass through a register stage next to each slice.
 module whelk_atu
   import atu_pkg::*;
 (
