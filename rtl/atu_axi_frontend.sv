@@ -64,6 +64,7 @@ module atu_axi_frontend (
   } state_t;
 
   state_t state;
+  logic   reset;
   logic   awready_q;
   logic   wready_q;
   logic   arready_q;
@@ -76,11 +77,16 @@ module atu_axi_frontend (
   logic   w_done;
   logic   core_free;
 
-  // Gate every ready with the reset of this domain, so no handshake
+  // The synchronized reset is registered once, like the core domain's.
+  always_ff @(posedge clk) begin
+    reset <= !rst_n;
+  end
+
+  // Gate every ready with the reset that this logic sees, so no handshake
   // completes at the edge where the front end clears.
-  assign s_axil_awready = awready_q && rst_n;
-  assign s_axil_wready = wready_q && rst_n;
-  assign s_axil_arready = arready_q && rst_n;
+  assign s_axil_awready = awready_q && !reset;
+  assign s_axil_wready = wready_q && !reset;
+  assign s_axil_arready = arready_q && !reset;
 
   assign aw_handshake = s_axil_awvalid && s_axil_awready;
   assign w_handshake = s_axil_wvalid && s_axil_wready;
@@ -93,7 +99,7 @@ module atu_axi_frontend (
 
   // command sequence
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       state <= IDLE;
       awready_q <= 1'b0;
       wready_q <= 1'b0;
@@ -189,7 +195,7 @@ module atu_axi_frontend (
 
   // status outputs
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       irq <= 1'b0;
       err_log_valid <= 1'b0;
       err_uncorrectable <= 1'b0;
@@ -200,8 +206,8 @@ module atu_axi_frontend (
     end
   end
 
-  b_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (s_axil_bvalid && !s_axil_bready) |=> s_axil_bvalid && $stable(s_axil_bresp));
-  r_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (s_axil_rvalid && !s_axil_rready) |=> s_axil_rvalid && $stable(s_axil_rdata) && $stable(s_axil_rresp));
-  one_command: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ready_open && cmd_request));
+  b_stable: assert property (@(posedge clk) disable iff (reset !== 1'b0) (s_axil_bvalid && !s_axil_bready) |=> s_axil_bvalid && $stable(s_axil_bresp));
+  r_stable: assert property (@(posedge clk) disable iff (reset !== 1'b0) (s_axil_rvalid && !s_axil_rready) |=> s_axil_rvalid && $stable(s_axil_rdata) && $stable(s_axil_rresp));
+  one_command: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(ready_open && cmd_request));
 
 endmodule
