@@ -42,7 +42,8 @@ for flavor in $flavors; do
 done
 cp "$platform/lef/$macro.lef" "$out.tmp/lef/"
 
-# RC values for placement estimates
+# Tracks and RC values
+cp "$platform/openRoad/make_tracks.tcl" "$out.tmp/make_tracks.tcl"
 cp "$platform/setRC.tcl" "$out.tmp/set_rc.tcl"
 cp "$platform/rcx_patterns.rules" "$out.tmp/"
 
