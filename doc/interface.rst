@@ -320,7 +320,8 @@ Address   Name            Acc   Fields
                                 clears it.
 ========  ==============  ====  ===============================================================
 
-The counters are 32 bits and wrap. Several events in one cycle each count.
+The counters are 32 bits and wrap. Several events in one cycle each count. Events in the cycle in
+which a counter is cleared are lost. A report in the cycle in which the log is cleared is kept.
 
 Windows
 ~~~~~~~
@@ -459,8 +460,9 @@ Resets
 
 core_rst_n and axi_rst_n are asynchronous active-low inputs. Each is synchronized in its own domain
 and registered once more before use. The domain's ready outputs are low from the first rising edge
-of its clock after the pin falls, its logic clears at the second, and it runs again from the third
-rising edge after the pin rises. Each domain can be reset alone.
+of its clock after the pin falls and its logic clears at the second. The logic leaves reset at the
+third rising edge after the pin rises, so the first transfer can complete at the fourth. Each domain
+can be reset alone.
 
 Core reset
 ~~~~~~~~~~
@@ -473,7 +475,8 @@ window is enabled again. No ingress transfer completes from the edge at which th
 clears until the reset has ended, and a header offered in the first cycle after the reset ends is
 accepted and translated as usual.
 
-An AXI command in progress when the core domain is reset is answered SLVERR. A command is in
+An AXI command in progress when the core domain is reset is answered SLVERR, unless its response is
+already presented on B or R, which then stays as it is. A command is in
 progress from the transfer that completes it (the later of AW and W, or AR) until its response is
 taken. While the core domain is in reset, the front end holds AWREADY, WREADY and ARREADY low,
 starting no later than the second axi_clk edge after the core logic clears. A command accepted in
