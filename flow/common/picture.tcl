@@ -21,4 +21,4 @@ set die [$block getDieArea]
 set area [list [expr {[$die xMin] / $unit}] [expr {[$die yMin] / $unit}] \
   [expr {[$die xMax] / $unit}] [expr {[$die yMax] / $unit}]]
 puts "picture: $::env(IMAGE_FILE)"
-save_image -area $area -width 900 $::env(IMAGE_FILE)
+save_image -area $area -width 480 $::env(IMAGE_FILE)

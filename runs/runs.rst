@@ -1,0 +1,16 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS with ideal clocks,
+scan flops, clock gates, 5% derates and uncertainty, after timing-driven
+global placement, repair of slew and load, and legalization. Nothing has been
+routed yet, so overflow and DRC count are not available.
+
+==================================  =============  ========  ========  =========  ========  =====  ===========================
+Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area
+==================================  =============  ========  ========  =========  ========  =====  ===========================
+`atu_slice first placement`_ (a)    7_place        -22.6     -62.4     +6.2       n/a       n/a    110.16 x 106.38 um, 57.0%
+`atu_slice first placement`_ (b)    7_place        -18.0     -53.2     +7.3       n/a       n/a    115.24 x 110.97 um, 52.1%
+==================================  =============  ========  ========  =========  ========  =====  ===========================
+
+.. _atu_slice first placement: atu_slice_first_placement.rst
