@@ -1,0 +1,61 @@
+# atu_slice, hardened once and placed four times under whelk_atu
+include = "signoff/atu_slice.limits.toml"
+design = "designs/atu_slice.json"
+
+[files]
+synth = "build/atu_slice/1_synth.v"
+def = "build/atu_slice/7_place.def"
+gds = "build/atu_slice/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/atu_slice.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/atu_slice.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# Port budgets, the top's header and register budgets carried to the slice pins
+[[timing.port]]
+name = ["ing_*"]
+modes = ["func"]
+input_ns = [0.0, 0.760]
+output_ns = [0.0, 0.760]
+
+[[timing.port]]
+name = ["egr_*"]
+modes = ["func"]
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.800]
+
+[[timing.port]]
+name = ["dir_*", "cfg_*", "core_rst_n", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.861]
+output_ns = [0.0, 0.861]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.500]
+output_ns = [0.0, 4.500]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# macros
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/fakeram_256x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in the layout flow"

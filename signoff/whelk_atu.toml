@@ -1,0 +1,51 @@
+# whelk_atu, the top with four copies of atu_slice
+include = "signoff/whelk_atu.limits.toml"
+design = "designs/whelk_atu.json"
+patience = 3
+
+[files]
+synth = "build/whelk_atu/1_synth.v"
+def = "build/whelk_atu/7_place.def"
+gds = "build/whelk_atu/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/whelk_atu.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/whelk_atu.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# macros
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/fakeram_256x64.sv"]
+
+[[macro]]
+name = "atu_slice"
+lef = "build/atu_slice/views/atu_slice.lef"
+gds = "build/atu_slice/final.gds"
+lib = { slow = "build/atu_slice/views/atu_slice_SS.lib", typical = "build/atu_slice/views/atu_slice_TT.lib", fast = "build/atu_slice/views/atu_slice_FF.lib" }
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "outside pins, each synchronized by reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses the synchronizers and the tester drives the resets"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in the layout flow"
