@@ -12,6 +12,14 @@ lib_list=$4
 shift 4
 rtl_files=("$@")
 
+# Clocks of the level, core_clk unless EQUIVALENCE_CLOCKS names more
+clocks=(${EQUIVALENCE_CLOCKS:-core_clk})
+clock_yaml=$(printf "'%s', " "${clocks[@]}")
+control_rule=""
+if [ ${#clocks[@]} -gt 1 ]; then
+  control_rule="control_rule: off"
+fi
+
 work=$(realpath -m "$level_dir")/equivalence
 rm -rf "$work"
 mkdir -p "$work/in"
@@ -51,7 +59,8 @@ liberty_files: [${lib_yaml%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['core_clk']
+clock: [${clock_yaml%, }]
+${control_rule}
 constants: {scan_en: 0}
 hints: ['in/stages']
 budget_wall_s: 1200
