@@ -35,8 +35,15 @@ synth-top: $(TOP)/1_synth.v
 build/%/synth/inputs: build/kit.stamp FORCE
 	@scripts/stamp.sh $@ $(RTL_FILES) tools/synth.tcl constraints/$*.sdc $(KIT)/lib_SS.list build/kit.stamp
 
+# Synthesis reads a copy of the RTL, which equivalence takes as its reference
+# later, so that both see the same text.
+synth_rtl = $(addprefix build/$(1)/synth/rtl/,$(notdir $(RTL_FILES)))
+
 build/%/1_synth.v: build/%/synth/inputs
-	$(call synthesize,$*,build/$*/synth,constraints/$*.sdc,$(KIT)/lib_SS.list,$(RTL_FILES),build/$*/synth/synth.log)
+	rm -rf build/$*/synth/rtl
+	mkdir -p build/$*/synth/rtl
+	cp $(RTL_FILES) build/$*/synth/rtl/
+	$(call synthesize,$*,build/$*/synth,constraints/$*.sdc,$(KIT)/lib_SS.list,$(call synth_rtl,$*),build/$*/synth/synth.log)
 	cp build/$*/synth/$*.v $@
 	tail -n 12 build/$*/synth/synth.log
 
@@ -96,7 +103,7 @@ check-log-case:
 	! tools/check_layout_log.sh tools/log_excerpts/unmatched_constraint.log
 
 equivalence-slice: $(SLICE)/7_place.odb
-	$(call equivalence,atu_slice,$(SLICE),$(SLICE)/7_place.v,$(KIT)/lib_SS.list,$(RTL_FILES))
+	$(call equivalence,atu_slice,$(SLICE),$(SLICE)/7_place.v,$(KIT)/lib_SS.list,$(call synth_rtl,atu_slice))
 
 signoff-early: signoff-early-slice signoff-early-top
 
