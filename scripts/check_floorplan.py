@@ -261,7 +261,7 @@ def behind_buffers(net, loads, components, instance_net):
         seen.add(current)
         for instance, pin in loads[current]:
             master = components[instance]["master"] if instance != "PIN" else ""
-            if pin == "A" and re.match(r"(BUF|INV|HB)", master):
+            if pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", master):
                 output = instance_net[instance].get("Y")
                 if output:
                     pending.append(output)
