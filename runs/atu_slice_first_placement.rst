@@ -68,6 +68,30 @@ port entries yet.
 Run times on 8 threads: synthesis 9 s, all layout stages 22 s, equivalence
 14 s, early sign-off 2 min 18 s.
 
+Committed RTL with 21 windows
+-----------------------------
+
+The slice RTL was then committed with NUM_WINDOWS at 21. Synthesis gave
+20,660 cells, 7,646 of them registers, and the placed slice holds 22,317
+standard cells without taps. In the outline of run b that is 59.1%, so the
+outline grew again to 122.69 x 118.26 um for 52.0% (run c). Four such slices
+with three 12 um channels need about 527 um, well over the top's 490 um.
+
+The same port paths now miss by more, because the pins lie further from
+their registers::
+
+    Startpoint: dir_rsp_valid (input port clocked by core_clk)
+    Endpoint: u_context.responses[3]$_DFF_P_
+                                 -40.7   slack (VIOLATED)
+    Startpoint: egr_ready (input port clocked by core_clk)
+    Endpoint: u_egress.count[1]$_DFF_P_
+                                 -16.5   slack (VIOLATED)
+
+Run c used the shared stage scripts as they stood in the working tree,
+which repair with ``-case_ports`` so that scan_en and test_mode get buffer
+trees. All floorplan and scan checks passed, and the early sign-off run on
+its DEF passed lock, taps, exceptions, constrained and sdc.
+
 Not checked
 -----------
 
