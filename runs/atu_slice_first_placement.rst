@@ -89,8 +89,9 @@ their registers::
 
 Run c used the shared stage scripts as they stood in the working tree,
 which repair with ``-case_ports`` so that scan_en and test_mode get buffer
-trees. All floorplan and scan checks passed, and the early sign-off run on
-its DEF passed lock, taps, exceptions, constrained and sdc.
+trees. All floorplan and scan checks passed. The early sign-off run on the
+same RTL in the outline of run b passed lock, taps, exceptions, constrained
+and sdc. It was not repeated on run c.
 
 Not checked
 -----------
