@@ -6,6 +6,7 @@ SHELL := bash
 .SECONDARY:
 
 include tools/tools.mk
+-include flow/backend.mk
 
 KIT := build/kit
 RTL_FILES := rtl/atu_pkg.sv $(filter-out rtl/atu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
