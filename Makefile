@@ -7,6 +7,7 @@ SHELL := bash
 
 include tools/tools.mk
 -include flow/backend.mk
+-include scripts/checks.mk
 
 KIT := build/kit
 RTL_FILES := rtl/atu_pkg.sv $(filter-out rtl/atu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
