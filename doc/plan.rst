@@ -309,24 +309,27 @@ Port budgets count from the mean clock arrival at the registers on the port path
 clock pin. We split the 391 ps between the top and the slice as follows. The top's share covers
 one input buffer and a few micrometres of wire in the south strip, or the crossing of the north
 strip to the egress pins. The slice ports between slice and top are registered on both sides and
-give the slice 200 ps.
+give the slice 250 ps, which leaves the top 861 ps for the crossbar, register file and wires of up
+to 450 um.
 
 ==========================================  =====  ===========  ============  ==========
 Slice ports                                 Edge   Top's share  At the slice  In the
                                                                 pin           slice
 ==========================================  =====  ===========  ============  ==========
-ing_valid, ing_hdr, ing_sideband (in)       south  100 ps       in 820 ps     291 ps
-ing_ready (out)                             south  100 ps       out 820 ps    291 ps
-egr_valid, egr_hdr, egr_payload (out)       north  150 ps       out 870 ps    241 ps
-egr_ready (in)                              north  150 ps       in 870 ps     241 ps
-dir_req_*, cfg outputs (out)                north  911 ps       out 911 ps    200 ps
-dir_rsp_*, cfg inputs (in)                  north  911 ps       in 911 ps     200 ps
+ing_valid, ing_hdr, ing_sideband (in)       south  40 ps        in 760 ps     351 ps
+ing_ready (out)                             south  40 ps        out 760 ps    351 ps
+egr_valid, egr_hdr, egr_payload (out)       north  80 ps        out 800 ps    311 ps
+egr_ready (in)                              north  80 ps        in 800 ps     311 ps
+dir_req_*, cfg outputs (out)                north  861 ps       out 861 ps    250 ps
+dir_rsp_*, cfg inputs (in)                  north  861 ps       in 861 ps     250 ps
 ==========================================  =====  ===========  ============  ==========
 
 All slice budgets are against core_clk with minimum delays of 0 ps, and the 30 ps of uncertainty
 comes out of the slice's part. For scale, the kit's LVT cells at SS give an SDFH clock-to-output
 of 70 to 85 ps and a BUFx4 delay of 30 to 55 ps at the loads in question, so the slice needs
-about 160 ps of its 241 ps on the egress side, uncertainty included. egr_ready is the tightest
+about 160 ps of its 311 ps on the egress side, uncertainty included. The south strip's buffer and
+a few micrometres of wire take about 30 ps at SS, and the north strip's 60 um with a buffer about
+50 ps, so the top's shares of 40 and 80 ps hold some margin. egr_ready is the tightest
 slice input, because it enables the egress register and the queue's read side and must be
 buffered as a tree right at its pin.
 
@@ -358,13 +361,13 @@ north edge to bank 3, about 370 um across and 30 um up.
 =====  ==================================  =============================================
 Stage  Path                                Budget within 1,081 ps
 =====  ==================================  =============================================
-4      Slice request flop, crossbar wire,  200 ps in the slice, then up to 370 um of
+4      Slice request flop, crossbar wire,  250 ps in the slice, then up to 370 um of
        arbiter and address mux, bank       buffered wire and the arbiter, with 50 ps of
                                            SRAM setup (estimate)
 5      Bank read to the holding register   240 ps clock-to-output (estimate), under 20 um
                                            of wire and the flop's setup
 6      Holding register, SEC-DED over 26   ECC, field select and up to 370 um of wire in
-       bits, return to the slice           the top's 911 ps, 200 ps in the slice
+       bits, return to the slice           the top's 861 ps, 250 ps in the slice
 =====  ==================================  =============================================
 
 The leaf path in the slice is shorter. Stage 7 runs from the response register to a leaf bank
