@@ -25,6 +25,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Design
+# Blocks hardened on their own stay boxes here, named in SYNTH_BLACKBOXES.
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    read_rtl -blackbox $module
+  }
+}
 read_rtl -top $top {*}$rtl_files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
