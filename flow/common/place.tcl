@@ -6,7 +6,12 @@ load_design $out/6_scan_stitch.odb
 
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
-repair_design
+# Without -case_ports the repair leaves scan_en and test_mode, which are
+# constant in the constraints, with all their loads on the port.
+repair_design -case_ports
+if {[info exists place_repair_timing] && $place_repair_timing} {
+  repair_timing -setup
+}
 detailed_placement
 check_placement -verbose
 check_power_grid -net VDD

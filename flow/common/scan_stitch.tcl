@@ -61,7 +61,7 @@ proc free_output_port {block name} {
 }
 
 set chain_file [open $out/scan_chains.txt w]
-set chain 0
+set chain [expr {[info exists scan_first_chain] ? $scan_first_chain : 0}]
 foreach {clock count} $scan_clock_chains {
   set flops {}
   foreach register [all_registers -clock $clock -edge_triggered -cells] {

@@ -26,12 +26,16 @@ foreach inst $flops {
   regexp {^DFFHQNx([1-3])_ASAP7_75t_([RL])$} [[$inst getMaster] getName] -> drive flavor
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets [dict create]
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $scan_master $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan_inst findITerm $pin] connect $net

@@ -19,6 +19,15 @@ proc load_design {source} {
     read_liberty $lib
   }
   close $list_handle
+  # Hardened blocks of this level, from its settings
+  if {[info exists ::block_lefs]} {
+    foreach lef $::block_lefs {
+      read_lef $lef
+    }
+    foreach lib $::block_libs {
+      read_liberty $lib
+    }
+  }
   if {[file extension $source] eq ".odb"} {
     read_db $source
   } else {
