@@ -1,0 +1,116 @@
+# whelk_atu constraints, func and shift modes (times in ps, loads in fF)
+
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+if {$mode ni {func shift}} {
+  error "whelk_atu.sdc: unknown mode $mode"
+}
+
+# Clocks
+# The switch divides core_clk by two and delivers both clocks with aligned
+# rising edges, so axi_clk is a generated clock at its own port and every
+# crossing between the two is timed as a synchronous path of one core period.
+if {$mode eq "func"} {
+  create_clock -name core_clk -period 1111 [get_ports core_clk]
+  create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 [get_ports axi_clk]
+} else {
+  create_clock -name scan_clk -period 10000 [get_ports {core_clk axi_clk}]
+}
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Test controls
+# Functional mode holds scan off, the clock gates' test enables low and the
+# reset synchronizers in use. Shift mode turns all three the other way.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The directory banks have only a typical view, so they get 10% instead of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Port groups
+set header_in [get_ports {ing*_valid ing*_hdr[*] ing*_sideband[*] egr*_ready}]
+set header_out [get_ports {ing*_ready egr*_valid egr*_hdr[*] egr*_payload[*]}]
+set register_in [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*]
+  s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set register_out [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid
+  s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid irq err_log_valid err_uncorrectable}]
+set scan_in_ports [get_ports {scan_in[*]}]
+set scan_out_ports [get_ports {scan_out[*]}]
+set reset_ports [get_ports {core_rst_n axi_rst_n}]
+
+# core_clk: header ports
+if {$mode eq "func"} {
+  set core_outside [at_mean_arrival core_clk]
+  set_input_delay {*}$core_outside -max 720 $header_in
+  set_input_delay {*}$core_outside -min 0 $header_in
+  set_output_delay {*}$core_outside -max 720 $header_out
+  set_output_delay {*}$core_outside -min 0 $header_out
+}
+
+# core_clk: scan ports
+# They carry no data while scan_en is low, but the scan input pins of the
+# flops still check setup and hold. A budget of 300 ps leaves the rest of the
+# period for the wire from the west edge to the farthest slice.
+if {$mode eq "func"} {
+  set_input_delay {*}$core_outside -max 300 $scan_in_ports
+  set_input_delay {*}$core_outside -min 0 $scan_in_ports
+  set_output_delay {*}$core_outside -max 300 $scan_out_ports
+  set_output_delay {*}$core_outside -min 0 $scan_out_ports
+}
+
+# axi_clk: register port, interrupt and error outputs
+if {$mode eq "func"} {
+  set axi_outside [at_mean_arrival axi_clk]
+  set_input_delay {*}$axi_outside -max 1000 $register_in
+  set_input_delay {*}$axi_outside -min 0 $register_in
+  set_output_delay {*}$axi_outside -max 1000 $register_out
+  set_output_delay {*}$axi_outside -min 0 $register_out
+}
+
+# Asynchronous resets
+# core_rst_n and axi_rst_n may change at any time. With test_mode low they
+# matter only at the reset pins of their two-stage synchronizers, the only
+# flops with an asynchronous reset. We bound the wire to those pins to 300 ps
+# so the synchronizers stay next to the west edge, and drop its hold check,
+# which the second stage makes irrelevant.
+if {$mode eq "func"} {
+  set synchronizer_pins [all_registers -async_pins]
+  set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+  set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
+  set_max_delay 300 -ignore_clock_latency -from $reset_ports -to $synchronizer_pins
+  set_false_path -hold -from $reset_ports -to $synchronizer_pins
+}
+
+# scan_clk: every port
+if {$mode eq "shift"} {
+  set shift_outside [at_mean_arrival scan_clk]
+  set shift_in [all_inputs -no_clocks]
+  set_input_delay {*}$shift_outside -max 4000 $shift_in
+  set_input_delay {*}$shift_outside -min 0 $shift_in
+  set_output_delay {*}$shift_outside -max 4000 [all_outputs]
+  set_output_delay {*}$shift_outside -min 0 [all_outputs]
+}
