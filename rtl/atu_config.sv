@@ -1,7 +1,6 @@
 // Configuration bus of one slice and the window commit engine.
 // A window write is held in the bus register while the engine measures its size and compares it
-// with every other window, one per cycle through the probe port. It also works out the granule at
-// which the window's sum S reaches 4096, so that the match stage needs no adder in front of that test. It then pauses the splitter for two
+// with every other window, one per cycle through the probe port. It then pauses the splitter for two
 // cycles, so that no piece is in the match stage, and writes the window with its row and column of
 // the size order in one edge. Window reads, leaf writes and leaf reads finish in one or two cycles.
 module atu_config
@@ -21,7 +20,6 @@ module atu_config
   output logic                        window_write,
   output logic [WINDOW_BITS-1:0]      window_index,
   output logic [WINDOW_WORD_BITS-1:0] window_data,
-  output logic [GRANULE_BITS:0]       window_threshold,
   output logic [WINDOW_BITS-1:0]      probe_index,
   input  logic [WINDOW_WORD_BITS-1:0] probe_window,
   output logic                        order_write,
@@ -77,11 +75,8 @@ module atu_config
   logic [GRANULE_BITS-1:0] probe_base;
   logic [GRANULE_BITS-1:0] probe_limit;
 
-  logic [WINDOW_OFFSET_BITS-1:0] new_offset;
-
   assign new_base = wdata[0 +: GRANULE_BITS];
   assign new_limit = wdata[GRANULE_BITS +: GRANULE_BITS];
-  assign new_offset = wdata[WINDOW_WORD_BITS-2 -: WINDOW_OFFSET_BITS];
 
   // Commit engine
   state_t                  state;
@@ -134,7 +129,6 @@ module atu_config
   always_ff @(posedge clk) begin
     if (commit_start) begin
       new_size <= new_limit - new_base;
-      window_threshold <= {1'b0, new_base} + (GRANULE_BITS + 1)'(4096) - (GRANULE_BITS + 1)'(new_offset);
     end
     if (state == SCAN) begin
       probe_base <= probe_window[0 +: GRANULE_BITS];

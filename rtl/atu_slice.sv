@@ -97,7 +97,6 @@ module atu_slice
   logic                        window_write;
   logic [WINDOW_BITS-1:0]      window_index;
   logic [WINDOW_WORD_BITS-1:0] window_data;
-  logic [GRANULE_BITS:0]       window_threshold;
   logic [WINDOW_BITS-1:0]      probe_index;
   logic [WINDOW_WORD_BITS-1:0] probe_window;
   logic                        select_valid;
@@ -126,7 +125,6 @@ module atu_slice
     .window_write(window_write),
     .window_index(window_index),
     .window_data(window_data),
-    .window_threshold(window_threshold),
     .probe_index(probe_index),
     .probe_window(probe_window),
     .select_valid(select_valid),
@@ -292,7 +290,6 @@ module atu_slice
     .window_write(window_write),
     .window_index(window_index),
     .window_data(window_data),
-    .window_threshold(window_threshold),
     .probe_index(probe_index),
     .probe_window(probe_window),
     .order_write(order_write),

@@ -1,7 +1,7 @@
 // Window registers and the match stage.
-// Every window compares the piece's granule with its base, its limit and the granule at which its
-// sum S = granule - base + offset reaches 4096, checks the sideband tag under its mask and forms the
-// low 12 bits of S, all in parallel. Hits, sums and overflows are registered for the select stage. A window's fields sit behind their own clock gate and change
+// Every window compares the piece's granule with its base and limit, checks the sideband tag under
+// its mask and forms the sum S = granule - base + offset, all in parallel. Hits, the low 12 bits of
+// each sum and whether the sum reaches 4096 are registered for the select stage. A window's fields sit behind their own clock gate and change
 // only when the commit engine writes them, at a time when no piece is between match and select.
 module atu_window_match
   import atu_pkg::*;
@@ -19,7 +19,6 @@ module atu_window_match
   input  logic                        window_write,
   input  logic [WINDOW_BITS-1:0]        window_index,
   input  logic [WINDOW_WORD_BITS-1:0] window_data,
-  input  logic [GRANULE_BITS:0]       window_threshold,
   input  logic [WINDOW_BITS-1:0]        probe_index,
   output logic [WINDOW_WORD_BITS-1:0] probe_window,
 
@@ -54,8 +53,8 @@ module atu_window_match
   for (genvar w = 0; w < NUM_WINDOWS; w++) begin : g_window
     logic window_clk;
     logic [ENABLE_BIT-1:0] fields;
-    logic [GRANULE_BITS:0] threshold;
     logic [GRANULE_BITS:0] distance;
+    logic [12:0] offset_sum;
     logic below_base;
     logic above_limit;
     logic tag_match;
@@ -70,7 +69,6 @@ module atu_window_match
 
     always_ff @(posedge window_clk) begin
       fields <= window_data[ENABLE_BIT-1:0];
-      threshold <= window_threshold;
     end
 
     assign base[w] = fields[BASE_LSB +: GRANULE_BITS];
@@ -94,12 +92,12 @@ module atu_window_match
     assign below_base = distance[GRANULE_BITS];
     assign above_limit = match_granule > limit[w];
     assign tag_match = ((match_sideband ^ tag[w]) & mask[w]) == '0;
-
-    // S reaches 4096 exactly when the granule reaches base + 4096 - offset. This is judged on the
-    // winner only, so it does not take part in the hit.
-    assign too_far[w] = {1'b0, match_granule} >= threshold;
+    assign offset_sum = {1'b0, distance[11:0]} + {1'b0, offset[w]};
     assign hit[w] = enable[w] && !below_base && !above_limit && tag_match;
-    assign sum[w] = distance[11:0] + offset[w];
+    assign sum[w] = offset_sum[11:0];
+
+    // A sum of 4096 or more is judged on the winner only, so it does not take part in the hit.
+    assign too_far[w] = distance[GRANULE_BITS-1:12] != '0 || offset_sum[12];
     assign window_domain[w] = domain[w];
   end
 
