@@ -72,9 +72,9 @@ if {$mode eq "func"} {
 }
 
 # core_clk: scan ports
-# They carry no data while scan_en is low, but the scan input pins of the
-# flops still check setup and hold. A budget of 300 ps leaves the rest of the
-# period for the wire from the west edge to the farthest slice.
+# They carry no data while scan_en is low, but the chain heads and the slice
+# scan pins still check setup and hold. A budget of 300 ps leaves the rest of
+# the period for the wire from the west edge to the farthest slice.
 if {$mode eq "func"} {
   set_input_delay {*}$core_outside -max 300 $scan_in_ports
   set_input_delay {*}$core_outside -min 0 $scan_in_ports
@@ -99,8 +99,6 @@ if {$mode eq "func"} {
 # which the second stage makes irrelevant.
 if {$mode eq "func"} {
   set synchronizer_pins [all_registers -async_pins]
-  set_input_delay -clock core_clk 0 [get_ports core_rst_n]
-  set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
   set_max_delay 300 -ignore_clock_latency -from $reset_ports -to $synchronizer_pins
   set_false_path -hold -from $reset_ports -to $synchronizer_pins
 }
