@@ -139,3 +139,6 @@ ci:
 
 clean-slice:
 	rm -rf $(SLICE)
+
+# Top level
+include flow/whelk_atu/top.mk

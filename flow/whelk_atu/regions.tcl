@@ -1,0 +1,51 @@
+# Placement regions in the north strip
+# The AXI front end, the register file and the reset synchronizers are held at
+# the west end, next to their pins, up to the space that bank 0 keeps for its
+# own logic on its west side. Each slice stage is held in a band above the
+# configuration pins of its slice, up to the space of that slice's bank. Only
+# registers are held, and the logic between them follows. The error log
+# stays free: it merges the reports of all four slice stages in one cycle, so
+# the placer puts it between them.
+
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set bank_logic_width 16.0
+set strip_bottom [expr {round(($slice_y + $slice_height + $macro_halo) * $unit)}]
+
+proc add_band {name left right prefixes} {
+  global block core strip_bottom
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $left $strip_bottom $right [$core yMax]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    foreach prefix $prefixes {
+      if {[string equal -length [string length $prefix] $prefix [$inst getName]]} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+  puts "region $name: [llength [$group getInsts]] instances"
+}
+
+# West edge of the configuration pins, in slice coordinates
+set configuration_left [tcl::mathfunc::min {*}[lmap mterm [[[ord::get_db] findMaster $slice_master] getMTerms] {
+  if {![string match cfg_* [$mterm getName]]} continue
+  [$mterm getBBox] xMin
+}]]
+
+set slice 0
+foreach name $slices bank $banks {
+  set stage [list "g_stage\\\[$slice\\\]."]
+  set right [expr {[[[$block findInst $bank] getBBox] xMin] - round($bank_logic_width * $unit)}]
+  if {$slice == 0} {
+    add_band register_port [$core xMin] $right \
+      [concat {u_axi_frontend. u_regfile. u_core_reset_sync. u_axi_reset_sync.} $stage]
+  } else {
+    set left [expr {[[[$block findInst $name] getBBox] xMin] + $configuration_left}]
+    add_band slice_stage$slice $left $right $stage
+  }
+  incr slice
+}

@@ -1,0 +1,79 @@
+# whelk_atu layout settings
+
+# Slice views
+# The abstract and the slow-corner timing model come from the placed slice
+# (make slice-views). The slice outline sets the die below.
+set slice_master atu_slice
+set slice_view_dir build/whelk_atu/slice_views
+set block_lefs [list $slice_view_dir/atu_slice.lef]
+set block_libs [list $slice_view_dir/atu_slice_SS.lib]
+
+set slice_lef_handle [open $slice_view_dir/atu_slice.lef]
+regexp {SIZE ([0-9.]+) BY ([0-9.]+)} [read $slice_lef_handle] -> slice_width slice_height
+close $slice_lef_handle
+
+# Floorplan
+# Slices and banks sit on a 0.432 um grid in x and a 2.16 um grid in y, where
+# the site, row and M4/M5 track pitches all meet, so every slice pin lands on
+# a top track. The slice pitch is the longest step of that grid that leaves a
+# channel of at most 12 um between slices.
+set site asap7sc7p5t
+set core_margin 1.08
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+set slice_count 4
+set slice_channel_max 12.0
+set slice_pitch [format %.3f [expr {floor(($slice_width + $slice_channel_max) / $macro_grid_x) * $macro_grid_x}]]
+set slice_end_space 6.912
+# Ten free rows under the slices hold the input buffers of the header ports.
+set slice_y 4.32
+# The north strip holds a 42 um bank flush with the core edge, and 16 um of
+# rows under it for the crossbar, the ECC check and the egress buffers.
+set north_strip 58.32
+
+set die_width [format %.3f [expr {2 * $slice_end_space + ($slice_count - 1) * $slice_pitch + $slice_width}]]
+set die_height [format %.3f [expr {$slice_y + $slice_height + $north_strip + $core_margin}]]
+
+set macro_master fakeram_256x64
+set macro_halo 0.54
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_sides {
+  bottom {ing*}
+  top {egr*}
+  left {s_axil_* irq err_* core_clk axi_clk core_rst_n axi_rst_n test_mode scan_en scan_in* scan_out*}
+}
+# Header port buffers
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Power grid
+set rail_layers {M1 M2}
+set supply_pin_layer M9
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Scan
+# The top's own flops fill chains 32 to 35, after the 32 slice chains. The
+# axi_clk flops have a chain of their own.
+set scan_clock_chains {core_clk 3 axi_clk 1}
+set scan_first_chain 32
+set scan_chain_limit 1000
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# Placement
+# The crossbar and the directory responses cross up to 400 um of the north
+# strip in one cycle, which the repair of slew and load alone leaves 40 to
+# 350 ps short, so placement also repairs setup.
+set place_density 0.60
+set place_repair_timing 1
+
+# Cells barred from every stage
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
