@@ -52,14 +52,14 @@ package atu_pkg;
   localparam logic [4:0] TYPE_CAS = 5'b01110;
 
   // Slice context entry, MSB to LSB: host-form header, piece start [7:0],
-  // payload descriptor, malformed, read needed, write needed
+  // payload descriptor without DROP, malformed, read needed, write needed
   localparam int PAYLOAD_BITS = 24;
   localparam int PAYLOAD_DROP = 21;
   localparam int CTX_NEED_WRITE = 0;
   localparam int CTX_NEED_READ = 1;
   localparam int CTX_MALFORMED = 2;
   localparam int CTX_PAYLOAD_LSB = 3;
-  localparam int CTX_START_LSB = CTX_PAYLOAD_LSB + PAYLOAD_BITS;
+  localparam int CTX_START_LSB = CTX_PAYLOAD_LSB + PAYLOAD_BITS - 1;
   localparam int CTX_HDR_LSB = CTX_START_LSB + 8;
   localparam int CONTEXT_BITS = CTX_HDR_LSB + 128;
 
