@@ -55,7 +55,7 @@ module atu_rewrite
   // Context fields
   logic [127:0]            host_hdr;
   logic [7:0]              start;
-  logic [PAYLOAD_BITS-1:0] payload;
+  logic [PAYLOAD_BITS-2:0] payload;
   logic                    memory;
   logic                    malformed;
   logic                    need_read;
@@ -63,8 +63,8 @@ module atu_rewrite
 
   assign host_hdr = fields[CTX_HDR_LSB +: 128];
   assign start = fields[CTX_START_LSB +: 8];
-  assign payload = fields[CTX_PAYLOAD_LSB +: PAYLOAD_BITS];
-  assign memory = payload[23];
+  assign payload = fields[CTX_PAYLOAD_LSB +: PAYLOAD_BITS-1];
+  assign memory = payload[PAYLOAD_BITS-2];
   assign malformed = fields[CTX_MALFORMED];
   assign need_read = fields[CTX_NEED_READ];
   assign need_write = fields[CTX_NEED_WRITE];
@@ -137,10 +137,12 @@ module atu_rewrite
     end
   end
 
-  always_comb begin
-    piece = {payload, translate ? translated_hdr : host_hdr};
-    piece[128 + PAYLOAD_DROP] = drop;
-  end
+  assign piece = {
+    payload[PAYLOAD_BITS-2:PAYLOAD_DROP],
+    drop,
+    payload[PAYLOAD_DROP-1:0],
+    translate ? translated_hdr : host_hdr
+  };
 
   // Error events
   logic [61:0] host_address;

@@ -1,9 +1,9 @@
 // Ingress and splitter of one slice.
 // Headers are captured in the input register, with one skid entry behind it so that ing_ready can
-// leave a flop. The splitter cuts the request in the input register at every 1 KB boundary and issues
-// one piece per cycle into the match stage, while a context entry and the pause allow. Each piece
-// takes its host-form header (length, byte enables and address of the piece) and payload fields
-// into its context entry, so that later stages only pick between this header and a translated one.
+// leave a flop. The splitter cuts the request at every 1 KB boundary and issues one piece per cycle
+// while a context entry is free and no window commit pauses it. Each piece carries its own length,
+// byte enables and address in a host-form header, so later stages only choose between that header
+// and a translated one.
 module atu_splitter
   import atu_pkg::*;
 (
@@ -218,7 +218,6 @@ module atu_splitter
     piece_start[7:0],
     memory,
     is_last,
-    1'b0,
     has_data ? piece_length : 11'd0,
     piece_offset,
     malformed,
