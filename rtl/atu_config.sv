@@ -99,30 +99,23 @@ module atu_config
       scan_count <= '0;
       pause_second <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (commit_start) begin
-            state <= SCAN;
-          end
-          scan_count <= '0;
-          pause_second <= 1'b0;
+      if (state == SCAN) begin
+        scan_count <= scan_count + 1'b1;
+        if (scan_count == WINDOW_BITS'(NUM_WINDOWS)) begin
+          state <= PAUSE;
         end
-        SCAN: begin
-          scan_count <= scan_count + 1'b1;
-          if (scan_count == WINDOW_BITS'(NUM_WINDOWS)) begin
-            state <= PAUSE;
-          end
-        end
-        PAUSE: begin
-          pause_second <= 1'b1;
-          if (pause_second) begin
-            state <= IDLE;
-          end
-        end
-        default: begin
+      end else if (state == PAUSE) begin
+        pause_second <= 1'b1;
+        if (pause_second) begin
           state <= IDLE;
         end
-      endcase
+      end else begin
+        if (commit_start) begin
+          state <= SCAN;
+        end
+        scan_count <= '0;
+        pause_second <= 1'b0;
+      end
     end
   end
 
@@ -173,6 +166,7 @@ module atu_config
   // Window register read
   logic [31:0] window_word;
 
+  // Offsets 6 and 7 are refused by the register file and never arrive, so CONFIG takes them.
   always_comb begin
     case (addr[2:0])
       3'd0: window_word = probe_window[31:0];
@@ -180,10 +174,9 @@ module atu_config
       3'd2: window_word = probe_window[GRANULE_BITS +: 32];
       3'd3: window_word = {22'h0, probe_window[2*GRANULE_BITS-1:GRANULE_BITS+32]};
       3'd4: window_word = probe_window[2*GRANULE_BITS +: 32];
-      3'd5: window_word = {probe_window[WINDOW_WORD_BITS-1], 3'b000,
-                           probe_window[WINDOW_WORD_BITS-2 -: WINDOW_OFFSET_BITS], 12'h000,
-                           probe_window[2*GRANULE_BITS+32 +: DOMAIN_BITS]};
-      default: window_word = '0;
+      default: window_word = {probe_window[WINDOW_WORD_BITS-1], 3'b000,
+                              probe_window[WINDOW_WORD_BITS-2 -: WINDOW_OFFSET_BITS], 12'h000,
+                              probe_window[2*GRANULE_BITS+32 +: DOMAIN_BITS]};
     endcase
   end
 
