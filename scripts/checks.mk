@@ -6,14 +6,16 @@ CHECKS := build/checks
 CHECK_SLICE := build/atu_slice
 CHECK_TOP := build/whelk_atu
 CHECK_KIT := build/kit
+CLOCK_STAGE ?= 8_cts
 
 .PHONY: checks checks-slice checks-top check-cases \
-  check-scan-slice check-scan-top check-reset-slice check-reset-top \
-  check-scan-case check-scan-trace-case check-reset-case
+  check-scan-slice check-scan-top check-reset-slice check-reset-top check-cells check-clock-slice \
+  check-clock-top check-ir check-scan-case check-scan-trace-case check-reset-case check-cells-case \
+  check-clock-case check-ir-case
 
 checks: checks-slice checks-top
-checks-slice: check-scan-slice check-reset-slice
-checks-top: check-scan-top check-reset-top
+checks-slice: check-scan-slice check-reset-slice check-clock-slice
+checks-top: check-scan-top check-reset-top check-clock-top check-cells check-ir
 
 # Cell models
 # The kit models RVT cells only. The LVT cells behave the same, so we
@@ -75,10 +77,50 @@ check-reset-top: $(CHECKS)/cells/cells_L.v
 	$(call reset_known,whelk_atu,$(CHECKS)/reset_top_netlist,$(CHECK_TOP)/7_place.v,netlist,\
 	  $(CHECK_TOP)/7_place.v $(CHECK_SLICE)/7_place.v model/fakeram_256x64.sv,$(TOP_CONTROLS),--divided axi_clk)
 
+# Placed cells
+# NUM_WINDOWS moves the block by about 2,200 cells a step, so a count within
+# half a step of the plan is the nearest that the parameter can reach.
+CELL_TARGET := 97000
+CELL_TOLERANCE := 1100
+
+check-cells:
+	scripts/cell_count.py $(CELL_TARGET) $(CELL_TOLERANCE) $(CHECK_SLICE)/7_place.def:4 $(CHECK_TOP)/7_place.def:1
+
+# Clock tree
+# The top's budgets assume 150 ps of insertion inside the slice.
+clock_env = KIT_DIR=$(CHECK_KIT) LEVEL=$(1) DEF_FILE=$(2) SDC_FILE=$(3) RESULT_FILE=$(4)
+SLICE_INSERTION_BUDGET := 150
+
+check-clock-slice check-clock-top check-clock-case: LAYOUT_THREADS := 4
+
+check-clock-slice:
+	@mkdir -p $(CHECKS)/clock_slice
+	@$(call clock_env,atu_slice,$(CHECK_SLICE)/$(CLOCK_STAGE).def,constraints/atu_slice.sdc,$(CHECKS)/clock_slice/result.txt) \
+	  INSERTION_BUDGET=$(SLICE_INSERTION_BUDGET) $(call layout,scripts/clock_tree.tcl,$(CHECKS)/clock_slice/run.log) || true
+	@scripts/verdict.sh clock-tree $(CHECKS)/clock_slice/run.log
+
+# The slice's registers count at the top as the arrival at each slice's clock
+# pin plus the insertion that the slice's own run measured.
+check-clock-top:
+	@mkdir -p $(CHECKS)/clock_top
+	@test -s $(CHECKS)/clock_slice/result.txt || { echo "clock-tree: FAIL whelk_atu needs check-clock-slice first"; exit 1; }
+	@$(call clock_env,whelk_atu,$(CHECK_TOP)/$(CLOCK_STAGE).def,constraints/whelk_atu.sdc,$(CHECKS)/clock_top/result.txt) \
+	  BLOCK_LEFS=$(CHECK_TOP)/slice_views/atu_slice.lef BLOCK_LIBS=$(CHECK_TOP)/slice_views/atu_slice_SS.lib \
+	  BLOCK_RESULTS=atu_slice=$(CHECKS)/clock_slice/result.txt \
+	  $(call layout,scripts/clock_tree.tcl,$(CHECKS)/clock_top/run.log) || true
+	@scripts/verdict.sh clock-tree $(CHECKS)/clock_top/run.log
+
+# IR drop of both levels
+IR_LIMIT := 2
+IR_REPORTS := build/so_slice/report.json build/so_top/report.json
+
+check-ir:
+	scripts/ir_split.py $(IR_LIMIT) $(IR_REPORTS)
+
 # Bad cases
 # Each check must be seen to fail on its own bad input, so each target here
 # passes only when the check fails.
-check-cases: check-scan-case check-scan-trace-case check-reset-case
+check-cases: check-scan-case check-scan-trace-case check-reset-case check-cells-case check-clock-case check-ir-case
 
 check-scan-case: $(CHECKS)/cells/cells_L.v
 	$(call scan_shift,scan_case,$(CHECKS)/scan_case,tests/cases/scan_se_tied.v:tests/cases/scan_se_tied_chains.txt,\
@@ -92,3 +134,15 @@ check-scan-trace-case:
 check-reset-case: $(CHECKS)/cells/cells_L.v
 	$(call reset_known,reset_case,$(CHECKS)/reset_case,tests/cases/reset_x_netlist.v,netlist,\
 	  tests/cases/reset_x_netlist.v,ing_ready egr_valid,,!)
+
+check-cells-case:
+	! scripts/cell_count.py $(CELL_TARGET) $(CELL_TOLERANCE) tests/cases/cell_count_small.def:4
+
+check-clock-case:
+	@mkdir -p $(CHECKS)/clock_case
+	@$(call clock_env,clock_case,tests/cases/clock_open.def,tests/cases/clock_case.sdc,$(CHECKS)/clock_case/result.txt) \
+	  INSERTION_BUDGET=$(SLICE_INSERTION_BUDGET) $(call layout,scripts/clock_tree.tcl,$(CHECKS)/clock_case/run.log) || true
+	@! scripts/verdict.sh clock-tree $(CHECKS)/clock_case/run.log
+
+check-ir-case:
+	! scripts/ir_split.py $(IR_LIMIT) tests/cases/ir_slice_report.json tests/cases/ir_top_report.json

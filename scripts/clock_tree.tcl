@@ -1,0 +1,116 @@
+# Clock insertion and skew of a level after its clock tree
+
+set kit $::env(KIT_DIR)
+set level $::env(LEVEL)
+
+# Design
+read_lef $kit/lef/tech.lef
+read_lef $kit/lef/cells_R.lef
+read_lef $kit/lef/cells_L.lef
+read_lef $kit/lef/fakeram_256x64.lef
+foreach lef [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}] {
+  read_lef $lef
+}
+set list_handle [open $kit/lib_SS.list]
+foreach lib [split [string trim [read $list_handle]] "\n"] {
+  read_liberty $lib
+}
+close $list_handle
+foreach lib [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}] {
+  read_liberty $lib
+}
+read_def $::env(DEF_FILE)
+read_sdc $::env(SDC_FILE)
+source $kit/set_rc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Internal insertion of each block master, from that level's own run
+set inner [dict create]
+foreach entry [expr {[info exists ::env(BLOCK_RESULTS)] ? $::env(BLOCK_RESULTS) : ""}] {
+  lassign [split $entry =] master path
+  set handle [open $path]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    lassign $line clock count low mean high
+    dict set inner $master $clock [list $count $low $mean $high]
+  }
+  close $handle
+}
+
+# Arrivals at every register clock pin
+set unclocked [llength [lmap pin [all_registers -edge_triggered -clock_pins] {
+  if {[llength [get_property $pin clocks]] > 0} continue
+  set pin
+}]]
+set failures {}
+if {$unclocked > 0} {
+  lappend failures "$unclocked registers without a clock"
+}
+
+set insertion_budget [expr {[info exists ::env(INSERTION_BUDGET)] ? $::env(INSERTION_BUDGET) : ""}]
+set result [open $::env(RESULT_FILE) w]
+foreach clock [get_clocks *] {
+  set name [get_property $clock full_name]
+  set count 0
+  set low Inf
+  set high -Inf
+  set sum 0.0
+  set missing 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e9} {
+      incr missing
+      continue
+    }
+    set low [expr {min($low, $early)}]
+    set high [expr {max($high, $late)}]
+    set sum [expr {$sum + $late}]
+    incr count
+  }
+
+  # Registers inside hardened blocks: the arrival at the block pin plus the
+  # block's own insertion
+  set blocks 0
+  foreach master [dict keys $inner] {
+    if {![dict exists $inner $master $name]} continue
+    lassign [dict get $inner $master $name] inner_count inner_low inner_mean inner_high
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master" *]] {
+      if {![get_property $pin is_clock]} continue
+      if {[lsearch -exact [get_property $pin clocks] $clock] < 0} continue
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      set low [expr {min($low, $early + $inner_low)}]
+      set high [expr {max($high, $late + $inner_high)}]
+      set sum [expr {$sum + $inner_count * ($late + $inner_mean)}]
+      incr count $inner_count
+      incr blocks
+    }
+  }
+
+  if {$missing > 0} {
+    lappend failures "$missing registers of $name without an arrival"
+  }
+  if {$count == 0} {
+    continue
+  }
+  set mean [expr {$sum / $count}]
+  puts $result [format "%s %d %.1f %.1f %.1f" $name $count $low $mean $high]
+  set text [format "%s: %d registers%s, insertion %.0f to %.0f ps (mean %.0f), spread %.0f ps" \
+    $name $count [expr {$blocks > 0 ? " ($blocks blocks)" : ""}] $low $high $mean [expr {$high - $low}]]
+  lappend summary $text
+  if {$insertion_budget ne "" && $mean > $insertion_budget} {
+    lappend failures "$name mean insertion [format %.0f $mean] ps over the $insertion_budget ps budget"
+  }
+}
+close $result
+
+if {![info exists summary]} {
+  lappend failures "no clocked register"
+  set summary {}
+}
+if {[llength $failures] == 0} {
+  puts "clock-tree: PASS $level [join $summary {; }]"
+} else {
+  puts "clock-tree: FAIL $level [join $failures {; }] ([join $summary {; }])"
+}

@@ -1,0 +1,2 @@
+# Clock of the clock tree check's bad case (ps)
+create_clock -name core_clk -period 1111 [get_ports core_clk]
