@@ -6,6 +6,8 @@ CHECKS := build/checks
 CHECK_SLICE := build/atu_slice
 CHECK_TOP := build/whelk_atu
 CHECK_KIT := build/kit
+# Netlists and DEFs are those of placement until routed databases exist.
+CHECK_STAGE ?= 7_place
 CLOCK_STAGE ?= 8_cts
 
 .PHONY: checks checks-slice checks-top check-cases \
@@ -43,13 +45,13 @@ define scan_shift
 endef
 
 check-scan-slice: $(CHECKS)/cells/cells_L.v
-	$(call scan_shift,atu_slice,$(CHECKS)/scan_slice,$(CHECK_SLICE)/7_place.v:$(CHECK_SLICE)/scan_chains.txt,\
-	  core_clk,$(CHECK_SLICE)/7_place.v model/fakeram_256x64.sv)
+	$(call scan_shift,atu_slice,$(CHECKS)/scan_slice,$(CHECK_SLICE)/$(CHECK_STAGE).v:$(CHECK_SLICE)/scan_chains.txt,\
+	  core_clk,$(CHECK_SLICE)/$(CHECK_STAGE).v model/fakeram_256x64.sv)
 
 check-scan-top: $(CHECKS)/cells/cells_L.v
-	$(call scan_shift,whelk_atu,$(CHECKS)/scan_top,$(CHECK_TOP)/7_place.v:$(CHECK_TOP)/scan_chains.txt \
-	  $(CHECK_SLICE)/7_place.v:$(CHECK_SLICE)/scan_chains.txt,core_clk axi_clk,\
-	  $(CHECK_TOP)/7_place.v $(CHECK_SLICE)/7_place.v model/fakeram_256x64.sv)
+	$(call scan_shift,whelk_atu,$(CHECKS)/scan_top,$(CHECK_TOP)/$(CHECK_STAGE).v:$(CHECK_TOP)/scan_chains.txt \
+	  $(CHECK_SLICE)/$(CHECK_STAGE).v:$(CHECK_SLICE)/scan_chains.txt,core_clk axi_clk,\
+	  $(CHECK_TOP)/$(CHECK_STAGE).v $(CHECK_SLICE)/$(CHECK_STAGE).v model/fakeram_256x64.sv)
 
 # Control outputs after reset
 # $(call reset_known,TOP,DIR,PORTS,LABEL,SOURCES,OUTPUTS,OPTIONS,EXPECT)
@@ -68,14 +70,14 @@ TOP_CONTROLS := ing*_ready egr*_valid s_axil_*ready s_axil_*valid irq err_*
 check-reset-slice: $(CHECKS)/cells/cells_L.v
 	$(call reset_known,atu_slice,$(CHECKS)/reset_slice_rtl,$(CHECK_SLICE)/1_synth.v,rtl,\
 	  $(RTL_FILES) model/fakeram_256x64.sv,$(SLICE_CONTROLS))
-	$(call reset_known,atu_slice,$(CHECKS)/reset_slice_netlist,$(CHECK_SLICE)/7_place.v,netlist,\
-	  $(CHECK_SLICE)/7_place.v model/fakeram_256x64.sv,$(SLICE_CONTROLS))
+	$(call reset_known,atu_slice,$(CHECKS)/reset_slice_netlist,$(CHECK_SLICE)/$(CHECK_STAGE).v,netlist,\
+	  $(CHECK_SLICE)/$(CHECK_STAGE).v model/fakeram_256x64.sv,$(SLICE_CONTROLS))
 
 check-reset-top: $(CHECKS)/cells/cells_L.v
 	$(call reset_known,whelk_atu,$(CHECKS)/reset_top_rtl,$(CHECK_TOP)/1_synth.v,rtl,\
 	  $(RTL_FILES) model/fakeram_256x64.sv,$(TOP_CONTROLS),--divided axi_clk)
-	$(call reset_known,whelk_atu,$(CHECKS)/reset_top_netlist,$(CHECK_TOP)/7_place.v,netlist,\
-	  $(CHECK_TOP)/7_place.v $(CHECK_SLICE)/7_place.v model/fakeram_256x64.sv,$(TOP_CONTROLS),--divided axi_clk)
+	$(call reset_known,whelk_atu,$(CHECKS)/reset_top_netlist,$(CHECK_TOP)/$(CHECK_STAGE).v,netlist,\
+	  $(CHECK_TOP)/$(CHECK_STAGE).v $(CHECK_SLICE)/$(CHECK_STAGE).v model/fakeram_256x64.sv,$(TOP_CONTROLS),--divided axi_clk)
 
 # Placed cells
 # NUM_WINDOWS moves the block by about 2,200 cells a step, so a count within
@@ -84,7 +86,7 @@ CELL_TARGET := 97000
 CELL_TOLERANCE := 1100
 
 check-cells:
-	scripts/cell_count.py $(CELL_TARGET) $(CELL_TOLERANCE) $(CHECK_SLICE)/7_place.def:4 $(CHECK_TOP)/7_place.def:1
+	scripts/cell_count.py $(CELL_TARGET) $(CELL_TOLERANCE) $(CHECK_SLICE)/$(CHECK_STAGE).def:4 $(CHECK_TOP)/$(CHECK_STAGE).def:1
 
 # Clock tree
 # The top's budgets assume 150 ps of insertion inside the slice.
