@@ -16,6 +16,7 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 `whelk_atu first placement`_ (b)    7_place        -424.8    not kept  not kept   n/a       n/a    510.08 x 174.69 um, 64%
 `whelk_atu first placement`_ (c)    7_place        -94.6     -375.1    not kept   n/a       n/a    510.08 x 174.69 um, 64%
 `whelk_atu first placement`_ (d)    7_place        -94.3     -379.0    +17.1      n/a       n/a    539.57 x 181.98 um, 65%
+`whelk_atu first placement`_ (e)    7_place        -28.9     -97.0     +18.2      n/a       n/a    539.57 x 181.98 um, 65%
 ==================================  =============  ========  ========  =========  ========  =====  ===========================
 
 .. _atu_slice first placement: atu_slice_first_placement.rst

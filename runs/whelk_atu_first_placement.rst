@@ -18,18 +18,18 @@ placement regions.
 Size
 ----
 
-Synthesis with the slice as a box gave 7,598 cells, 2,604 of them registers.
+Synthesis with the slice as a box gave 7,559 cells, 2,604 of them registers.
 After the scan swap, port buffers, repair and legalization the top's own logic
-holds 13,124 standard cells without taps (1,879 um2):
+in run e holds 13,291 standard cells without taps (1,910 um2):
 
 =============  ======
 Kind           Cells
 =============  ======
 Flops (SDFH)   2,604
 Clock gates    22
-Buffers        5,558
-Inverters      1,870
-Other logic    3,066
+Buffers        5,553
+Inverters      1,892
+Other logic    3,216
 Tie cells      4
 =============  ======
 
@@ -81,25 +81,25 @@ leaving them free (run c).
 Timing at placement
 -------------------
 
-Run d is run c on the slice at its outline for the 21-window RTL. Worst setup
-slack by group at SS, with 30 ps of uncertainty and the 5% and 10% derates:
+Run d is run c on the slice at its outline for the 21-window RTL, and run e
+the same flow on the slice as it was placed next, with its egress outputs
+driven harder. Worst setup slack by group at SS, with 30 ps of uncertainty
+and the 5% and 10% derates:
 
-=============  ==========  ==========  ==========  ==========
-Group          Run a (ps)  Run b (ps)  Run c (ps)  Run d (ps)
-=============  ==========  ==========  ==========  ==========
-crossbar       -50.4       +23.3       +98.6       +74.3
-response       -37.1       -350.6      +44.9       +50.9
-configuration  +297.7      +491.9      +546.1      +556.9
-header_in      -1.3        -1.9        +1.6        -2.1
-header_out     -189.4      -201.4      -94.6       -94.3
-axi_clk        +428.6      +532.4      +474.5      +427.2
-core_clk       -11.3       -424.8      +59.8       +18.5
-WNS            -189.4      -424.8      -94.6       -94.3
-TNS            -2074       not kept    -375.1      -379.0
-=============  ==========  ==========  ==========  ==========
+=============  ======  ======  ======  ======  ======
+Group (ps)     Run a   Run b   Run c   Run d   Run e
+=============  ======  ======  ======  ======  ======
+crossbar       -50.4   +23.3   +98.6   +74.3   +66.6
+response       -37.1   -350.6  +44.9   +50.9   +63.2
+configuration  +297.7  +491.9  +546.1  +556.9  +591.4
+header_in      -1.3    -1.9    +1.6    -2.1    +38.7
+header_out     -189.4  -201.4  -94.6   -94.3   +98.5
+axi_clk        +428.6  +532.4  +474.5  +427.2  +538.1
+core_clk       -11.3   -424.8  +59.8   +18.5   -28.9
+=============  ======  ======  ======  ======  ======
 
-The crossbar, response, configuration and register port groups meet. The
-header groups do not, and most of their miss lies inside the slice::
+In run d the header groups missed, and most of their miss lay inside the
+slice::
 
     u_slice3/egr_hdr[55] (atu_slice)     358.1 after the clock
     rebuffer6745/Y (BUFx3_ASAP7_75t_L)    55.5
@@ -107,18 +107,34 @@ header groups do not, and most of their miss lies inside the slice::
     egr3_hdr[55] (out)                   455.3   -94.3 slack
 
 The slice constraints give the slice 281 ps from its clock to egr_hdr and
-leave the top 80 ps from the slice pin to the north pins. The model gives
-358 ps, and the top's two buffers over the 60 um of the north strip take
-97 ps. egr_ready is the same on the way in: the top takes 101 ps of its
-80 ps and the slice's setup of 262 ps fits in its 281 ps. So the top misses
-its own share of the north header paths by 17 to 21 ps, and the rest of the
-94 ps is the slice's.
+leave the top 80 ps from the slice pin to the north pins. The model gave
+358 ps, and the top's two buffers over the 60 um of the north strip took
+97 ps, 17 ps over its share. egr_ready was the same on the way in, with the
+top at 101 ps. In run e the slice drives egr_valid out at 194 ps and both
+header groups meet with room.
 
-The worst hold slack is +17 ps at SS with ideal clocks.
+Run e misses by 29 ps (TNS -97 ps) on one kind of path, from a slice stage's
+drop report to the error log's count of reports it could not log::
 
-Run times on 8 threads: synthesis of the top 4 s, each slice view 3 s, the
-layout stages 32 s (floorplan 3, grid 1, scan swap 1, first placement 10,
-stitch 1, placement and repair 15), the report 1 s.
+    g_stage[3].u_slice_stage.drop_valid$_SDFF_PP0_/QN     70.3
+    rebuffer1882/Y (BUFx3_ASAP7_75t_L)                   234.8
+    _10818_/Y (AND4x2_ASAP7_75t_L)                       500.8
+    ... four full adders and the saturation ...
+    u_error_log.more[0]$_SDFF_PP0_/D                    1067.7   -28.9 slack
+
+The error log adds up the reports of all four slices and saturates in the
+same cycle in which they cross the north strip. The log sits between the
+stages, so each report has about 200 um to go. Registering the four reports
+at the log before counting them would take the path off the period; the log
+is not on the lookup's latency.
+
+The worst hold slack is +17 ps in run d and +18 ps in run e, at SS with
+ideal clocks.
+
+make place-top from an empty build folder took 48 s on 8 threads: synthesis
+of the top 4 s, each of the three slice views 3 s, the layout stages about
+32 s (first placement 10 s, placement with repair 15 s), and the report and
+picture 2 s.
 
 Failed or not checked
 ---------------------
