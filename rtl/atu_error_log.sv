@@ -43,11 +43,13 @@ module atu_error_log (
   logic [2:0]       pieces_step;
   logic [2:0]       drops_step;
   logic [3:0]       corrected_step;
-  logic [2:0]       report_count;
   logic [1:0]       first_slice;
   logic [3:0]       ecc_drop;
 
   logic             log_empty;
+  logic [3:0]       report_late;
+  logic             log_empty_late;
+  logic [2:0]       late_count;
   logic [7:0]       more;
   logic [7:0]       more_base;
   logic [8:0]       more_sum;
@@ -65,12 +67,30 @@ module atu_error_log (
     pieces_step = 3'd0;
     drops_step = 3'd0;
     corrected_step = 4'd0;
-    report_count = 3'd0;
     for (int s = 0; s < 4; s++) begin
       pieces_step = pieces_step + {2'd0, piece_out[s]};
       drops_step = drops_step + {2'd0, drop_out[s]};
       corrected_step = corrected_step + {3'd0, leaf_fixed[s]} + {3'd0, dir_fixed[s]};
-      report_count = report_count + {2'd0, report[s]};
+    end
+  end
+
+  // The reports reach the log over long wires, so MORE counts them one cycle
+  // later from registered copies. A clear in that cycle drops them, as it
+  // would have without the delay.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      report_late <= 4'd0;
+      log_empty_late <= 1'b0;
+    end else begin
+      report_late <= report;
+      log_empty_late <= log_empty;
+    end
+  end
+
+  always_comb begin
+    late_count = 3'd0;
+    for (int s = 0; s < 4; s++) begin
+      late_count = late_count + {2'd0, report_late[s]};
     end
   end
 
@@ -110,8 +130,8 @@ module atu_error_log (
 
   // A clearing write in the same cycle as a report leaves the report logged.
   assign log_empty = !log_valid || write_err_info;
-  assign more_base = write_err_info ? 8'd0 : more;
-  assign more_step = (log_empty && report != '0) ? report_count - 3'd1 : report_count;
+  assign more_base = more;
+  assign more_step = (log_empty_late && report_late != '0) ? late_count - 3'd1 : late_count;
   assign more_sum = {1'b0, more_base} + {6'd0, more_step};
 
   always_ff @(posedge clk) begin
@@ -124,7 +144,11 @@ module atu_error_log (
       end else if (write_err_info) begin
         log_valid <= 1'b0;
       end
-      more <= more_sum[8] ? 8'd255 : more_sum[7:0];
+      if (write_err_info) begin
+        more <= 8'd0;
+      end else begin
+        more <= more_sum[8] ? 8'd255 : more_sum[7:0];
+      end
     end
   end
 
