@@ -19,6 +19,14 @@ name = "shift"
 sdc = ["constraints/whelk_atu.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# Scan ports in func mode, where scan_en holds the chains off but the last
+# flop of each chain still drives its scan_out
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
 # macros
 [[macro]]
 name = "fakeram_256x64"
