@@ -1,0 +1,26 @@
+# atu_slice settings from the clock tree on
+
+# Clock tree
+# A BUFx12-class tree on M5 wires. The platform's clock wire estimate
+# (51 ohm/um) is close to M3, and it makes the builder stack buffers.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set macro_clock_pin clk
+set late_gate_buffer BUFx4f_ASAP7_75t_L
+# Routing has cost about 10 ps on these paths.
+set late_gate_slack 15
+
+# Timing repair
+# Hold keeps 10 ps in hand, because flat timing of the top has read hold
+# inside a block a few ps worse than the block alone.
+set setup_margin 5
+set hold_margin 10
+
+# Global route
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+
+# Fill
+# Each flavor needs fill of its own implant beside it.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

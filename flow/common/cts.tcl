@@ -1,0 +1,172 @@
+# Clock tree, then timing repair against the tree at both corners
+
+source flow/common/setup.tcl
+source flow/common/corners.tcl
+source flow/$level/backend/settings.tcl
+load_corners $out/7_place.odb
+
+# Port buffers
+# Every port that switches gets a buffer of its own at the pin, which the
+# later repairs keep. Constant ports and the clock are left out.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# Macro clock pins
+# The tree builder puts macros on a tree of their own, clocked well ahead of
+# the registers, which costs hold buffers on every macro input. The pins come
+# off the clock here and are hung on the register tree once it is built.
+set block [ord::get_db_block]
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm $macro_clock_pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set net [$iterm getNet]
+  lappend macro_pins $iterm [$net getName]
+  $iterm disconnect
+}
+puts "cts: [expr {[llength $macro_pins] / 2}] macro clock pins taken off the clock"
+
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# Macros onto the register tree
+# Each macro gets a buffer of its own, driven by the parent net of the
+# nearest leaf buffer that clocks registers alone, so that it sees the
+# register latency without loading that leaf. Leaves behind a clock gate
+# never qualify, because the walk to the root passes buffers only.
+proc reaches_root {net root} {
+  while {[$net getName] ne $root} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc clocks_registers_only {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![string match {*DF*} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
+set unit [$block getDbUnitsPerMicron]
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set leaf [[$inst findITerm Y] getNet]
+  if {$leaf ne "NULL" && [clocks_registers_only $leaf]} {
+    lappend leaves $inst
+  }
+}
+
+set index 0
+foreach {iterm root} $macro_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance inf
+  foreach inst $leaves {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance && [reaches_root [[$inst findITerm Y] getNet] $root]} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf of $root for [[$iterm getInst] getName]"
+  }
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$best getMaster] macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  # Beside the pin, on the side facing the core
+  set offset [expr {3 * $unit}]
+  if {$pin_x < $die_middle} {
+    set x [expr {$pin_x + $offset}]
+  } else {
+    set x [expr {$pin_x - $offset - [[$best getMaster] getWidth]}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set microns [expr {$best_distance / double($unit)}]
+  puts "cts: [[$iterm getInst] getName] on [$buffer getName] from [$parent getName], [format %.1f $microns] um from the nearest leaf"
+  incr index
+}
+detailed_placement
+
+# Keeping the tree with a skew limit lets timing repair move its leaves a
+# little. Without it, repair leaves a tree that was edited by hand alone.
+clock_tree_synthesis -keep_tree -max_skew $clock_max_skew
+
+# Timing against the tree
+# The port budgets count from the mean arrival at the registers, which the
+# constraints find once the tree is marked as built.
+set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+report_corners "after the tree"
+
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+
+# Late clock gates
+# A clock gate is clocked about 110 ps ahead of its registers, so an enable
+# that comes from a port can miss setup. A gate whose enable keeps less than
+# late_gate_slack gets one more buffer ahead of its clock pin, and its
+# registers move later with it.
+set late_gates 0
+foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $late_gate_slack] {
+  set pin [$path pin]
+  if {[get_property $pin lib_pin_name] ne "ENA"} continue
+  set gate [get_cells -of_objects $pin]
+  insert_buffer -buffer_cell $late_gate_buffer -load_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
+    -buffer_name late_gate_clock -net_name late_gate_clock
+  incr late_gates
+}
+puts "cts: $late_gates clock gates clocked one buffer later"
+if {$late_gates > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin
+}
+
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+report_corners "after repair"
+
+# Reports
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency
+report_cts
+report_checks -path_delay max -corner SS -group_path_count 5 -digits 1
+report_checks -path_delay min -corner FF -group_path_count 5 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_stage 8_cts
