@@ -244,7 +244,8 @@ Class   Name               Cause
 ======  =================  ====================================================================
 
 A dropped piece leaves with the request's header, in which Length, First and Last DW BE and the
-address are those of the piece at its host address, in the request's own 3DW or 4DW form. A
+address are those of the piece at its host address, in the request's own 3DW or 4DW form (DW3 of
+a 3DW request is passed on as received). A
 malformed request leaves with its header unchanged, OFFSET 0 and the request's full LENGTH.
 DROP = 1, LAST = 1 for the last piece, MEMORY = 1.
 
