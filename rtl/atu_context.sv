@@ -119,10 +119,19 @@ module atu_context
   logic             response_hit [CONTEXT_DEPTH];
   logic [3:0]       response_block [CONTEXT_DEPTH];
   logic             response_error [CONTEXT_DEPTH];
+  logic [3:0]       response_write_count;
+  logic [3:0]       response_read_count;
   logic [2:0]       response_write_pointer;
   logic [2:0]       response_read_pointer;
-  logic [3:0]       responses;
+  logic             responses_waiting;
   logic             response_pop;
+
+  // The responses arrive from the top with little time left in the cycle, so
+  // they only select the next write count here. Fill is the distance between
+  // the two counts, whose top bits tell a full queue from an empty one.
+  assign response_write_pointer = response_write_count[2:0];
+  assign response_read_pointer = response_read_count[2:0];
+  assign responses_waiting = response_write_count != response_read_count;
 
   always_ff @(posedge clk) begin
     if (dir_rsp_valid) begin
@@ -134,17 +143,15 @@ module atu_context
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      response_write_pointer <= '0;
-      response_read_pointer <= '0;
-      responses <= '0;
+      response_write_count <= '0;
+      response_read_count <= '0;
     end else begin
       if (dir_rsp_valid) begin
-        response_write_pointer <= response_write_pointer + 1'b1;
+        response_write_count <= response_write_count + 1'b1;
       end
       if (response_pop) begin
-        response_read_pointer <= response_read_pointer + 1'b1;
+        response_read_count <= response_read_count + 1'b1;
       end
-      responses <= responses + 4'(dir_rsp_valid) - 4'(response_pop);
     end
   end
 
@@ -165,7 +172,7 @@ module atu_context
   assign head_block = response_block[response_read_pointer];
   assign head_error = response_error[response_read_pointer];
 
-  assign head_ready = arrived != '0 && (!head_lookup || responses != '0);
+  assign head_ready = arrived != '0 && (!head_lookup || responses_waiting);
   assign leaf_read = head_lookup && head_hit && !head_error;
 
   // Stages 8 and 9 never stall, so a piece is admitted only when the output path has a slot for
@@ -218,7 +225,7 @@ module atu_context
   response_expected : assert property (@(posedge clk) disable iff (rst_q)
     dir_rsp_valid |-> requests_pending != '0);
   response_room : assert property (@(posedge clk) disable iff (rst_q)
-    dir_rsp_valid |-> responses < 4'(CONTEXT_DEPTH) || response_pop);
+    dir_rsp_valid |-> 4'(response_write_count - response_read_count) < 4'(CONTEXT_DEPTH) || response_pop);
   arrival_order : assert property (@(posedge clk) disable iff (rst_q)
     arrived <= 4'(CONTEXT_DEPTH) - credits);
 

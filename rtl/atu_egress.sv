@@ -33,12 +33,27 @@ module atu_egress
   logic             push;
   logic             pop;
   logic             egress_clk;
+  logic             push_ready;
+  logic             pop_ready;
+  logic             push_held;
+  logic             pop_held;
+  logic [2:0]       count_ready;
+  logic [2:0]       count_held;
 
   assign queued = count != '0;
   assign egress_free = !egress_valid || egr_ready;
   assign egress_load = egress_free && (queued || piece_valid);
   assign pop = egress_free && queued;
   assign push = piece_valid && !(egress_free && !queued);
+
+  // egr_ready has little time left when it reaches the slice, so both next
+  // states of the queue are formed ahead of it and it only selects one.
+  assign push_ready = piece_valid && queued;
+  assign pop_ready = queued;
+  assign push_held = piece_valid && (egress_valid || queued);
+  assign pop_held = !egress_valid && queued;
+  assign count_ready = count + 3'(push_ready) - 3'(pop_ready);
+  assign count_held = count + 3'(push_held) - 3'(pop_held);
 
   // Queue
   for (genvar k = 0; k < OUT_QUEUE_DEPTH; k++) begin : g_slot
@@ -71,7 +86,7 @@ module atu_egress
       if (pop) begin
         head <= head + 1'b1;
       end
-      count <= count + 3'(push) - 3'(pop);
+      count <= egr_ready ? count_ready : count_held;
     end
   end
 
