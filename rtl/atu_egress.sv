@@ -1,7 +1,7 @@
 // Egress register and output queue.
 // A piece from the rewrite stage goes straight into the egress register when it is free and the
 // queue is empty, and into the queue otherwise. egr_ready only opens clock gates here, so it has a
-// short path in. The fill level is a registered count that admission uses to keep the queue from
+// short path in. The fill level is a registered thermometer code that admission uses to keep the queue from
 // overflowing.
 module atu_egress
   import atu_pkg::*;
@@ -27,6 +27,9 @@ module atu_egress
   logic [1:0]       head;
   logic [1:0]       tail;
   logic [2:0]       count;
+  logic [OUT_QUEUE_DEPTH-1:0] level;
+  logic [OUT_QUEUE_DEPTH-1:0] level_ready;
+  logic [OUT_QUEUE_DEPTH-1:0] level_held;
   logic             queued;
   logic             egress_free;
   logic             egress_load;
@@ -37,23 +40,43 @@ module atu_egress
   logic             pop_ready;
   logic             push_held;
   logic             pop_held;
-  logic [2:0]       count_ready;
-  logic [2:0]       count_held;
 
-  assign queued = count != '0;
+  assign queued = level[0];
   assign egress_free = !egress_valid || egr_ready;
   assign egress_load = egress_free && (queued || piece_valid);
   assign pop = egress_free && queued;
   assign push = piece_valid && !(egress_free && !queued);
 
-  // egr_ready has little time left when it reaches the slice, so both next
-  // states of the queue are formed ahead of it and it only selects one.
+  // egr_ready has little time left when it reaches the slice, so the fill is
+  // kept as a thermometer code (level[i] is set while more than i pieces are
+  // queued), both next codes are formed ahead of egr_ready, and it only
+  // selects one of them bit by bit.
   assign push_ready = piece_valid && queued;
   assign pop_ready = queued;
   assign push_held = piece_valid && (egress_valid || queued);
   assign pop_held = !egress_valid && queued;
-  assign count_ready = count + 3'(push_ready) - 3'(pop_ready);
-  assign count_held = count + 3'(push_held) - 3'(pop_held);
+
+  always_comb begin
+    level_ready = level;
+    level_held = level;
+    if (push_ready && !pop_ready) begin
+      level_ready = {level[OUT_QUEUE_DEPTH-2:0], 1'b1};
+    end else if (pop_ready && !push_ready) begin
+      level_ready = {1'b0, level[OUT_QUEUE_DEPTH-1:1]};
+    end
+    if (push_held && !pop_held) begin
+      level_held = {level[OUT_QUEUE_DEPTH-2:0], 1'b1};
+    end else if (pop_held && !push_held) begin
+      level_held = {1'b0, level[OUT_QUEUE_DEPTH-1:1]};
+    end
+  end
+
+  always_comb begin
+    count = '0;
+    for (int i = 0; i < OUT_QUEUE_DEPTH; i++) begin
+      count = count + 3'(level[i]);
+    end
+  end
 
   // Queue
   for (genvar k = 0; k < OUT_QUEUE_DEPTH; k++) begin : g_slot
@@ -78,7 +101,7 @@ module atu_egress
     if (rst_q) begin
       head <= '0;
       tail <= '0;
-      count <= '0;
+      level <= '0;
     end else begin
       if (push) begin
         tail <= tail + 1'b1;
@@ -86,7 +109,7 @@ module atu_egress
       if (pop) begin
         head <= head + 1'b1;
       end
-      count <= egr_ready ? count_ready : count_held;
+      level <= egr_ready ? level_ready : level_held;
     end
   end
 

@@ -53,8 +53,11 @@ module atu_window_match
   for (genvar w = 0; w < NUM_WINDOWS; w++) begin : g_window
     logic window_clk;
     logic [ENABLE_BIT-1:0] fields;
-    logic [GRANULE_BITS:0] distance;
-    logic [12:0] offset_sum;
+    logic [GRANULE_BITS-13:0] base_high_next;
+    logic [12:0] low_offset;
+    logic [13:0] low_sum;
+    logic high_same;
+    logic high_next;
     logic below_base;
     logic above_limit;
     logic tag_match;
@@ -88,16 +91,33 @@ module atu_window_match
     end
 
     // Match
-    assign distance = {1'b0, match_granule} - {1'b0, base[w]};
-    assign below_base = distance[GRANULE_BITS];
+    assign below_base = match_granule < base[w];
     assign above_limit = match_granule > limit[w];
     assign tag_match = ((match_sideband ^ tag[w]) & mask[w]) == '0;
-    assign offset_sum = {1'b0, distance[11:0]} + {1'b0, offset[w]};
     assign hit[w] = enable[w] && !below_base && !above_limit && tag_match;
-    assign sum[w] = offset_sum[11:0];
+
+    // Offset sum
+    // A 42-bit subtract followed by the 12-bit offset add is too slow, so the
+    // granule is split at bit 12. S = (high difference) x 4096 + low_sum, where
+    // low_sum adds the granule's low bits to the window's own OFFSET - BASE[11:0].
+    // For a piece inside the window the high difference is 0, 1 or more.
+    assign base_high_next = base[w][GRANULE_BITS-1:12] + 1'b1;
+    assign low_offset = {1'b0, offset[w]} - {1'b0, base[w][11:0]};
+    assign low_sum = {2'b00, match_granule[11:0]} + {low_offset[12], low_offset};
+    assign high_same = match_granule[GRANULE_BITS-1:12] == base[w][GRANULE_BITS-1:12];
+    assign high_next = match_granule[GRANULE_BITS-1:12] == base_high_next;
+    assign sum[w] = low_sum[11:0];
 
     // A sum of 4096 or more is judged on the winner only, so it does not take part in the hit.
-    assign too_far[w] = distance[GRANULE_BITS-1:12] != '0 || offset_sum[12];
+    always_comb begin
+      if (high_same) begin
+        too_far[w] = !low_sum[13] && low_sum[12];
+      end else if (high_next) begin
+        too_far[w] = !low_sum[13];
+      end else begin
+        too_far[w] = 1'b1;
+      end
+    end
     assign window_domain[w] = domain[w];
   end
 
