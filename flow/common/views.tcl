@@ -4,7 +4,6 @@ set kit $::env(KIT_DIR)
 set level $::env(LEVEL)
 set corner $::env(CORNER)
 set out $::env(VIEW_DIR)
-source flow/$level/settings.tcl
 
 # A session holds one corner only. With several loaded, every model gets the
 # slow corner's clock-to-output, which hides hold misses at the top.
