@@ -152,7 +152,7 @@ if {$late_gates > 0} {
   repair_timing -setup -setup_margin $setup_margin
 }
 
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_connect
 check_placement -verbose

@@ -14,10 +14,13 @@ estimate_parasitics -global_routing
 report_corners "after global route"
 
 # Repair on the routes
+# Hold repair keeps the setup margin, because on port paths the hold buffers
+# otherwise take the setup slack that the first repair won.
+clock_tree_synthesis -keep_tree -max_skew $clock_max_skew
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental
 global_connect
