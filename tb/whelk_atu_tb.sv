@@ -1201,6 +1201,11 @@ module whelk_atu_tb;
     send(0, memory_hdr(KIND_FETCHADD, 1'b0, none + 64'h104, 2), 16'h0, 0);
     send(0, memory_hdr(KIND_CAS, 1'b1, ro + 64'h3FC, 2), 16'h0, 0);
 
+    // 4 KB completion with data, and a malformed 4 KB write, whose LENGTH is 1,024
+    send(0, stim.make_hdr(3'b010, 5'b01010, {rnd(), rnd()}, 0, 4'(rnd()), 4'(rnd())), 16'h0, 0);
+    send(0, memory_hdr(KIND_MWR, 1'b0, rw + 64'h400, 1024), 16'h0, 0);
+    send(0, memory_hdr(KIND_MWR, 1'b1, rw + 64'h1000, 1024), 16'h0, 0);
+
     // pass-through of every other kind
     for (int i = 0; i < 30; i++) send(0, other_hdr(), 16'(rnd()), chance(30) ? 1 : 0);
     wait_quiet();
