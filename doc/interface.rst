@@ -246,10 +246,13 @@ Class   Name               Cause
 A dropped piece leaves with the request's header, in which Length, First and Last DW BE and the
 address are those of the piece at its host address, in the request's own 3DW or 4DW form (DW3 of
 a 3DW request is passed on as received). A
-malformed request leaves with its header unchanged, OFFSET 0 and the request's full LENGTH.
+malformed request leaves with its header unchanged, OFFSET 0 and the request's full LENGTH (0 when
+it carries no data).
 DROP = 1, LAST = 1 for the last piece, MEMORY = 1.
 
-A single-bit error in a directory word or leaf entry is corrected and the piece is translated.
+A piece reads its directory word only when a window encloses it, and its leaf entry only when that
+word is valid for the slice and has no uncorrectable error. A single-bit error in a word that is
+read is corrected, counted and the piece is translated.
 
 Pass-through TLPs
 ~~~~~~~~~~~~~~~~~
@@ -292,7 +295,8 @@ Access rules
 
 Registers are 32 bits. A write with WSTRB other than 1111, and any access to an address not listed
 here, is answered SLVERR (BRESP or RRESP = 10) and has no effect. Every other access is answered
-OKAY. Writes to read-only fields are ignored. The front end takes one command at a time. It holds
+OKAY. Writes to read-only fields are ignored, and bits that no field names read 0. A register
+marked RC keeps its value when read and is cleared by any write. The front end takes one command at a time. It holds
 AWREADY, WREADY and ARREADY low until the response of the command in progress has been taken,
 and when a write and a read are both waiting, the write goes first.
 
@@ -380,9 +384,9 @@ Table writes
 A write to DIR_LO or LEAF_LO goes to one 32-bit staging register, shared by every table. A write to
 DIR_HI or LEAF_HI commits: the word is built from the staging register and the HI data, the check
 bits are computed, and the injection mask is XORed into all 64 stored bits when INJECT_CTRL.ARMED is
-set, which then clears. The write response is sent once the word is in the bank. A read returns the
-stored bits of the half that it names, as stored, check bits and injected errors included. Stored
-bits that are not listed are written 0 and read back as stored.
+set, which then clears while the mask keeps its value. The write response is sent once the word
+is in the bank. A read returns the stored bits of the half that it names, check bits and injected
+errors included. Stored bits that are not listed are written 0 and read back as stored.
 
 Check bits
 ~~~~~~~~~~
@@ -411,7 +415,8 @@ Error log, counters and interrupt
 Every dropped piece of a memory request is reported. When the log is empty, the report is stored in
 ERR_INFO and ERR_ADDR and VALID is set. When the log is full, MORE counts the report and stops at
 255. When several slices report in one cycle, the lowest slice is logged and the others count in
-MORE. ERR_ADDR holds the piece's host byte address (its first byte, rounded down to a DW).
+MORE. ERR_ADDR holds the piece's host byte address (its first byte, rounded down to a DW). A clear
+sets every field of ERR_INFO, ERR_ADDR_LO and ERR_ADDR_HI to 0.
 
 IRQ_STATUS.ERROR_LOGGED is set by every report, UNCORRECTABLE by every drop of class 3 or 5, and
 CORRECTED by every corrected single-bit error, including one in a directory word read for a piece
@@ -448,7 +453,8 @@ Pause                                 CTRL.PAUSE[s] stops port s from accepting 
                                       accepted after the B transfer of the write that sets it, until a
                                       write clears it. Headers already accepted
                                       are translated and leave. STATUS.IDLE[s] is 1 when the slice
-                                      holds no header and no piece, and so, once paused and idle, it
+                                      holds no header and no piece, including one waiting in the
+                                      egress register, and so, once paused and idle, it
                                       stays idle until PAUSE[s] is cleared.
 ====================================  =================================================================
 
@@ -479,7 +485,8 @@ accepted and translated as usual.
 An AXI command in progress when the core domain is reset is answered SLVERR, unless its response is
 already presented on B or R, which then stays as it is. A command is in
 progress from the transfer that completes it (the later of AW and W, or AR) until its response is
-taken. While the core domain is in reset, the front end holds AWREADY, WREADY and ARREADY low,
+taken. A command that is answered SLVERR in this way may or may not have taken effect, so
+software must repeat it. While the core domain is in reset, the front end holds AWREADY, WREADY and ARREADY low,
 starting no later than the second axi_clk edge after the core logic clears. A command accepted in
 between is answered SLVERR and has no effect.
 
