@@ -396,12 +396,12 @@ integer from 3 upward that is not a power of two (3, 5, 6, 7, 9, 10, ...). Check
 the data bits whose position code has bit j set. The last check bit is the XOR of every data bit and
 every other check bit.
 
-=========  ==========  ====================================  ======================
-Table      Data bits   Data layout                           Check bits stored at
-=========  ==========  ====================================  ======================
-Leaf       45          [41:0] TARGET, [42] R, [43] W, [44] V  [50:45], overall [51]
-Directory  20          [5s+3:5s] BLOCK, [5s+4] VALID          [24:20], overall [25]
-=========  ==========  ====================================  ======================
+=========  ==========  ======================================  ======================
+Table      Data bits   Data layout                             Check bits stored at
+=========  ==========  ======================================  ======================
+Leaf       45          [41:0] TARGET, [42] R, [43] W, [44] V   [50:45], overall [51]
+Directory  20          [5s+3:5s] BLOCK, [5s+4] VALID           [24:20], overall [25]
+=========  ==========  ======================================  ======================
 
 On a read for a lookup the syndrome is the XOR of the stored and the recomputed check bits, and p
 is the XOR of all stored data and check bits. p = 0 with a zero syndrome is clean. p = 1 is a single
