@@ -57,7 +57,7 @@ First review
      - high
      - Every memory request routed by address is translated (MRd, MRdLk, MWr, FetchAdd, Swap,
        CAS). An AtomicOp needs both read and write permission.
-     - errors
+     - splits, errors
    * - 6
      - core_rst_n falls just after E0. The slice's registered reset is active from E1 and its
        flops clear at E2, but ing0_ready loaded 1 at E1, so a header is accepted at E2 and lost.
@@ -70,9 +70,9 @@ First review
        rises. Or axi_rst_n pulses, and the cleared front end returns the old leaf data as the
        answer to its next read.
      - high
-     - The handover state is kept in the core domain with a sequence bit. Each accepted command
-       gets one response, a command cut by a core reset gets SLVERR, and the front end drops
-       completions that it did not issue.
+     - The handover state is kept in the core domain, as a four-phase handshake with a cut flag
+       that a core reset sets. Each accepted command gets one response, a command cut by a core
+       reset gets SLVERR, and the front end drops completions that it did not issue.
      - core_reset, axi_reset
    * - 8
      - The slices' south edges lie on the die edge, so ing0_hdr[0] runs from the top pin to the
@@ -95,7 +95,7 @@ First review
      - medium
      - The commit engine copies the staged window when it starts, and the B response of the
        committing write waits until the window and its order are written.
-     - commits
+     - windows, registers, commits
 
 Two smaller points were noted without a case. The 50 ps hold time of the SRAMs costs some
 hundreds of hold buffers at FF, so room is left in front of the bank pins. The estimate for the
