@@ -1,10 +1,16 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at SS with ideal clocks,
-scan flops, clock gates, 5% derates and uncertainty, after timing-driven
-global placement, repair of slew and load, and legalization. Nothing has been
-routed yet, so overflow and DRC count are not available.
+One row per run that decided something. Placed rows give timing at SS with
+ideal clocks, scan flops, clock gates, 5% derates and uncertainty, after
+timing-driven global placement, repair of slew and load, and legalization.
+Nothing is routed there, so overflow and DRC count are not available. The
+clock tree row gives the stage's own timing on estimated wires.
+
+Routed rows give the sign-off command's timing, setup at SS and hold at FF
+with extracted parasitics and the built tree, and the row marked final gives
+the flow's own timing after extraction. Overflow is that left after global
+route, and DRC counts the violations of the router and of the DRC deck.
 
 ==================================  =============  ========  ========  =========  ========  =====  ===========================
 Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area
@@ -17,7 +23,15 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 `whelk_atu first placement`_ (c)    7_place        -94.6     -375.1    not kept   n/a       n/a    510.08 x 174.69 um, 64%
 `whelk_atu first placement`_ (d)    7_place        -94.3     -379.0    +17.1      n/a       n/a    539.57 x 181.98 um, 65%
 `whelk_atu first placement`_ (e)    7_place        -28.9     -97.0     +18.2      n/a       n/a    539.57 x 181.98 um, 65%
+`atu_slice sign-off`_ (1)           sign-off       -4.6      -7.9      +4.9       0         0      122.69 x 118.26 um, 51.8%
+`atu_slice sign-off`_ (2)           sign-off       +8.9      0         +9.6       0         0      119.29 x 115.02 um, 54.2%
+`atu_slice clock tree`_             8_cts          +5.9      0         +10.0      n/a       n/a    119.29 x 115.02 um
+`atu_slice routing`_                final          -1.5      -1.8      +9.2       0         0      119.29 x 115.02 um
+`atu_slice sign-off`_ (3)           sign-off       +4.6      0         +8.6       0         0      119.29 x 115.02 um, 54.9%
 ==================================  =============  ========  ========  =========  ========  =====  ===========================
 
 .. _atu_slice first placement: atu_slice_first_placement.rst
 .. _whelk_atu first placement: whelk_atu_first_placement.rst
+.. _atu_slice sign-off: atu_slice_signoff.rst
+.. _atu_slice routing: atu_slice_route.rst
+.. _atu_slice clock tree: atu_slice_clock_tree.rst

@@ -1,0 +1,70 @@
+atu_slice clock tree
+====================
+
+The clock tree stage (``make cts-slice``) builds core_clk's tree on the placed
+slice and repairs setup at SS and hold at FF in one session, with the port
+budgets counted from the built tree. The figures below are the stage's own,
+with wires estimated from the placement.
+
+Result
+------
+
+On the current slice (20 windows, 119.29 x 115.02 um) the tree has 313
+buffers in seven levels, 262 of them leaves, with BUFx12f at the root::
+
+    [INFO CTS-0901]  Latency 198.5 - 207.2 ps, skew 8.7 ps, largest slew at a register 43.3 ps, wire 17778 um
+    [WARNING CTS-0927] core_clk reaches a clock gate or divider 109.9 ps before its last register.
+
+After repair the stage reports +5.9 ps of setup slack at SS and +10.0 ps of
+hold slack at FF. Hold took 1,111 buffers. About 690 of them sit behind input
+ports, whose earliest arrival is the mean clock arrival with no delay outside,
+and about 380 between registers. Sign-off later measured 215 ps of mean latency at SS, 27.5 ps of skew
+and 15.8 ps of port skew on the routed slice (see `atu_slice sign-off`_).
+
+What the stage does beyond the stock tree
+-----------------------------------------
+
+Each step was tried on the placed slice, and the table gives the stage's
+figures after it. The first two rows were taken on an earlier placement (21
+windows) and the rest on the next one, so rows are comparable only in
+sequence.
+
+=====================================================================  ==============  =============  ============
+Step                                                                   SS setup (ps)   FF hold (ps)   Hold buffers
+=====================================================================  ==============  =============  ============
+Bank clock pins hung on the nearest register leaf                      -17.2           +10.0          1,022
+Each bank clock on a buffer of its own from the leaf's parent net      -1.4            +6.0           895
+Tree kept with a 30 ps skew limit before repair (next placement)       +6.9            +2.0           899
+Buffer on every port                                                   -6.3            +3.6           840
+Clock gates with a failing enable clocked one buffer later             +3.3            +9.2           945
+The same for enables with less than 15 ps                              +6.8            +10.0          1,004
+=====================================================================  ==============  =============  ============
+
+The tree builder would give the four leaf banks a tree of their own, so their
+clock pins are taken off before the tree is built. Hung straight on a leaf,
+the bank clock loaded that leaf and arrived anywhere from 107 ps (FF) to
+280 ps (SS) against about 210 ps at the registers, and the registers on that
+leaf were slowed with it. A buffer of its own, fed from the parent of the
+nearest register leaf, brings the banks within about 40 ps of the registers.
+
+After that hand edit the repair leaves the tree alone (RSZ-9942). Running
+``clock_tree_synthesis -keep_tree -max_skew`` once more lets repair move the
+leaves a little again. The global route stage does the same.
+
+Sign-off wants a buffer at every port that switches, and the first routed run
+failed with 50 ports wired straight to logic. Port buffers cost about 13 ps on
+the paths from egr_ready and cfg_valid into clock gate enables. A clock gate
+sits about 110 ps ahead of its registers in the tree, so those enables have
+that much less time than a register input. The stage now finds every gate
+enable with less than 15 ps of setup slack and puts one BUFx4f in front of the
+gate's clock pin. Five gates get one on the current slice (u_egress slots and
+egress register, u_config write data).
+
+Not checked
+-----------
+
+Skew and latency are the tree builder's and sign-off's figures. The insertion
+delay that the top sees is in the slice's timing views, which were not yet
+compared with flat timing of the top.
+
+.. _atu_slice sign-off: atu_slice_signoff.rst
