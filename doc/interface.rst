@@ -469,7 +469,8 @@ core_rst_n and axi_rst_n are asynchronous active-low inputs. Each is synchronize
 and registered once more before use. The domain's ready outputs are low from the first rising edge
 of its clock after the pin falls and its logic clears at the second. The logic leaves reset at the
 third rising edge after the pin rises, so the first transfer can complete at the fourth. Each domain
-can be reset alone.
+can be reset alone. At power-up each reset pin must be held low for at least four rising edges of
+its clock, and the outputs of its domain are unknown until the third of them.
 
 Core reset
 ~~~~~~~~~~

@@ -206,8 +206,20 @@ module atu_axi_frontend (
     end
   end
 
-  b_stable: assert property (@(posedge clk) disable iff (reset !== 1'b0) (s_axil_bvalid && !s_axil_bready) |=> s_axil_bvalid && $stable(s_axil_bresp));
-  r_stable: assert property (@(posedge clk) disable iff (reset !== 1'b0) (s_axil_rvalid && !s_axil_rready) |=> s_axil_rvalid && $stable(s_axil_rdata) && $stable(s_axil_rresp));
-  one_command: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(ready_open && cmd_request));
+  // Assertions count only after a reset held for two cycles, since a random start is no state of
+  // the design and may show a reset for one cycle.
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= reset;
+    if (reset && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  b_stable: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (s_axil_bvalid && !s_axil_bready) |=> s_axil_bvalid && $stable(s_axil_bresp));
+  r_stable: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (s_axil_rvalid && !s_axil_rready) |=> s_axil_rvalid && $stable(s_axil_rdata) && $stable(s_axil_rresp));
+  one_command: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(ready_open && cmd_request));
 
 endmodule

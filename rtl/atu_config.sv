@@ -199,10 +199,22 @@ module atu_config
     end
   end
 
+  // Assertions count only after a reset held for two cycles, since a random start is no state of
+  // the design and may show a reset for one cycle.
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= rst_q;
+    if (rst_q && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Invariants
-  one_operation : assert property (@(posedge clk) disable iff (rst_q)
+  one_operation : assert property (@(posedge clk) disable iff (rst_q !== 1'b0 || !reset_seen)
     cfg_valid |-> !request && state == IDLE && !read_pending);
-  commit_alone : assert property (@(posedge clk) disable iff (rst_q)
+  commit_alone : assert property (@(posedge clk) disable iff (rst_q !== 1'b0 || !reset_seen)
     window_write |-> !match_valid);
 
 endmodule

@@ -218,15 +218,27 @@ module atu_context
     end
   end
 
-  context_credit : assert property (@(posedge clk) disable iff (rst_q)
+  // Assertions count only after a reset held for two cycles, since a random start is no state of
+  // the design and may show a reset for one cycle.
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= rst_q;
+    if (rst_q && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  context_credit : assert property (@(posedge clk) disable iff (rst_q !== 1'b0 || !reset_seen)
     issue |-> credit_available);
-  context_bound : assert property (@(posedge clk) disable iff (rst_q)
+  context_bound : assert property (@(posedge clk) disable iff (rst_q !== 1'b0 || !reset_seen)
     credits <= 4'(CONTEXT_DEPTH));
-  response_expected : assert property (@(posedge clk) disable iff (rst_q)
+  response_expected : assert property (@(posedge clk) disable iff (rst_q !== 1'b0 || !reset_seen)
     dir_rsp_valid |-> requests_pending != '0);
-  response_room : assert property (@(posedge clk) disable iff (rst_q)
+  response_room : assert property (@(posedge clk) disable iff (rst_q !== 1'b0 || !reset_seen)
     dir_rsp_valid |-> 4'(response_write_count - response_read_count) < 4'(CONTEXT_DEPTH) || response_pop);
-  arrival_order : assert property (@(posedge clk) disable iff (rst_q)
+  arrival_order : assert property (@(posedge clk) disable iff (rst_q !== 1'b0 || !reset_seen)
     arrived <= 4'(CONTEXT_DEPTH) - credits);
 
 endmodule

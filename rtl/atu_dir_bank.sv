@@ -125,7 +125,19 @@ module atu_dir_bank (
     end
   end
 
-  lookup_waits_for_table: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lookup_enable && table_valid));
-  one_table_access: assert property (@(posedge clk) disable iff (rst !== 1'b0) table_valid |-> !table_issued);
+  // Assertions count only after a reset held for two cycles, since a random start is no state of
+  // the design and may show a reset for one cycle.
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= rst;
+    if (rst && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  lookup_waits_for_table: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(lookup_enable && table_valid));
+  one_table_access: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) table_valid |-> !table_issued);
 
 endmodule

@@ -101,11 +101,23 @@ module atu_dir_crossbar (
     end
   end
 
+  // Assertions count only after a reset held for two cycles, since a random start is no state of
+  // the design and may show a reset for one cycle.
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= rst;
+    if (rst && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A slice has one head, so it is granted by one bank at most and gets one response a cycle.
   for (genvar s = 0; s < 4; s++) begin : g_check
-    one_grant_per_slice: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    one_grant_per_slice: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       $onehot0({grant[0][s], grant[1][s], grant[2][s], grant[3][s]}));
-    one_response_per_slice: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    one_response_per_slice: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       $onehot0({bank_rsp_valid[0] && bank_rsp_slice[0] == 2'(s),
                 bank_rsp_valid[1] && bank_rsp_slice[1] == 2'(s),
                 bank_rsp_valid[2] && bank_rsp_slice[2] == 2'(s),
@@ -113,7 +125,7 @@ module atu_dir_crossbar (
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_busy_check
-    busy_bank_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) bank_busy[b] |-> !bank_enable[b]);
+    busy_bank_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) bank_busy[b] |-> !bank_enable[b]);
   end
 
 endmodule

@@ -62,10 +62,22 @@ module atu_dir_queue (
     entry <= shift ? shifted : held;
   end
 
+  // Assertions count only after a reset held for two cycles, since a random start is no state of
+  // the design and may show a reset for one cycle.
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= rst;
+    if (rst && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The slice holds at most eight pieces between issue and leaf admission.
-  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(store && !shift && fill == 4'(DEPTH)));
-  fill_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0) fill <= 4'(DEPTH));
-  empty_matches_fill: assert property (@(posedge clk) disable iff (rst !== 1'b0) empty == (fill == 4'd0));
-  grant_needs_head: assert property (@(posedge clk) disable iff (rst !== 1'b0) head_granted |-> head_valid);
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(store && !shift && fill == 4'(DEPTH)));
+  fill_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) fill <= 4'(DEPTH));
+  empty_matches_fill: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) empty == (fill == 4'd0));
+  grant_needs_head: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) head_granted |-> head_valid);
 
 endmodule

@@ -189,6 +189,18 @@ module atu_error_log (
   assign irq_level = (irq_status & irq_enable) != 3'd0;
   assign uncorrectable = irq_status[1];
 
-  more_saturates: assert property (@(posedge clk) disable iff (rst !== 1'b0) (more == 8'd255 && !write_err_info) |=> more == 8'd255);
+  // Assertions count only after a reset held for two cycles, since a random start is no state of
+  // the design and may show a reset for one cycle.
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= rst;
+    if (rst && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  more_saturates: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (more == 8'd255 && !write_err_info) |=> more == 8'd255);
 
 endmodule

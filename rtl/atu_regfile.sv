@@ -558,9 +558,21 @@ module atu_regfile
     end
   end
 
+  // Assertions count only after a reset held for two cycles, since a random start is no state of
+  // the design and may show a reset for one cycle.
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= rst;
+    if (rst && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
-  cfg_done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) (cfg_done != 4'd0) |-> state == WAIT_SLICE);
-  table_done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) (table_done != 4'd0) |-> state == WAIT_BANK);
-  no_start_when_cut: assert property (@(posedge clk) disable iff (rst !== 1'b0) (state == IDLE && cut) |=> state == IDLE);
+  cfg_done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (cfg_done != 4'd0) |-> state == WAIT_SLICE);
+  table_done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (table_done != 4'd0) |-> state == WAIT_BANK);
+  no_start_when_cut: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (state == IDLE && cut) |=> state == IDLE);
 
 endmodule

@@ -125,7 +125,19 @@ module atu_slice_stage
     drop_addr <= cfg_err_addr;
   end
 
-  one_operation: assert property (@(posedge clk) disable iff (rst !== 1'b0) cfg_valid_in |-> !outstanding);
-  done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0) cfg_done |-> outstanding);
+  // Assertions count only after a reset held for two cycles, since a random start is no state of
+  // the design and may show a reset for one cycle.
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= rst;
+    if (rst && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_operation: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) cfg_valid_in |-> !outstanding);
+  done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) cfg_done |-> outstanding);
 
 endmodule

@@ -243,7 +243,19 @@ module atu_splitter
     end
   end
 
-  skid_free : assert property (@(posedge clk) disable iff (rst_q)
+  // Assertions count only after a reset held for two cycles, since a random start is no state of
+  // the design and may show a reset for one cycle.
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= rst_q;
+    if (rst_q && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  skid_free : assert property (@(posedge clk) disable iff (rst_q !== 1'b0 || !reset_seen)
     transfer |-> !skid_valid);
 
 endmodule

@@ -28,8 +28,20 @@ module rr_arbiter #(
     end
   end
 
-  grant_one_hot: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant));
-  grant_requested: assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant & ~request) == '0);
-  grant_when_requested: assert property (@(posedge clk) disable iff (rst !== 1'b0) (request != '0) |-> (grant != '0));
+  // Assertions count only after a reset held for two cycles, since a random start is no state of
+  // the design and may show a reset for one cycle.
+  logic reset_before = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_before <= rst;
+    if (rst && reset_before) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  grant_one_hot: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) $onehot0(grant));
+  grant_requested: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (grant & ~request) == '0);
+  grant_when_requested: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (request != '0) |-> (grant != '0));
 
 endmodule

@@ -53,7 +53,7 @@ reason = "in shift mode test_mode bypasses the synchronizers and the tester driv
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by location in the layout flow"
+reason = "scan flops are swapped in and stitched by location in the layout flow; test_mode only opens the clock gates and bypasses the reset synchronizers for scan, and the scan shift simulation covers it"
