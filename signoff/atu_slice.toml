@@ -4,7 +4,7 @@ design = "designs/atu_slice.json"
 
 [files]
 synth = "build/atu_slice/1_synth.v"
-def = "build/atu_slice/7_place.def"
+def = "build/atu_slice/final.def"
 gds = "build/atu_slice/final.gds"
 
 # modes
