@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/whelk_atu/1_synth.v"
-def = "build/whelk_atu/7_place.def"
+def = "build/whelk_atu/final.def"
 gds = "build/whelk_atu/final.gds"
 
 # modes
@@ -36,6 +36,7 @@ model = ["model/fakeram_256x64.sv"]
 name = "atu_slice"
 lef = "build/atu_slice/views/atu_slice.lef"
 gds = "build/atu_slice/final.gds"
+report = "build/so_slice/report.json"
 lib = { slow = "build/atu_slice/views/atu_slice_SS.lib", typical = "build/atu_slice/views/atu_slice_TT.lib", fast = "build/atu_slice/views/atu_slice_FF.lib" }
 
 # resets
