@@ -1,4 +1,4 @@
-# Picture of the placed top
+# Picture of the placed or routed top
 
 set kit $::env(KIT_DIR)
 read_lef $kit/lef/tech.lef
@@ -8,8 +8,13 @@ read_lef $kit/lef/fakeram_256x64.lef
 read_lef $::env(SLICE_LEF)
 read_def $::env(DEF_FILE)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
+# A routed top shows its wires above M1, a placed one its cells alone.
+set routed [info exists ::env(ROUTED)]
+gui::set_display_controls "Layers/*" visible $routed
+gui::set_display_controls "Layers/M1" visible false
+gui::set_display_controls "Nets/*" visible $routed
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 

@@ -49,3 +49,24 @@ foreach name $slices bank $banks {
   }
   incr slice
 }
+
+# Keep-outs beside the slices
+# The strips west and east of the row of slices and the channels between
+# them are a few microns wide. Left open, the west strip fills with register
+# port logic whose wires then overflow on their way up to the north strip,
+# so the placer keeps out of them. The keep-outs are soft because the rows
+# there end in the tap cells of the slices' edges.
+set slice_boxes [lsort -integer -index 0 [lmap name $slices {
+  set box [[$block findInst $name] getBBox]
+  list [$box xMin] [$box xMax]
+}]]
+set band [[[$block findInst [lindex $slices 0]] getBBox] yMin]
+set band_top [[[$block findInst [lindex $slices 0]] getBBox] yMax]
+set left [$core xMin]
+foreach box [concat $slice_boxes [list [list [$core xMax] [$core xMax]]]] {
+  if {[lindex $box 0] > $left} {
+    [odb::dbBlockage_create $block $left $band [lindex $box 0] $band_top] setSoft
+  }
+  set left [lindex $box 1]
+}
+puts "keep-outs: [llength [$block getBlockages]] beside the slices"

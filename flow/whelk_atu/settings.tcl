@@ -1,8 +1,8 @@
 # whelk_atu layout settings
 
 # Slice views
-# The abstract and the slow-corner timing model come from the placed slice
-# (make slice-views). The slice outline sets the die below.
+# The top's copies of the slice's abstract and timing models (make
+# slice-views). The slice outline sets the die below.
 set slice_master atu_slice
 set slice_view_dir build/whelk_atu/slice_views
 set block_lefs [list $slice_view_dir/atu_slice.lef]

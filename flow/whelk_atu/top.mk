@@ -1,30 +1,21 @@
 # whelk_atu targets
 
-# The top places the slice as a block. Its abstract and a timing model for
-# each corner come from the placed slice, one corner a session, under the
-# slice constraints less set_driving_cell, which the model would otherwise
-# count into every arc.
+# Slice views
+# The top reads its own copy of the slice's abstract and timing models, one
+# corner a file. They come from the routed slice, or from the placed one with
+# SLICE_VIEW_SOURCE=build/atu_slice/views_placed for an early start.
+SLICE_VIEW_SOURCE ?= build/atu_slice/views
 SLICE_VIEWS := $(TOP)/slice_views
-SLICE_VIEW_FILES := $(SLICE_VIEWS)/atu_slice.lef $(SLICE_VIEWS)/atu_slice_SS.lib \
-  $(SLICE_VIEWS)/atu_slice_TT.lib $(SLICE_VIEWS)/atu_slice_FF.lib
-view_env = KIT_DIR=$(KIT) VIEW_DIR=$(SLICE_VIEWS) SLICE_DB=$(SLICE)/7_place.odb \
-  VIEW_SDC=$(SLICE_VIEWS)/atu_slice.sdc CORNER=$(1)
+SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/,atu_slice.lef atu_slice_SS.lib atu_slice_TT.lib atu_slice_FF.lib)
 
-.PHONY: slice-views place-top clean-top
+.PHONY: slice-views place-top cts-top route-top eco-top finish-top flat-timing check-flat-timing-case \
+  signoff-top clean-top
 
 slice-views: $(SLICE_VIEW_FILES)
 
-$(SLICE_VIEWS)/atu_slice.sdc: constraints/atu_slice.sdc
+$(SLICE_VIEWS)/atu_slice%: $(SLICE_VIEW_SOURCE)/atu_slice%
 	mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
-
-$(SLICE_VIEWS)/atu_slice.lef $(SLICE_VIEWS)/atu_slice_SS.lib &: $(SLICE)/7_place.odb $(SLICE_VIEWS)/atu_slice.sdc \
-  flow/whelk_atu/slice_views.tcl build/kit.stamp
-	$(call view_env,SS) $(call layout,flow/whelk_atu/slice_views.tcl,$(SLICE_VIEWS)/views_SS.log)
-
-$(SLICE_VIEWS)/atu_slice_TT.lib $(SLICE_VIEWS)/atu_slice_FF.lib: $(SLICE_VIEWS)/atu_slice_%.lib: \
-  $(SLICE)/7_place.odb $(SLICE_VIEWS)/atu_slice.sdc flow/whelk_atu/slice_views.tcl build/kit.stamp
-	$(call view_env,$*) $(call layout,flow/whelk_atu/slice_views.tcl,$(SLICE_VIEWS)/views_$*.log)
+	cp $< $@
 
 # The slice stays a box in the top's synthesis, and the top's floorplan is
 # redone whenever the slice views change.
@@ -42,6 +33,95 @@ $(TOP)/7_place.png: $(TOP)/7_place.odb flow/whelk_atu/picture.tcl
 	  IMAGE_FILE=$(abspath $@) openroad -no_splash -gui -exit flow/whelk_atu/picture.tcl > $(TOP)/picture.log 2>&1
 
 place-top: $(TOP)/7_place.odb $(TOP)/7_place.groups.rpt $(TOP)/7_place.png
+
+# Clock trees
+# The top has its own tree stage, which repairs hold in scan shift too. The
+# later stages are the shared ones.
+$(TOP)/8_cts.inputs: $(TOP)/7_place.odb FORCE
+	@scripts/stamp.sh $@ $< $(call backend_inputs,whelk_atu) $(wildcard $(LAYOUT_HOOKS)/whelk_atu_*.tcl)
+
+$(TOP)/8_cts.odb: $(TOP)/8_cts.inputs
+	$(call layout_env,whelk_atu) $(call layout,flow/whelk_atu/backend/cts.tcl,$(TOP)/8_cts.log)
+	$(call layout_env,whelk_atu) $(call layout,flow/whelk_atu/backend/shift_hold.tcl,$(TOP)/8_cts_shift.log)
+
+cts-top: $(TOP)/8_cts.odb
+route-top: $(TOP)/10_route.odb
+
+# ECO
+# The top's final database always comes from its ECO stage, which trims the
+# axi tree and repairs timing on extracted wires, in both modes.
+$(TOP)/11_eco.inputs: $(TOP)/10_route.odb FORCE
+	@scripts/stamp.sh $@ $< $(call backend_inputs,whelk_atu)
+
+$(TOP)/11_eco.odb: $(TOP)/11_eco.inputs
+	$(call layout_env,whelk_atu) ECO_FROM=10_route $(call layout,flow/whelk_atu/backend/eco.tcl,$(TOP)/11_eco.log)
+	$(call layout_env,whelk_atu) ECO_FROM=11_eco SIGNOFF_MODE=shift \
+	  $(call layout,flow/whelk_atu/backend/eco.tcl,$(TOP)/11_eco_shift.log)
+
+$(TOP)/final.inputs: $(TOP)/11_eco.odb FORCE
+	@scripts/stamp.sh $@ $< flow/common/finish.tcl $(call backend_inputs,whelk_atu)
+
+$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.inputs
+	$(call layout_env,whelk_atu) FINAL_FROM=11_eco $(call layout,flow/common/finish.tcl,$(TOP)/final.log)
+
+eco-top: $(TOP)/11_eco.odb
+
+# GDS
+# The top is streamed with each slice as an empty cell, and the slice's own
+# GDS is then read over it.
+SLICE_GDS ?= build/atu_slice/final.gds
+
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE_VIEWS)/atu_slice.lef $(SLICE_GDS) flow/common/stream.py \
+  flow/whelk_atu/merge.py build/kit.stamp
+	klayout -zz -r flow/common/stream.py -rd def_file=$< -rd gds_file=$(TOP)/unmerged.gds \
+	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd lef_files="$(KIT)/lef/tech.lef $(KIT)/lef/cells_R.lef $(KIT)/lef/cells_L.lef $(KIT)/lef/fakeram_256x64.lef \
+	    $(SLICE_VIEWS)/atu_slice.lef" \
+	  -rd gds_files="$(KIT)/gds/cells_R.gds $(KIT)/gds/cells_L.gds" \
+	  -rd allow_empty="fakeram_.*|atu_slice" > $(TOP)/stream.log 2>&1 || { tail -n 20 $(TOP)/stream.log; exit 1; }
+	klayout -zz -r flow/whelk_atu/merge.py -rd top_gds=$(TOP)/unmerged.gds -rd block_gds=$(SLICE_GDS) \
+	  -rd block=atu_slice -rd gds_file=$@ >> $(TOP)/stream.log 2>&1 || { tail -n 20 $(TOP)/stream.log; exit 1; }
+	tail -n 2 $(TOP)/stream.log
+
+$(TOP)/final.png: $(TOP)/final.def flow/whelk_atu/picture.tcl
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) SLICE_LEF=$(SLICE_VIEWS)/atu_slice.lef DEF_FILE=$< ROUTED=1 \
+	  IMAGE_FILE=$(abspath $@) openroad -no_splash -gui -exit flow/whelk_atu/picture.tcl > $(TOP)/final_picture.log 2>&1
+
+finish-top: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
+
+# Flat timing
+# The top's netlist and parasitics with each slice's own under its instance,
+# one session a mode and corner.
+SLICE_FINAL ?= build/atu_slice
+FLAT_RUNS := func:SS func:FF shift:SS shift:FF
+flat_env = KIT_DIR=$(KIT) TOP=whelk_atu BLOCK_MASTER=atu_slice TOP_NETLIST=$(TOP)/final.v \
+  TOP_SPEF=$(TOP)/final.spef BLOCK_NETLIST=$(SLICE_FINAL)/final.v BLOCK_SPEF=$(SLICE_FINAL)/final.spef
+
+# $(call flat_timing,MODE,CORNER,SDC,OUT_DIR)
+# A run whose log shows an unmatched constraint or an error fails too.
+flat_timing = mkdir -p $(4) && log=$(4)/$(1)_$(2).log && \
+  { $(flat_env) MODE=$(1) CORNER=$(2) SDC_FILE=$(3) REPORT=$(4)/$(1)_$(2).rpt \
+    $(call layout,scripts/flat_timing.tcl,$$log) || echo "flat-timing: FAIL in the run" >> $$log; }
+
+flat-timing: $(TOP)/final.odb
+	@status=0; for run in $(FLAT_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  $(call flat_timing,$${mode},$${corner},constraints/whelk_atu.sdc,$(TOP)/flat); \
+	  scripts/verdict.sh flat-timing $(TOP)/flat/$${mode}_$$corner.log || status=1; \
+	done; exit $$status
+
+# The check must fail on an egress budget that no layout meets.
+check-flat-timing-case: $(TOP)/final.odb
+	@$(call flat_timing,func,SS,tests/cases/flat_timing_late_egress.sdc,$(TOP)/flat_case); \
+	! scripts/verdict.sh flat-timing $(TOP)/flat_case/func_SS.log
+
+# Sign-off
+# SIGNOFF_TOP_FLAGS can hold --only and its groups when memory is short.
+SIGNOFF_TOP_FLAGS ?=
+
+signoff-top: $(TOP)/final.def $(TOP)/final.gds
+	signoff run signoff/whelk_atu.toml -j 4 $(SIGNOFF_TOP_FLAGS) --out build/so_top > $(TOP)/signoff.log 2>&1 || true
+	tail -n 40 $(TOP)/signoff.log
 
 clean-top:
 	rm -rf $(TOP)

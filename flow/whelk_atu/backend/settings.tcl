@@ -1,0 +1,33 @@
+# whelk_atu settings from the clock tree on
+
+# Clock tree
+# BUFx12-class buffers on M5 wires, as in the slice.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set macro_clock_pin clk
+set clock_ports {core_clk axi_clk}
+# Delay buffers of the trims, of the tree's own flavor so that they follow
+# it from corner to corner. The largest size is used because its own input
+# load makes up most of each stage, and the estimate of the short wires
+# between stages, 10% low with BUFx4f, then matters less.
+set clock_delay_buffer BUFx12f_ASAP7_75t_L
+
+# Timing repair
+# Flat timing counts the port budgets from the mean of every register, the
+# slices' own included, and so reads the header inputs up to 20 ps later than
+# the top's timing on the slice model does. Repairs keep that much setup in
+# hand, also while they mend hold.
+set setup_margin 20
+set hold_margin 10
+# Scan shift gets only its true hold misses mended. A margin just under zero
+# stops the padding of ends that meet narrowly, which lands on the header
+# inputs, whose functional setup has no room for it.
+set shift_hold_margin -0.01
+
+# Global route
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
