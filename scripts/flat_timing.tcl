@@ -1,0 +1,129 @@
+# Flat timing of the top with every slice read from its own netlist
+
+set kit $::env(KIT_DIR)
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set block_master $::env(BLOCK_MASTER)
+set ::env(SIGNOFF_MODE) $mode
+
+# Design
+# One corner a session, as sign-off times it.
+set handle [open $kit/lib_$corner.list]
+foreach lib [split [string trim [read $handle]] "\n"] {
+  read_liberty $lib
+}
+close $handle
+read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(BLOCK_NETLIST)
+link_design $::env(TOP)
+
+set blocks [get_cells -filter "ref_name == $block_master" *]
+if {[llength $blocks] == 0} {
+  error "no instance of $block_master"
+}
+read_spef $::env(TOP_SPEF)
+foreach instance $blocks {
+  read_spef -path [get_full_name $instance] $::env(BLOCK_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Path groups
+# Pins of the slices are hierarchical here, and the paths run through them
+# into the slices' own registers.
+set header_in [get_ports {ing*_valid ing*_hdr[*] ing*_sideband[*] egr*_ready}]
+set header_out [get_ports {ing*_ready egr*_valid egr*_hdr[*] egr*_payload[*]}]
+if {$mode eq "func"} {
+  group_path -name header_in -from $header_in
+  group_path -name header_out -to $header_out
+  group_path -name crossbar -through [get_pins */dir_req_*]
+  group_path -name response -through [get_pins */dir_rsp_*]
+  group_path -name configuration -through [get_pins */cfg_*]
+}
+
+# Worst slack of the paths that the options select, or none
+proc worst {side args} {
+  set ends [find_timing_paths {*}$args -path_delay $side -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return none
+  }
+  format %.1f [get_property [lindex $ends 0] slack]
+}
+
+set report [open $::env(REPORT) w]
+proc line {text} {
+  global report
+  puts $report $text
+  puts $text
+}
+
+# Slack by group
+line "Flat timing, mode $mode, corner $corner"
+line [format "%-16s %10s %10s %10s" group setup hold "setup TNS"]
+set failures {}
+foreach group [lsort [sta::path_group_names]] {
+  line [format "%-16s %10s %10s" $group [worst max -path_group [list $group]] [worst min -path_group [list $group]]]
+}
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+line [format "%-16s %10.1f %10.1f %10.1f" all $setup $hold [total_negative_slack -max]]
+if {$setup < 0} {
+  lappend failures [format "setup %.1f ps" $setup]
+}
+if {$hold < 0} {
+  lappend failures [format "hold %.1f ps" $hold]
+}
+
+# Header ports of each slice
+# Slack at each port group, with the real clock on both sides: the port
+# budget counts from the mean arrival at the registers, and the slice's own
+# registers capture or launch through its tree.
+if {$mode eq "func"} {
+  line ""
+  line [format "%-14s %10s %10s" "port group" setup hold]
+  foreach port {0 1 2 3} {
+    foreach {name patterns direction} [list \
+        "ing$port in" [list ing${port}_valid ing${port}_hdr\[*\] ing${port}_sideband\[*\]] from \
+        "ing$port out" [list ing${port}_ready] to \
+        "egr$port in" [list egr${port}_ready] from \
+        "egr$port out" [list egr${port}_valid egr${port}_hdr\[*\] egr${port}_payload\[*\]] to] {
+      set ports [get_ports $patterns]
+      line [format "%-14s %10s %10s" $name [worst max -$direction $ports] [worst min -$direction $ports]]
+    }
+  }
+}
+
+# Clock arrival at the registers of each level
+# The late arrival for the slow corner and the early one for the fast.
+set property [expr {$corner eq "FF" ? "arrival_min_rise" : "arrival_max_rise"}]
+line ""
+foreach clock [all_clocks] {
+  set levels [dict create]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set level top
+    foreach instance $blocks {
+      if {[string match "[get_full_name $instance]/*" $name]} {
+        set level [get_full_name $instance]
+      }
+    }
+    dict lappend levels $level [get_property $pin $property]
+  }
+  dict for {level values} $levels {
+    line [format "%s %s: %d registers, %.0f to %.0f, mean %.0f ps" [get_full_name $clock] $level \
+      [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+}
+
+# Worst paths
+line ""
+close $report
+report_checks -path_delay max -group_path_count 3 -digits 1 >> $::env(REPORT)
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $::env(REPORT)
+
+if {[llength $failures] == 0} {
+  puts "flat-timing: PASS $mode $corner setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+} else {
+  puts "flat-timing: FAIL $mode $corner [join $failures {, }]"
+}
