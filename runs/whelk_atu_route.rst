@@ -1,0 +1,150 @@
+whelk_atu routing
+=================
+
+The top was taken from placement through its own clock tree stage, global
+and detailed route, an ECO stage on extracted wires and the finish, then
+streamed with the slice's GDS merged in. Every run here used the slice as
+routed at its 119.286 x 115.02 um outline (20 windows). The last runs read a
+copy of the slice's views, netlist, SPEF and GDS taken from the slice build
+at that time, whose LEF and timing models are identical to the slice's
+current ones.
+
+.. image:: whelk_atu_routed.png
+   :width: 600
+
+Clock trees
+-----------
+
+The tree builder takes the slices' own insertion from their timing model
+(its clock tree paths), so it delivers the slice clock pins about 200 ps ahead
+of the top's registers without help. Two trims follow, each a chain of BUFx12f
+delay buffers added one at a time until the gap at SS is under half a stage:
+
+- axi_clk, whose tree of 101 registers at the west pins ends about 350 ps
+  ahead of core_clk, gets 21 buffers at its root.
+- Each slice pin gets two or three buffers, because the builder aims the pin
+  at the latest register inside and leaves the mean 20 to 40 ps early.
+
+On extracted wires the long core tree reads about 8% faster than its estimate
+and the short delay chain does not, so axi_clk came out 20 to 80 ps late. The
+ECO stage measures the gap again on extracted wires and takes buffers off the
+axi chain (one in the last run). Arrivals on extracted wires, late at SS and
+early at FF (ps), before the ECO:
+
+==============================  =========  =========
+Registers                       SS         FF
+==============================  =========  =========
+top, core_clk (2,512)           461 - 487  240 - 253
+top, axi_clk (101)              501 - 504  259 - 263
+inside each slice, flat run     490 - 527  264 - 292
+directory banks                 474 - 479  248 - 249
+==============================  =========  =========
+
+Sign-off counts only the top's own registers: latency 458 ps, skew 21 ps,
+port skew 9 ps, clock slew 37 ps.
+
+Causes and fixes
+----------------
+
+In the table of runs, run a is the first global route, run b the route with
+the keep-outs and the router's crosstalk buffering, run c the flow as
+committed, and run d its sign-off.
+
+*Overflow in the west strip.* The first global route stopped with 804 tracks
+of overflow, almost all of it upright in the 6 um strip between the die edge
+and slice 0. The placer had put 272 register port cells there, and their
+wires climbed to the north strip. Soft keep-outs over the strips beside and
+between the slices cleared it::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+*Buffering against crosstalk.* The router's repair after global route then
+added 6,546 buffers on 5,513 nets "into or over blocks that need sharper
+edges", and setup fell from -11.7 to -436.7 ps. No limit asks for this, so a
+hook of the layout tool turns those cures off for the top (see the tool
+notes). The same repair then added 14 buffers.
+
+*Reset removal in scan shift.* The flow repaired functional mode only. Flat
+timing in shift mode failed by 117 ps at SS on the removal checks of the
+reset synchronizers, whose reset port paths are a single buffer. The tree
+stage now repairs hold in shift mode in a session of its own and keeps those
+cells from later repairs (44 to 121 cells). The first attempt padded every
+narrow hold end too, which put buffers on the header inputs and cost 18 ps
+of functional setup, so shift mode now mends only true misses.
+
+*Header inputs in flat timing.* Flat timing counts the port budgets from the
+mean of every register, the slices' included, and read egr2_ready 9 ps short
+where the top alone read +12 ps. The path is a port buffer and one hold
+buffer::
+
+    720.0 1221.4 ^ input external delay
+     31.5 1280.5 ^ input5/Y (BUFx6f_ASAP7_75t_L)
+     32.5 1313.0 ^ hold10066/Y (BUFx2_ASAP7_75t_R)
+    ...
+          -9.0   slack (VIOLATED)
+
+Repairs now keep 20 ps of setup in hand, also while mending hold.
+
+Figures
+-------
+
+Timing of the flow at SS (setup) and FF (hold), on the slice model:
+
+=============================  ========  ========  =========  ============
+Stage                          WNS (ps)  TNS (ps)  Hold (ps)  Time
+=============================  ========  ========  =========  ============
+7_place (ideal clocks)         +60.7     0         +31.1      40 s
+8_cts after repair             +12.2     0         +10.0      30 s
+9_global_route before repair   -77.2     -1,064    -16.6
+9_global_route after repair    -8.7      -13.5     +1.1       25 s
+10_route, extracted            +33.0     0         -3.0       20 s
+final, after ECO, extracted    +23.6     0         +6.9       40 s, 12 s
+=============================  ========  ========  =========  ============
+
+Global route ended with 986 tracks of overflow on 859 gcell edges and none
+short of tracks. The detailed route had no violations, 447,178 um of wire and
+183,035 vias. The top holds 14,846 standard cells (2,061 um2), of them 2,285
+hold buffers, 203 clock buffers and 29 delay buffers, in a die of 525.80 x
+178.74 um at 65%. The GDS merge takes about a minute and flat timing 50 s for
+its four runs.
+
+Flat timing (the top's and every slice's netlist and SPEF, top constraints):
+
+=======  ======  =========  ========  ==========================
+Mode     Corner  Setup      Hold      Tightest
+=======  ======  =========  ========  ==========================
+func     SS      +3.9 ps    +33.0 ps  header_in (ing3 in +1.0)
+func     FF      +179.1 ps  +8.7 ps   header_in hold
+shift    SS      +5.0 ns    +33.0 ps
+shift    FF      +5.5 ns    +8.7 ps
+=======  ======  =========  ========  ==========================
+
+Header port groups at SS, worst of the four ports: ingress inputs +1.0 ps,
+ingress ready +39.0 ps, egress ready +13.6 ps, egress outputs +54.0 ps.
+
+Sign-off
+--------
+
+The whole run took 68 minutes with -j 4 and gave SIGNOFF FAIL with 26 checks
+passed. Setup +21.5 ps (func SS), hold +6.7 ps (shift FF), DRC and router
+clean, LVS, IR drop 0.61%, power 22.8 mW. The four failures are not in the
+layout:
+
+=========  ================================================================
+Check      Cause
+=========  ================================================================
+structure  s_axil_araddr[1:0] and s_axil_awaddr[1:0] are unread and not
+           listed under [[allow]]
+crossings  core_rst_n is traced into the slices' core_rst_n pins, which are
+           no flip-flops at the top
+levels     no run of the slice's own has judged this GDS (the slice's last
+           recorded run failed gatesim)
+record     runs/signoff.csv has no row for whelk_atu yet
+=========  ================================================================
+
+Not checked
+-----------
+
+Hold after the ECO rests on 2,285 hold buffers, many of them padding that the
+router adds to ends that meet narrowly. The ECO's repair runs on the extracted
+wires of unchanged nets and estimates for the changed ones.
