@@ -29,7 +29,7 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 `atu_slice routing`_                final          -1.5      -1.8      +9.2       0         0      119.29 x 115.02 um
 `atu_slice sign-off`_ (3)           sign-off       +4.6      0         +8.6       0         0      119.29 x 115.02 um, 54.9%
 `whelk_atu routing`_ (a)            global route   n/a       n/a       n/a        804       n/a    525.80 x 178.74 um, 65%
-`whelk_atu routing`_ (b)            final          -436.7    -19650    +2.0       1214      0      525.80 x 178.74 um, 65%
+`whelk_atu routing`_ (b)            global route   -436.7    -19650    +4.3       1214      0      525.80 x 178.74 um, 65%
 `whelk_atu routing`_ (c)            final          +23.6     0         +6.9       986       0      525.80 x 178.74 um, 65%
 `whelk_atu routing`_ (d)            sign-off       +21.5     0         +6.7       986       0      525.80 x 178.74 um, 65%
 ==================================  =============  ========  ========  =========  ========  =====  ===========================
