@@ -11,25 +11,31 @@ module whelk_atu_tb;
   localparam int AXI_TIMEOUT = 4000;
   localparam int PROGRESS_TIMEOUT = 4000;
 
+  // First edges at which outputs are judged. At power-up the outputs of a domain
+  // are unknown until the third edge of its clock with the reset held (core edge 3,
+  // axi edge 3 at core edge 5), so the bench samples nothing before the edge after.
+  localparam longint CORE_SETTLED = 4;
+  localparam longint AXI_SETTLED = 7;
+
   // Clocks and resets
 
-  logic core_clk;
-  logic axi_clk;
-  logic core_rst_n;
-  logic axi_rst_n;
+  logic core_clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
   real period_ns;
   real drive_delay;
   int high_ps;
   int low_ps;
-  longint cycle;
+  longint cycle = 0;
 
   // edges are counted by cycle; a reset that falls between edges k and k+1 has fall edge k
-  bit core_low;
-  longint core_fall;
-  longint core_rise;
-  bit axi_low;
-  longint axi_fall;
-  longint axi_rise;
+  bit core_low = 1'b1;
+  longint core_fall = 0;
+  longint core_rise = -100;
+  bit axi_low = 1'b1;
+  longint axi_fall = 0;
+  longint axi_rise = -100;
 
   // Ports
 
@@ -150,8 +156,8 @@ module whelk_atu_tb;
   stimulus stim;
   string test_name;
   int seed;
-  bit trace;
-  bit finished;
+  bit trace = 1'b0;
+  bit finished = 1'b0;
 
   typedef struct packed {
     bit [127:0] hdr;
@@ -163,13 +169,13 @@ module whelk_atu_tb;
   item_t next_item [4];
   bit has_next [4];
   int wait_left [4];
-  bit timed_phase;
+  bit timed_phase = 1'b0;
   bit paused_strict [4];
   longint accept_count [4];
   longint last_accept [4];
 
   int ready_percent [4];
-  bit ready_at_negedge;
+  bit ready_at_negedge = 1'b0;
   bit valid_seen [4];
   longint valid_since [4];
   bit previous_valid [4];
@@ -177,17 +183,17 @@ module whelk_atu_tb;
   logic [127:0] previous_hdr [4];
   logic [23:0] previous_payload [4];
   longint egress_count [4];
-  longint last_egress;
-  int latency_max;
-  bit latency_exact;
+  longint last_egress = 0;
+  int latency_max = 0;
+  bit latency_exact = 1'b1;
 
-  bit write_outstanding;
-  bit read_outstanding;
-  bit axi_abort;
-  bit orphan_commit;
-  bit [15:0] inflight_addr;
-  bit inflight_commit;
-  longint cycle_limit;
+  bit write_outstanding = 1'b0;
+  bit read_outstanding = 1'b0;
+  bit axi_abort = 1'b0;
+  bit orphan_commit = 1'b0;
+  bit [15:0] inflight_addr = '0;
+  bit inflight_commit = 1'b0;
+  longint cycle_limit = 400000;
 
   // Failure and finish
 
@@ -283,9 +289,6 @@ module whelk_atu_tb;
 
   initial begin
     string text;
-    core_clk = 1'b0;
-    axi_clk = 1'b0;
-    cycle = 0;
     period_ns = 1.111;
     if ($value$plusargs("period_ns=%s", text)) begin
       period_ns = text.atoreal();
@@ -370,7 +373,7 @@ module whelk_atu_tb;
   for (genvar p = 0; p < 4; p++) begin : g_ingress
     always @(posedge core_clk) begin
       automatic bit transfer = (ing_valid[p] === 1'b1) && (ing_ready[p] === 1'b1);
-      if (cycle > 3 && !core_reset_maybe(cycle) && $isunknown(ing_ready[p])) begin
+      if (cycle >= CORE_SETTLED && !core_reset_maybe(cycle) && $isunknown(ing_ready[p])) begin
         fail($sformatf("ing%0d_ready is unknown", p));
       end
       if (transfer) begin
@@ -418,46 +421,54 @@ module whelk_atu_tb;
     always @(posedge core_clk) begin
       expected_piece head;
       int latency;
-      if (cycle > 3 && egr_valid[p] !== 1'b0 && egr_valid[p] !== 1'b1) begin
-        fail($sformatf("egr%0d_valid is unknown", p));
-      end
-      if (egr_valid[p] === 1'b1) begin
-        if (egress_forbidden(cycle)) begin
-          fail($sformatf("egr%0d_valid high while the core is in reset", p));
+      head = null;
+      latency = 0;
+      if (cycle < CORE_SETTLED) begin
+        previous_valid[p] = 1'b0;
+        previous_taken[p] = 1'b0;
+        egr_ready_next[p] = 1'b0;
+      end else begin
+        if (egr_valid[p] !== 1'b0 && egr_valid[p] !== 1'b1) begin
+          fail($sformatf("egr%0d_valid is unknown", p));
         end
-        if (!valid_seen[p]) begin
-          valid_seen[p] = 1'b1;
-          valid_since[p] = cycle;
+        if (egr_valid[p] === 1'b1) begin
+          if (egress_forbidden(cycle)) begin
+            fail($sformatf("egr%0d_valid high while the core is in reset", p));
+          end
+          if (!valid_seen[p]) begin
+            valid_seen[p] = 1'b1;
+            valid_since[p] = cycle;
+          end
         end
-      end
 
-      // valid and data hold until the transfer
-      if (previous_valid[p] && !previous_taken[p] && !core_reset_maybe(cycle)) begin
-        if (egr_valid[p] !== 1'b1 || egr_hdr[p] !== previous_hdr[p] || egr_payload[p] !== previous_payload[p]) begin
-          fail($sformatf("egress %0d dropped or changed a piece before its transfer", p));
+        // valid and data hold until the transfer
+        if (previous_valid[p] && !previous_taken[p] && !core_reset_maybe(cycle)) begin
+          if (egr_valid[p] !== 1'b1 || egr_hdr[p] !== previous_hdr[p] || egr_payload[p] !== previous_payload[p]) begin
+            fail($sformatf("egress %0d dropped or changed a piece before its transfer", p));
+          end
         end
-      end
 
-      if (egr_valid[p] === 1'b1 && egr_ready[p] === 1'b1) begin
-        if (trace) $display("%0d egr%0d %h %h", cycle, p, egr_hdr[p], egr_payload[p]);
-        if (!board.check(p, egr_hdr[p], egr_payload[p], head)) begin
-          fail(board.failure);
-        end else if (head.timed) begin
-          latency = int'(valid_since[p] - head.accept_cycle);
-          if (latency > latency_max) latency_max = latency;
-          if (latency != 10 + head.index) latency_exact = 1'b0;
+        if (egr_valid[p] === 1'b1 && egr_ready[p] === 1'b1) begin
+          if (trace) $display("%0d egr%0d %h %h", cycle, p, egr_hdr[p], egr_payload[p]);
+          if (!board.check(p, egr_hdr[p], egr_payload[p], head)) begin
+            fail(board.failure);
+          end else if (head.timed) begin
+            latency = int'(valid_since[p] - head.accept_cycle);
+            if (latency > latency_max) latency_max = latency;
+            if (latency != 10 + head.index) latency_exact = 1'b0;
+          end
+          valid_seen[p] = 1'b0;
+          egress_count[p]++;
+          last_egress = cycle;
         end
-        valid_seen[p] = 1'b0;
-        egress_count[p]++;
-        last_egress = cycle;
-      end
 
-      previous_valid[p] = (egr_valid[p] === 1'b1);
-      previous_taken[p] = (egr_valid[p] === 1'b1 && egr_ready[p] === 1'b1);
-      previous_hdr[p] = egr_hdr[p];
-      previous_payload[p] = egr_payload[p];
-      if (!ready_at_negedge) begin
-        egr_ready_next[p] = choose_ready(p);
+        previous_valid[p] = (egr_valid[p] === 1'b1);
+        previous_taken[p] = (egr_valid[p] === 1'b1 && egr_ready[p] === 1'b1);
+        previous_hdr[p] = egr_hdr[p];
+        previous_payload[p] = egr_payload[p];
+        if (!ready_at_negedge) begin
+          egr_ready_next[p] = choose_ready(p);
+        end
       end
     end
   end
@@ -493,7 +504,7 @@ module whelk_atu_tb;
   // response without a command, and outputs low while the front end is in reset
 
   always @(posedge axi_clk) begin
-    if (cycle > 6 && !axi_reset_maybe(cycle) && !core_reset_maybe(cycle)) begin
+    if (cycle >= AXI_SETTLED && !axi_reset_maybe(cycle) && !core_reset_maybe(cycle)) begin
       if ($isunknown({awready, wready, arready, bvalid, rvalid, irq, err_log_valid, err_uncorrectable})) begin
         fail("AXI or interrupt output unknown");
       end
@@ -506,13 +517,13 @@ module whelk_atu_tb;
         fail("AXI handshake while the register port is in reset");
       end
     end
-    if (axi_outputs_low(cycle) && (irq !== 1'b0 || err_log_valid !== 1'b0 || err_uncorrectable !== 1'b0)) begin
+    if (cycle >= AXI_SETTLED && axi_outputs_low(cycle) && (irq !== 1'b0 || err_log_valid !== 1'b0 || err_uncorrectable !== 1'b0)) begin
       fail("irq or err outputs not low while the register port is in reset");
     end
   end
 
   always @(negedge axi_clk) begin
-    if (!axi_reset_maybe(cycle) && cycle > 6) begin
+    if (cycle >= AXI_SETTLED && !axi_reset_maybe(cycle)) begin
       if (bvalid === 1'b1 && !write_outstanding) fail("B response without a write");
       if (rvalid === 1'b1 && !read_outstanding) fail("R response without a read");
     end
@@ -520,12 +531,12 @@ module whelk_atu_tb;
 
   // AXI master, one command at a time
 
-  bit [1:0] command_expected;
-  bit [31:0] command_data;
-  bit [31:0] command_mask;
-  bit command_modelled;
-  bit command_cut;
-  longint command_accept;
+  bit [1:0] command_expected = '0;
+  bit [31:0] command_data = '0;
+  bit [31:0] command_mask = '0;
+  bit command_modelled = 1'b0;
+  bit command_cut = 1'b0;
+  longint command_accept = 0;
 
   // A command taken while the core is in reset gets SLVERR. One in progress
   // when the core clears gets SLVERR unless its response was already presented;
@@ -624,10 +635,10 @@ module whelk_atu_tb;
   } command_t;
 
   command_t command_queue [$];
-  longint commands_issued;
-  longint commands_done;
-  logic [1:0] last_resp;
-  logic [31:0] last_read_data;
+  longint commands_issued = 0;
+  longint commands_done = 0;
+  logic [1:0] last_resp = '0;
+  logic [31:0] last_read_data = '0;
 
   task automatic serve_write(input command_t command, output logic [1:0] resp);
     bit aw_done;
@@ -822,10 +833,6 @@ module whelk_atu_tb;
     command_t command;
     logic [1:0] resp;
     logic [31:0] data;
-    commands_issued = 0;
-    commands_done = 0;
-    last_resp = '0;
-    last_read_data = '0;
     forever begin
       wait (command_queue.size() > 0);
       command = command_queue[0];
@@ -1005,9 +1012,9 @@ module whelk_atu_tb;
   endtask
 
   // Keeps every port's ingress queue filled while the run changes tables
-  bit feeding;
-  int feed_other;
-  int feed_atomic;
+  bit feeding = 1'b0;
+  int feed_other = 0;
+  int feed_atomic = 0;
 
   task automatic feed_start();
     feeding = 1'b1;
@@ -2153,7 +2160,6 @@ module whelk_atu_tb;
   // Main
 
   initial begin
-    finished = 1'b0;
     seed = 1;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
@@ -2187,24 +2193,6 @@ module whelk_atu_tb;
       previous_payload[p] = '0;
       egress_count[p] = 0;
     end
-    ready_at_negedge = 1'b0;
-    timed_phase = 1'b0;
-    last_egress = 0;
-    latency_max = 0;
-    latency_exact = 1'b1;
-    write_outstanding = 1'b0;
-    read_outstanding = 1'b0;
-    axi_abort = 1'b0;
-    orphan_commit = 1'b0;
-    inflight_addr = '0;
-    inflight_commit = 1'b0;
-    cycle_limit = 400000;
-    command_expected = '0;
-    command_data = '0;
-    command_mask = '0;
-    command_modelled = 1'b0;
-    command_cut = 1'b0;
-    command_accept = 0;
     awaddr = '0;
     awvalid = 1'b0;
     wdata = '0;
@@ -2225,14 +2213,6 @@ module whelk_atu_tb;
     rready_next = 1'b1;
 
     // both resets from time zero
-    core_rst_n = 1'b0;
-    axi_rst_n = 1'b0;
-    core_low = 1'b1;
-    axi_low = 1'b1;
-    core_fall = 0;
-    axi_fall = 0;
-    core_rise = -100;
-    axi_rise = -100;
     repeat (10) @(posedge core_clk);
     #(period_ns / 3.0);
     core_reset_rise();
