@@ -39,6 +39,12 @@ gds = "build/atu_slice/final.gds"
 report = "build/so_slice/report.json"
 lib = { slow = "build/atu_slice/views/atu_slice_SS.lib", typical = "build/atu_slice/views/atu_slice_TT.lib", fast = "build/atu_slice/views/atu_slice_FF.lib" }
 
+# The register port ignores the byte address within a word.
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[1]", "s_axil_awaddr[0]", "s_axil_araddr[1]", "s_axil_araddr[0]"]
+reason = "registers are 32 bits wide, so address bits 1 and 0 select nothing"
+
 # resets
 [[crossing]]
 scheme = "reset"
