@@ -116,7 +116,7 @@ signoff-early-top: $(TOP)/1_synth.v
 	signoff run signoff/whelk_atu.toml --early $(TOP)/1_synth.v
 
 signoff-quick-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out build/ci/signoff_$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_$*
 
 # Continuous integration
 # Every check runs, each prints one line, and any failure fails the run.
@@ -142,3 +142,11 @@ clean-slice:
 
 # Top level
 include flow/whelk_atu/top.mk
+
+# Every level to GDS and its sign-off run, then the project's own checks
+signoff:
+	$(MAKE) signoff-slice
+	$(MAKE) eco-slice
+	$(MAKE) signoff-top
+	$(MAKE) flat-timing checks CHECK_STAGE=7_place
+.PHONY: signoff
