@@ -2212,7 +2212,7 @@ module whelk_atu_tb;
     arvalid_next = 1'b0;
     rready_next = 1'b1;
 
-    // both resets from time zero
+    // both resets held low from time zero for ten core edges
     repeat (10) @(posedge core_clk);
     #(period_ns / 3.0);
     core_reset_rise();
