@@ -1267,6 +1267,142 @@ module whelk_atu_tb;
     enable = chance(90);
   endtask
 
+  // A probe of one DW at a granule, sent once its directory word and leaf entry exist
+  task automatic window_probe(input int slice, input bit [41:0] granule, input bit [15:0] sideband,
+                              inout item_t probes [$]);
+    item_t item;
+    bit [63:0] addr;
+    addr = {12'b0, granule, 8'(rnd()), 2'b00};
+    ensure_mapped(slice, addr, sideband);
+    item.hdr = memory_hdr(chance(50) ? KIND_MRD : KIND_MWR, addr[63:32] != 0 || chance(30), addr, 1);
+    item.sideband = sideband;
+    item.gap = '0;
+    probes.push_back(item);
+  endtask
+
+  task automatic send_probes(input int slice, input item_t probes [$]);
+    axi_sync();
+    foreach (probes[i]) ing_items[slice].push_back(probes[i]);
+  endtask
+
+  // Every tag bit of every window: disjoint windows of four granules, first with
+  // the full mask, where one flipped sideband bit must miss, then with a random
+  // mask, where flipping every unmasked bit must still hit
+  task automatic window_tags();
+    bit [41:0] base;
+    bit [15:0] tag [4][WINDOWS];
+    bit [15:0] mask [4][WINDOWS];
+    item_t probes [$];
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int w = 0; w < WINDOWS; w++) begin
+          base = 42'h50000 + 42'(s * 42'h1000) + 42'(w * 42'h10);
+          tag[s][w] = 16'(rnd());
+          mask[s][w] = (round == 0) ? 16'hFFFF : 16'(rnd());
+          program_window(s, w, base, base + 3, tag[s][w], mask[s][w], 4'd9, 12'd0, 1'b1);
+        end
+      end
+      axi_sync();
+      for (int s = 0; s < 4; s++) begin
+        probes.delete();
+        for (int w = 0; w < WINDOWS; w++) begin
+          base = 42'h50000 + 42'(s * 42'h1000) + 42'(w * 42'h10);
+          window_probe(s, base + 42'(rnd_range(0, 3)), tag[s][w] ^ ~mask[s][w], probes);
+          for (int b = 0; b < 16; b++) begin
+            if (mask[s][w][b]) window_probe(s, base + 42'(rnd_range(0, 3)), tag[s][w] ^ 16'(1 << b), probes);
+          end
+        end
+        send_probes(s, probes);
+      end
+      wait_quiet();
+      check_rest(1'b1);
+    end
+  endtask
+
+  // Size order: eight nested windows of distinct sizes and an overlapping pair of
+  // equal size, committed in random order. At the edges of each nested window every
+  // larger one also hits, so a wrong order bit between any two changes the winner.
+  task automatic window_order(input int slice, input int round);
+    int picked [WINDOWS];
+    int swap;
+    int other;
+    int level;
+    int commit [10];
+    bit [41:0] center;
+    bit [41:0] below;
+    bit [41:0] above;
+    bit [41:0] size;
+    bit [41:0] base [10];
+    bit [41:0] limit [10];
+    item_t probes [$];
+
+    // ten windows picked at random, the last window in round 0 and window 0 in round 1
+    for (int i = 0; i < WINDOWS; i++) picked[i] = i;
+    for (int i = WINDOWS - 1; i > 0; i--) begin
+      other = rnd_range(0, i);
+      swap = picked[i];
+      picked[i] = picked[other];
+      picked[other] = swap;
+    end
+    for (int i = 0; i < WINDOWS; i++) begin
+      if ((round == 0 && picked[i] == WINDOWS - 1) || (round == 1 && picked[i] == 0)) begin
+        other = rnd_range(0, 9);
+        picked[i] = picked[other];
+        picked[other] = (round == 0) ? WINDOWS - 1 : 0;
+      end
+    end
+
+    // nested windows from the inside out; in rounds 1 and 2 the outermost one
+    // is far larger, so that the high bits of the sizes decide
+    center = 42'h70000 + 42'(slice * 42'h1000) + 42'(round * 42'h200);
+    below = 0;
+    above = 0;
+    for (int k = 0; k < 8; k++) begin
+      below += 42'(rnd_range(k == 0 ? 0 : 1, 3));
+      above += 42'(rnd_range(1, 3));
+      base[k] = center - below;
+      limit[k] = center + above;
+    end
+    if (round == 1) limit[7] = center + 42'h2_0000_0000;
+    if (round == 2) begin
+      base[7] = '0;
+      limit[7] = '1;
+    end
+    size = 42'(rnd_range(3, 12));
+    base[8] = center + 42'h100;
+    base[9] = base[8] + 42'(rnd_range(1, 3));
+    limit[8] = base[8] + size;
+    limit[9] = base[9] + size;
+
+    // commit in random order
+    for (int i = 0; i < 10; i++) commit[i] = i;
+    for (int i = 9; i > 0; i--) begin
+      other = rnd_range(0, i);
+      swap = commit[i];
+      commit[i] = commit[other];
+      commit[other] = swap;
+    end
+    foreach (commit[i]) begin
+      level = commit[i];
+      program_window(slice, picked[level], base[level], limit[level], 16'(rnd()), 16'h0, 4'(picked[level]),
+                     (picked[level] >= 16) ? 12'd64 : 12'd0, 1'b1);
+    end
+    axi_sync();
+
+    // each window's own edges and the granules just outside them
+    probes.delete();
+    for (int k = 0; k < 8; k++) begin
+      window_probe(slice, base[k], 16'(rnd()), probes);
+      window_probe(slice, limit[k], 16'(rnd()), probes);
+      window_probe(slice, base[k] - 1, 16'(rnd()), probes);
+      window_probe(slice, limit[k] + 1, 16'(rnd()), probes);
+    end
+    for (bit [41:0] g = base[8] - 1; g <= limit[9] + 1; g++) begin
+      window_probe(slice, g, 16'(rnd()), probes);
+    end
+    send_probes(slice, probes);
+  endtask
+
   task automatic run_windows();
     bit [41:0] base;
     bit [41:0] limit;
@@ -1278,6 +1414,7 @@ module whelk_atu_tb;
     bit [41:0] points [7];
     bit [63:0] addr;
     bit [15:0] sideband;
+    bit [19:0] fields;
     item_t probes [$];
     item_t item;
 
@@ -1330,6 +1467,22 @@ module whelk_atu_tb;
       end
     end
     check_rest(1'b1);
+
+    // directory words of domains 0 to 15, regions 0 and 1, valid for every slice
+    for (int d = 0; d < 16; d++) begin
+      for (int r = 0; r < 2; r++) begin
+        for (int s = 0; s < 4; s++) fields[5 * s +: 5] = {1'b1, 4'(rnd())};
+        write_dir(64 * d + r, fields);
+      end
+    end
+
+    // every tag bit, then the size order in three rounds
+    window_tags();
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < 4; s++) window_order(s, round);
+      wait_quiet();
+      check_rest(1'b1);
+    end
   endtask
 
   // Commits of windows, directory words and leaf entries under traffic
@@ -1469,6 +1622,56 @@ module whelk_atu_tb;
     check_rest(1'b1);
   endtask
 
+  // A single-bit error in every stored bit of both tables, on every slice and in
+  // every directory bank. Windows 4 to 7 of each slice reach domains 12 to 15,
+  // regions 0 to 27, whose words name leaf block 7 for every slice.
+  task automatic every_bit_error();
+    bit [41:0] base [4][4];
+    int index;
+    int slice;
+    bit [41:0] granule;
+
+    // leaf entries of block 7, bit j injected into entry j
+    for (int s = 0; s < 4; s++) begin
+      for (int q = 0; q < 4; q++) begin
+        base[s][q] = 42'h200000 + 42'(s * 42'h10000) + 42'(q * 42'h1000);
+        program_window(s, 4 + q, base[s][q], base[s][q] + 42'h6FF, 16'h0, 16'h0, 4'(12 + q), 12'd0, 1'b1);
+      end
+      for (int j = 0; j < 54; j++) begin
+        arm_injection(64'h1 << ((j < 53) ? j : 63));
+        write_leaf(s, 64 * 7 + j, random_target(), 1'b1, 1'b1, 1'b1);
+      end
+    end
+
+    // 28 directory words per bank, word k of a bank with bit k injected
+    for (int q = 0; q < 4; q++) begin
+      for (int r = 0; r < 28; r++) begin
+        index = 7 * q + r / 4;
+        arm_injection(64'h1 << ((index < 27) ? index : 63));
+        write_dir(64 * (12 + q) + r, {4{5'h17}});
+      end
+    end
+    axi_sync();
+
+    // a lookup of every entry, and of every word by the slice whose field holds the bit
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < 54; j++) begin
+        send(s, memory_hdr(chance(50) ? KIND_MRD : KIND_MWR, chance(30), {12'b0, base[s][0] + 42'(j), 8'(rnd()), 2'b00},
+                           1), 16'h0, 0);
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      for (int r = 0; r < 28; r++) begin
+        index = 7 * q + r / 4;
+        slice = (index < 20) ? index / 5 : rnd_range(0, 3);
+        granule = base[slice][q] + 42'(64 * r + rnd_range(0, 53));
+        send(slice, memory_hdr(KIND_MRD, chance(30), {12'b0, granule, 8'(rnd()), 2'b00}, 1), 16'h0, 0);
+      end
+    end
+    wait_quiet();
+    check_rest(1'b1);
+  endtask
+
   task automatic run_errors();
     bit [63:0] home;
     bit [63:0] spot;
@@ -1548,6 +1751,7 @@ module whelk_atu_tb;
       wait_quiet();
       check_rest(1'b1);
     end
+    every_bit_error();
     arm_injection(64'h0);
     wr(REG_INJECT_CTRL, 32'h0);
     write_dir(512, {15'b0, 1'b1, 4'd6});
