@@ -46,6 +46,15 @@ names = ["s_axil_awaddr[1]", "s_axil_awaddr[0]", "s_axil_araddr[1]", "s_axil_ara
 reason = "registers are 32 bits wide, so address bits 1 and 0 select nothing"
 
 # resets
+# The slices take the synchronized core reset as a synchronous input and
+# register it on core_clk; the slice's own run judges what lies behind the pin.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_slice0.core_rst_n", "u_slice1.core_rst_n", "u_slice2.core_rst_n", "u_slice3.core_rst_n"]
+modes = ["func"]
+reason = "output of u_core_reset_sync, synchronous to core_clk; each slice registers it in its first flop"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
