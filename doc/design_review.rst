@@ -134,10 +134,12 @@ A second review, of the plan together with the interface specification, found fo
        clock arrival at the registers, and the egress registers sit inside the slice behind its
        own tree, so egress data leaves one slice insertion late.
      - high
-     - The slice's internal insertion is budgeted, and the top's tree delivers the slices' clock
-       pins early by that amount. This is not built yet. If the check fails, the egress
-       registers move to the top at the north edge and use the spare latency stage.
-     - flat timing run after the top's clock tree
+     - The top's tree delivers the slices' clock pins early by the slice's own insertion, about
+       200 ps. Flat timing with the top's and every slice's netlist and parasitics meets
+       the header budgets (egress outputs +54.0 ps, ingress inputs +1.0 ps at SS), so the egress
+       registers stay in the slice.
+     - flat timing of the top at SS and FF in both modes (the top's routing run), and the
+       flat timing check's bad case with a late egress budget
    * - 14
      - Under continuous traffic a slice never drains, so software cannot change its directory
        words and leaf entries safely.

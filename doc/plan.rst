@@ -24,8 +24,8 @@ Unit                   Level  Contents
 =====================  =====  ===============================================================
 Input and splitter     slice  Input register and one-entry skid register, piece generator
                               with its remainder register.
-Window match           slice  NUM_WINDOWS base-limit windows with tag and mask, the size
-                              order between them, and the commit engine.
+Window match           slice  NUM_WINDOWS (20) base-limit windows with tag and mask, the
+                              size order between them, and the commit engine.
 Directory client       slice  Request queue with its credit counter, response register.
 Leaf table             slice  Four 256x64 SRAM banks (1,024 entries), SEC-DED check.
 Rewrite and egress     slice  Header rewrite, permission check, four-entry output queue and
@@ -67,9 +67,10 @@ Stage  Name       Level  Work
 
 The latency follows directly. The egress register drives egr_valid from E9, and the receiver
 samples it high at E10, so a single piece on an idle port takes 10 cycles. The splitter issues
-piece i of a request i cycles after the first, so the fourth piece of an aligned 4 KB read
-arrives at cycle 13. The limit is 14 cycles, which leaves one spare stage. A stage added later
-for timing (on the crossbar wires, for example) has to be paid for by removing another one.
+piece i of a request i cycles after the first, so the fourth piece of an aligned 4 KB read arrives
+at cycle 13, as the testbench's workload run measures. The limit is 14 cycles, which leaves one
+spare stage. A stage added later for timing (on the crossbar wires, for example) has to be paid
+for by removing another one.
 
 No stall travels combinationally through more than one stage. The splitter issues only while the
 request queue in front of the crossbar has a credit, and match and select never stall. The
@@ -132,63 +133,83 @@ atu_slice  8       scan_in[8p+7:8p]   8,000 flops per slice
 whelk_atu  4       scan_in[35:32]     4,000 flops, at least one chain on axi_clk
 =========  ======  =================  ===========================================
 
-We estimate about 5,500 flops per slice at 16 windows (2,500 of them window state and 1,300 in
-the eight in-flight contexts) and about 6,800 at 24 windows, so the slice chains stay below 850
-flops. The top's own logic holds an estimated 2,500 flops, most of them in the configuration bus
-registers beside each slice and in the directory's queues and holding registers. With one chain
-on axi_clk, the other three take at most 3,000 core_clk flops, so the top has less room than the
-slice. The flop counts per level come from the first synthesis run and will replace these
-estimates here.
+We estimated about 5,500 flops per slice at 16 windows and 6,800 at 24. The slice's first
+placement found 5,854 registers at 16 windows (5,870 scan flops after the swap) and 7,646 at 21
+windows. No run record gives the count at 20 windows, but the scan shift check reads eight slice
+chains of at most 817 flops, which leaves each chain about 18% of its room.
+
+The top's first placement found 2,604 registers in the top's own logic, against our estimate of
+2,500, most of them in the configuration bus registers beside each slice and in the directory's
+queues and holding registers. The stitch put 833, 834 and 834 flops on the three core_clk chains
+and 99 on the axi_clk chain. With one chain on axi_clk the top has less room than the slice, but
+it still keeps about 17% of it.
 
 Floorplan
 ---------
 
-The top is about 490 by 170 um, close to 3:1. The slices stand in a row along the south edge,
-with the directory banks and the register port in a strip along the north edge. Sketch of the
-top (not to scale, in um)::
+The top die is 525.80 by 178.74 um (the top's routing run), about 2.9:1. The slices stand in a row
+along the south edge, with the directory banks and the register port in a strip along the north
+edge. Sketch of the top (not to scale, in um)::
 
-          x=0                                                                     x=490
-   y=170  +---------------------------------------------------------------------+
-          |    egr0_*            egr1_*            egr2_*            egr3_*      |  north, M5
-          | +-------+     +--+            +--+            +--+            +--+  |
-   west   | | AXI   |     |D0| arb        |D1| arb        |D2| arb        |D3|  |
-   M4     | | regs  |     +--+ ECC        +--+ ECC        +--+ ECC        +--+  |
-          | | log   |  crossbar, configuration bus, egress buffers            |
-   y=109  | +-------+                                                           |
-          |  +-----------+ 12 +-----------+ 12 +-----------+ 12 +-----------+   |
-          |  | slice 0   |    | slice 1   |    | slice 2   |    | slice 3   |   |
-          |  | 110 x 106 |    |           |    |           |    |           |   |
-          |  +-----------+    +-----------+    +-----------+    +-----------+   |
-   y=2.7  |  input buffers, ten rows                                           |
-   y=0    +---------------------------------------------------------------------+
-               ing0_*            ing1_*            ing2_*            ing3_*        south, M5
+             x=0                                                                      x=525.80
+   y=178.74  +-----------------------------------------------------------------------------+
+             |          egr0_*              egr1_*              egr2_*              egr3_* |  north, M5
+             |       +--+                +--+                +--+                +--+      |
+   west      | AXI   |D0|   stage 1      |D1|   stage 2      |D2|   stage 3      |D3|      |
+   M4        | regs  +--+                +--+                +--+                +--+      |
+             | stage 0   arbiters, ECC, crossbar, error log, egress buffers                |
+   y=119.34  |                                                                             |
+             |  +-----------+ 11.61 +-----------+ 11.61 +-----------+ 11.61 +-----------+  |
+             |  | slice 0   |       | slice 1   |       | slice 2   |       | slice 3   |  |
+             |  | 119.286 x |       |           |       |           |       |           |  |
+             |  | 115.02    |       |           |       |           |       |           |  |
+             |  +-----------+       +-----------+       +-----------+       +-----------+  |
+   y=4.32    |  input buffers, ten rows                                                    |
+   y=0       +-----------------------------------------------------------------------------+
+                      ing0_*              ing1_*              ing2_*              ing3_*      south, M5
 
-Slice p is placed at x = 7 + 122 p, y = 2.7. Four slices of 110 um with three channels of 12 um
-take 476 um, which leaves 7 um at each end. None of the slices is rotated or mirrored. The strip
-of ten rows (2.7 um) below them holds the top's input buffers, since every switching port needs
-a buffer of the top level. The north strip, about 61 um high, holds directory bank b above slice
-b with its arbiter and ECC check beside it. The AXI front end, register file and error log sit at
-the west end, next to the register port pins.
+Slice p is placed at x = 6.912 + 130.896 p, y = 4.32, and none of the slices is rotated or
+mirrored. The floorplan script takes the slice pitch as the longest step of the 0.432 um
+placement grid that leaves a channel of at most 12 um. With the slice 119.286 um wide that is
+130.896 um, so the channels are 11.610 um. Four slices and three channels take 511.974 um, which
+leaves 6.912 um at each end. Below the slices lie the core margin (1.08 um), ten rows (2.7 um)
+for the top's input buffers, since every switching port needs a buffer of the top level, and
+the slices' 0.54 um halo. The strips beside and between the slices are soft keep-outs. Left
+open, the west strip filled with register port logic whose wires overflowed on their way up
+(the top's routing run).
+
+The north strip is 58.32 um high. Bank b is placed at y = 133.92, flush with the core's north
+edge, with its east side at the directory pins of slice b (x = 71.712 + 130.896 b). Its pins
+face west, towards 16 um kept for its arbiter and ECC check, and the egress pins east of it have
+a clear run to the north edge. The AXI front end, register file and reset synchronizers are held
+in a band at the west end, which they share with slice 0's stage of the configuration bus.
+Slices 1 to 3 have a band each for their stage, above their configuration pins. The error log is
+left free, because it adds up the reports of all four stages in one cycle and so belongs between
+them (the top's first placement).
 
 Inside a slice the four leaf banks (16.72 by 42 um each) stand in two columns along the west and
-east edges. The macro's pins are all on M4 along one edge, so the west pair is mirrored about
-the vertical axis and both columns face the centre. No macro is rotated. The splitter and window
-match sit in the south, next to the header pins, and ECC, rewrite and the output queue sit in the
-north centre, under the pins for egress, directory and configuration::
+east edges, at x = 1.296 and 101.088, flush with the core's north edge (banks 0 and 2 at
+y = 71.28, banks 1 and 3 at y = 28.08). The macro's pins are all on M4 along one edge, so the
+west pair is mirrored about the vertical axis and both columns face the centre. No macro is
+rotated. Below the banks the slice is free across its full width for 27 um. The splitter and the
+window match sit there and between the lower banks, next to the header pins, and ECC, rewrite
+and the output queue sit in the north centre, under the pins for egress, directory and
+configuration::
 
-   north, M5: egr_*, dir_req_*, dir_rsp_*, cfg_*, core_clk, core_rst_n, test_mode, scan_*
-   y=106  +----------------------------------------------------+
-          | +-------+                               +-------+  |
-          | | L0 MY |>  ECC, rewrite, output queue <| L2 R0 |  |
-          | |       |   egress register            |       |  |
-          | +-------+                               +-------+  |
-          |            directory request, response             |
-          | +-------+                               +-------+  |
-          | | L1 MY |>  window match and select    <| L3 R0 |  |
-          | |       |   splitter, input and skid   |       |  |
-          | +-------+                               +-------+  |
-   y=0    +----------------------------------------------------+
-          x=0            south, M5: ing_*                 x=110
+   north, M5, west to east: cfg_*, core_rst_n, test_mode, scan_*, core_clk, dir_*, egr_*
+   y=115.02  +------------------------------------------------------+
+             | +-------+                                 +-------+  |
+             | | L0 MY |>  ECC, rewrite, output queue   <| L2 R0 |  |
+             | |       |   egress register               |       |  |
+             | +-------+   directory request, response   +-------+  |
+             | +-------+                                 +-------+  |
+             | | L1 MY |>  window match and select      <| L3 R0 |  |
+             | |       |                                 |       |  |
+             | +-------+                                 +-------+  |
+   y=28.08   |                                                      |
+             |   splitter, input and skid registers                 |
+   y=0       +------------------------------------------------------+
+             x=0               south, M5: ing_*               x=119.286
 
 Note that the leaf banks need 50 ps of hold on every input (an estimate on the SRAM's typical
 view), so the rows in front of their pins are kept free for hold buffers.
@@ -211,16 +232,30 @@ Power grid and IR drop
 The static drop may be at most 2% on VDD and on VSS. Since the drops of the two levels add, we
 give 0.5% to the slice and 1.5% to the top. Sign-off measures the drop at the corner where it
 computes power (typical, 0.70 V), so the budgets are 3.5 mV in the slice and 10.5 mV at the top,
-14 mV in all. The slice is judged fed at its M6 supply pins, and the top at points on its M9
-straps that stand for the switch's bumps. The spacing of those points comes from the power grid
-script and will be entered here.
+14 mV in all. The slice is judged fed at its M6 supply pins, and the top at its M9 supply pins,
+which are the whole length of every M9 strap (21.6 um pitch). No feed points were set to stand
+for the switch's bumps, so the top's figure is more favourable than a bump array would give.
 
 Each of the 20 SRAMs counts 2.5 mW, 50 mW in all. At 0.70 V that is about 14 mA per slice from
-its four leaf banks and 71 mA for the block. The logic's share comes from the workload's power
-run on the routed netlist and will be entered here. The SRAM supply pins are M4 stripes across
-the macro, so each bank gets M5 straps over it with vias down to M4. Above M6, the vias between
-M6 and M7 need a wider cut pitch than the grid generator's default, and M8 and M9 need a
-resistance, which the platform leaves out.
+its four leaf banks and 71 mA for the block. On the workload at TT the slice's sign-off run 3
+reads 23.1 mW and puts 20.2 mW of it in the banks, so the slice's own logic takes about 3 mW.
+The top's sign-off run reads 22.8 mW, and its record does not split that between the top's
+logic, its banks and the slices, so the block's total was not measured as such. The SRAM supply
+pins are M4 stripes across the macro, so each bank gets M5 straps over it with vias down to M4.
+Above M6, the vias between M6 and M7 and between M8 and M9 need a wider cut pitch than the grid
+generator's default, and M8 and M9 need a resistance, which the platform leaves out.
+
+================  ==========  ===============  ===============================
+Level             Budget      Static drop      Run
+================  ==========  ===============  ===============================
+atu_slice         0.5%        0.19% VDD,       slice's sign-off run 3
+                              0.18% VSS
+whelk_atu         1.5%        0.61%            top's sign-off run
+Block             2%          0.80%            sum of the two
+================  ==========  ===============  ===============================
+
+The slice's M5 and M6 straps at a pitch of 4.32 um meet its share with room, so no denser grid
+was needed.
 
 Sizes and margins
 -----------------
@@ -228,23 +263,29 @@ Sizes and margins
 Cell budget
 ~~~~~~~~~~~
 
-=============  ==========  =================================================
-Part           Cells       Notes
-=============  ==========  =================================================
-Window match   8,800       About 550 cells per window, at 16 windows
+=============  ========  ========  ===================================================
+Part           Planned   Placed    Notes
+=============  ========  ========  ===================================================
+Window match   8,800               About 550 cells per window at 16 windows, not
+                                   counted on its own after placement
 Rest of slice  12,200
-Slice          21,000      Placed four times
-Top            13,000      Directory, crossbar, register port
-Block          97,000      4 x 21,000 + 13,000, and 20 SRAMs
-=============  ==========  =================================================
+Slice          21,000    21,116    Placed four times, 20 windows
+Top            13,000    13,124    Directory, crossbar, register port
+Block          97,000    97,588    4 x slice + top, and 20 SRAMs
+=============  ========  ========  ===================================================
 
-Cells are counted as standard cells in the placed databases, without taps, fill and decap, with
-each slice counted four times. NUM_WINDOWS (12 to 24) is the slice's sizing parameter. One window
-more or less moves the block by about 2,200 cells, so the range spans 88,200 to 114,600 cells. It
-is set once from the first synthesis and its placement, to the value whose count comes nearest
-97,000. For example, a first count of 92,800 at 16 windows would move NUM_WINDOWS to 18. The
-placed cell count at 16 windows comes from the first synthesis and placement runs and will be
-entered here, together with the value of NUM_WINDOWS chosen from it.
+Cells are counted by the cell count script as standard cells in the placed databases, without
+taps, fill and decap, with each slice counted four times. The placed counts are those of the
+slice's and the top's placements at 20 windows. NUM_WINDOWS (12 to 24) is the slice's sizing
+parameter, set once to the value whose count comes nearest 97,000.
+
+The slice's first placement, at 16 windows, held 18,585 cells. With the top's estimate of 13,000
+that gives 87,340, about 9,700 short, which at the planned 2,200 cells a window pointed to 20 or
+21 windows. The RTL was first committed at 21 windows and placed at 22,317 cells, and the top
+held 13,291 in its first placement (run e), so the block came to 102,559, about 5,600 over. The
+slice grew by about 750 cells a window between those runs, or 3,000 for the block, although the
+RTL also changed in between. NUM_WINDOWS is therefore 20, which gives 97,588, 588 over. By the
+same slope 19 windows would come out about 2,400 under.
 
 Utilization and outline
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,34 +295,43 @@ RTL freeze. The core area therefore follows from the cell area:
 
    core area = (cell and tap area + 4 x 702.24 um\ :sup:`2`) / 0.52
 
-The four leaf banks take 2,809 um\ :sup:`2` by their LEF outline. The planned slice of 110 by 106
-um (11,660 um\ :sup:`2`) allows 3,254 um\ :sup:`2` for cells and taps, an average of 0.155
-um\ :sup:`2` over 21,000 cells. The height must hold two banks (84 um) plus the rows between
-them, and the width two bank columns (33.4 um) plus the logic between them. The cell area comes
-from the first synthesis run, and the outline set from it at the first placement will be entered
-here. A change of slice width moves the die width by four times as much.
+The four leaf banks take 2,809 um\ :sup:`2` by their LEF outline. The planned slice of 110 by
+106 um came out at 57.0% in the slice's first placement (16 windows), so we kept the aspect ratio
+and grew the outline to 115.24 by 110.97 um (52.1%), and then to 122.69 by 118.26 um (52.0%) for
+the RTL at 21 windows. At 20 windows the outline is 119.286 by 115.02 um, both sides whole sites
+and rows, and the placement fills 52.0% of its 13,219 um\ :sup:`2` core. Cells and taps thus take
+about 4,060 um\ :sup:`2`, an average of 0.19 um\ :sup:`2` a cell, against the 0.155 um\ :sup:`2`
+that we planned. The clock tree and hold buffers raise the utilization to 54.9% after routing
+(the slice's sign-off run 3).
+
+The height holds the two banks of a column (84 um, flush with the north edge) and 27 um of rows
+below them, and the width holds two bank columns (33.4 um) with 83 um of logic between them. A
+change of slice width moves the die width by about four times as much.
 
 Pins against edge lengths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Pins on the north and south edges are on M5, and those on the west edge on M4. Both layers have
-a pitch of 0.048 um in the kit's technology LEF. The table puts a pin on every second track
-(0.096 um).
+a pitch of 0.048 um in the kit's technology LEF, and the pin scripts keep four tracks (0.192 um)
+between neighbouring pins. The span in the table is the pin count at that spacing.
 
-=========  =====  ===================================================  =====  =======  ==========
-Level      Side   Ports                                                Pins   Span     Side
-                                                                                       length
-=========  =====  ===================================================  =====  =======  ==========
-whelk_atu  south  ing{p}_*                                             584    56 um    490 um
-whelk_atu  north  egr{p}_*                                             616    59 um    490 um
-whelk_atu  west   s_axil_*, irq, err_*, clocks, resets, test, scan     195    19 um    170 um
-atu_slice  south  ing_*                                                146    14 um    110 um
-atu_slice  north  egr_*, dir_*, cfg_*, clock, reset, test, scan        472    45 um    77 um
-=========  =====  ===================================================  =====  =======  ==========
+=========  =====  ===================================================  =====  ==========  ==========
+Level      Side   Ports                                                Pins   Span        Side
+                                                                                          length
+=========  =====  ===================================================  =====  ==========  ==========
+whelk_atu  south  ing{p}_*                                             584    4 x 28 um   525.8 um
+whelk_atu  north  egr{p}_*                                             616    4 x 30 um   525.8 um
+whelk_atu  west   s_axil_*, irq, err_*, clocks, resets, test, scan     195    37 um       58.3 um
+atu_slice  south  ing_*                                                146    28 um       119.3 um
+atu_slice  north  egr_*, dir_*, cfg_*, clock, reset, test, scan        472    91 um       119.3 um
+=========  =====  ===================================================  =====  ==========  ==========
 
-Each top port's 146 ingress and 154 egress pins stand in front of their own slice, 14 and 15 um
-of its 110 um. On the slice's north edge the 472 pins must fit between the leaf columns (76.6
-um), and they take 45 um at every second track. The configuration bus makes up 280 of them.
+Each top port's 146 ingress and 154 egress pins stand straight in front of the slice pins that
+they feed. The top's west pins are kept to the 58.3 um of edge beside the north strip, where the
+register port sits. On the slice's north edge the configuration bus (280 pins) comes first from
+the west, and the egress pins last. In the slice's abstract from its routing run the north pins
+run from x = 24.3 to 114.7 um, so they pass over the east bank column, which blocks M1 to M4
+only.
 
 Timing budgets
 --------------
@@ -328,53 +378,93 @@ All slice budgets are against core_clk with minimum delays of 0 ps, and the 30 p
 comes out of the slice's part. For scale, the kit's LVT cells at SS give an SDFH clock-to-output
 of 70 to 85 ps and a BUFx4 delay of 30 to 55 ps at the loads in question, so the slice needs
 about 160 ps of its 311 ps on the egress side, uncertainty included. The south strip's buffer and
-a few micrometres of wire take about 30 ps at SS, and the north strip's 60 um with a buffer about
+a few micrometres of wire take about 30 ps at SS, and the north strip's 58 um with a buffer about
 50 ps, so the top's shares of 40 and 80 ps hold some margin. egr_ready is the tightest
 slice input, because it enables the egress register and the queue's read side and must be
 buffered as a tree right at its pin.
+
+These estimates were low on the egress side. In the top's first placement (run d) the slice's
+model took 358 ps from its clock to egr_hdr against the slice's 281 ps after uncertainty, and
+the top's two buffers across the north strip took 97 ps against its 80 ps. With the slice's
+egress outputs driven harder, the header outputs met by 98.5 ps (run e). The routed figures
+follow below.
 
 Clock insertion at the header ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice's budgets count from the mean arrival at its own registers, which comes one internal
-insertion delay after the clock reaches the slice's core_clk pin. The top's budgets count from the mean arrival at
-the top's registers. If the top's tree delivered the slices' clock pins at the same time as its
-own registers, the egress data would leave one slice insertion late and fail the 720 ps output
-delay by that amount.
+insertion delay after the clock reaches the slice's core_clk pin. The top's budgets count from the
+mean arrival at the top's registers. If the top's tree delivered the slices' clock pins at the
+same time as its own registers, the egress data would leave one slice insertion late and fail the
+720 ps output delay by that amount.
 
-We therefore budget the slice's internal insertion at 150 ps and have the top's tree deliver the
-slices' clock pins that much earlier than the top's own registers. The slice pins are fed from
-the trunk on branches of their own, and the top's register branches carry the extra delay. This
-also keeps the slice's directory and configuration ports in step with the top's registers. The
-real insertion comes from the slice's first clock tree run and will be entered here. The result
-is checked by the flat timing run after the top's clock tree, with both netlists and their
-parasitics, against the top's constraints. If that run fails, the egress registers move to the
-top at the north edge, which costs the spare pipeline stage and brings the fourth piece to 14
-cycles.
+We therefore budgeted the slice's internal insertion at 150 ps and had the top's tree deliver the
+slices' clock pins that much earlier than the top's own registers. This also keeps the slice's
+directory and configuration ports in step with the top's registers. The measured insertion is
+larger. The slice's sign-off run 3 reads a mean latency of 208 ps at SS with 30.1 ps of skew, and
+the slice's clock tree run gave 198.5 to 207.2 ps on estimated wires. The top's tree builder takes
+the slice's insertion from the slice's timing model, so it delivers the slice pins about 200 ps
+ahead of the top's registers without a budget of ours. It aims each pin at the latest register
+inside and leaves the mean 20 to 40 ps early, so each slice pin then gets two or three delay
+buffers (the top's routing run). The arrivals on extracted wires before the ECO are:
+
+==============================  =========  =========
+Registers                       SS (ps)    FF (ps)
+==============================  =========  =========
+top, core_clk (2,512)           461 - 487  240 - 253
+top, axi_clk (101)              501 - 504  259 - 263
+inside each slice, flat run     490 - 527  264 - 292
+directory banks                 474 - 479  248 - 249
+==============================  =========  =========
+
+Flat timing, with the top's and every slice's netlist and parasitics against the top's
+constraints, meets every header group at SS (the top's routing run). Its worst setup slack is
++3.9 ps at SS and its worst hold slack +8.7 ps at FF.
+
+==============================  ==========================
+Header group                    Worst of four ports, SS
+==============================  ==========================
+ingress inputs                  +1.0 ps
+ingress ready                   +39.0 ps
+egress ready                    +13.6 ps
+egress outputs                  +54.0 ps
+==============================  ==========================
+
+The egress registers therefore stay in the slice, and the spare pipeline stage is kept. The
+ingress inputs have the least room, because flat timing counts their budget from the mean of
+every register, the slices' included. The top's repairs keep 20 ps of setup in hand for that
+reason, also while they mend hold.
 
 Directory round trip
 ~~~~~~~~~~~~~~~~~~~~
 
 The round trip through the crossbar takes stages 4 to 6. The longest wire runs from slice 0's
-north edge to bank 3, about 370 um across and 30 um up.
+directory pins to the west side of bank 3, about 375 um across and 15 to 57 um up to the bank's
+pins.
 
 =====  ==================================  =============================================
 Stage  Path                                Budget within 1,081 ps
 =====  ==================================  =============================================
-4      Slice request flop, crossbar wire,  250 ps in the slice, then up to 370 um of
+4      Slice request flop, crossbar wire,  250 ps in the slice, then up to 375 um of
        arbiter and address mux, bank       buffered wire and the arbiter, with 50 ps of
                                            SRAM setup (estimate)
 5      Bank read to the holding register   240 ps clock-to-output (estimate), under 20 um
                                            of wire and the flop's setup
-6      Holding register, SEC-DED over 26   ECC, field select and up to 370 um of wire in
+6      Holding register, SEC-DED over 26   ECC, field select and up to 375 um of wire in
        bits, return to the slice           the top's 861 ps, 250 ps in the slice
 =====  ==================================  =============================================
 
 The leaf path in the slice is shorter. Stage 7 runs from the response register to a leaf bank
 within the slice, and stage 8 is an SRAM read (240 ps, estimate) and a syndrome over 52 bits.
-The match stage, the split loop and the crossbar are expected to run closest to the period,
-since the block has no faster Vt than LVT to swap to. Their slack comes from the first placement
-run and will be entered here.
+The match stage, the split loop and the crossbar were expected to run closest to the period,
+since the block has no faster Vt than LVT to swap to. In the slice's first placement (16 windows,
+ideal clocks) the window compare missed by 5.9 ps, because synthesis maps the 42-bit magnitude
+compare as a ripple of 20 AO332 and OA332 gates. In the top's first placement (run e, on the
+slice's model with ideal clocks) the crossbar group had +66.6 ps and the response group +63.2 ps.
+After routing, the records give only the worst path of each level, +4.6 ps in the slice at SS (a
+configuration input, the slice's sign-off run 3) and +21.5 ps at the top (the top's sign-off
+run). The match stage, the split loop and the crossbar therefore have at least that much, but
+their own slack after routing was not recorded.
 
 Register port
 ~~~~~~~~~~~~~
@@ -384,7 +474,13 @@ axi_clk (2,222 ps). That leaves 1,192 ps after uncertainty, and the front end si
 pins at the west end, so these paths are short. The crossings between the front end and the
 register file get one core period each. A small axi_clk tree against a large core_clk tree would
 cost hold buffers on every crossing, so the top's tree brings both clocks to the same insertion
-at the west end. The skew between them comes from the top's first clock tree run and will be
-entered here.
+at the west end. The axi_clk tree of 101 registers at the west pins ended about 350 ps ahead of
+core_clk, so its root gets a chain of 21 BUFx12f delay buffers. On extracted wires the long core
+tree reads about 8% faster than its estimate and the short chain does not, so axi_clk came out
+20 to 80 ps late, and the ECO stage takes buffers off the chain again (one in the last run).
+Before that ECO the axi_clk registers see the clock at 501 to 504 ps at SS, against 461 to 487 ps
+for core_clk (the table above). The gap after the ECO was not recorded on its own. The top's
+sign-off run reads 458 ps of latency and 21 ps of skew over the top's own registers, and the
+paths between the two clocks meet setup and hold there and in flat timing.
 
 In shift mode every port has 4,000 ps of input and output delay against scan_clk.
