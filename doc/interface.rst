@@ -169,7 +169,7 @@ BE 1111 / 1100.
 Window match
 ~~~~~~~~~~~~
 
-Each slice has NUM_WINDOWS windows (20 in this implementation; CONFIG_INFO reports it). Window w
+Each slice has NUM_WINDOWS windows (18 in this implementation; CONFIG_INFO reports it). Window w
 encloses a piece with granule g = A[51:10] and sideband t when all hold:
 
 * the window is enabled,

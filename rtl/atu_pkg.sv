@@ -1,7 +1,7 @@
 package atu_pkg;
 
   // Slice sizing
-  localparam int NUM_WINDOWS = 20;
+  localparam int NUM_WINDOWS = 18;
   localparam int WINDOW_BITS = 5;
   localparam int CONTEXT_DEPTH = 8;
   localparam int OUT_QUEUE_DEPTH = 4;

@@ -3,8 +3,8 @@
 # Floorplan
 # Sized at the first placement so that cells, taps and macros fill 52% of
 # the core (see runs/). Both sides are whole sites and rows.
-set die_width 119.286
-set die_height 115.02
+set die_width 118.044
+set die_height 113.67
 set core_margin 1.08
 set site asap7sc7p5t
 set macro_master fakeram_256x64
