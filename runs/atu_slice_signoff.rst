@@ -1,13 +1,12 @@
 atu_slice sign-off
 ==================
 
-The routed slice was signed off three times with ``make signoff-slice``, each
+The routed slice was signed off five times with ``make signoff-slice``, each
 a whole run of the sign-off command on the final DEF and GDS. The slice
 configuration still names the placed DEF, so the make target runs a copy of
-it that names ``build/atu_slice/final.def``. The last run passes every check
-but gatesim::
+it that names ``build/atu_slice/final.def``. Run 5, at 18 windows, passes::
 
-    SIGNOFF FAIL atu_slice (not signed off): 26 passed; failed: gatesim
+    SIGNOFF PASS atu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Runs
 ----
@@ -35,68 +34,104 @@ record, written by the sign-off command itself
 (``make signoff-slice SIGNOFF_FLAGS=--record``), and the record check of later
 runs compares against them.
 
-=============  ===========  ===========  ===========
-Check          Run 1        Run 2        Run 3
-=============  ===========  ===========  ===========
-slack          fail         pass         pass
-electrical     fail         pass         pass
-bench          fail         fail         pass
-coverage       error        error        pass
-mutants        error        error        pass
-gatesim        fail         fail         fail
-power          error        pass         pass
-ir             error        pass         pass
-record         error        written      written
-all others     pass         pass         pass
-=============  ===========  ===========  ===========
+Run 4 rebuilt both levels from an empty build folder on the testbench that
+judges no output before the power-up reset, with the tag, size order and
+every-bit error tests added. It reproduced run 3's layout figure for figure
+(setup +4.6 ps, hold +8.6 ps, 23.14 mW) and passed every check, gatesim and
+mutants included (30 of 30 mutants caught, 20 of 20 in control logic). It
+ended FAIL only because the pending row for gatesim then had nothing under
+it. That rebuild also counted 101,291 placed instances, which moved
+NUM_WINDOWS to 18 (see `atu_slice window count`_).
 
-Figures of run 3
-----------------
+Run 5 is the slice at 18 windows on its 118.044 x 113.67 um outline. Its
+global route left one track of overflow on one gcell edge, which had free
+tracks, and the detailed route was clean. The run took 16 min on 8 cores and
+wrote its figures to ``signoff.csv``.
 
-=====================================  ================
-Figure                                 Run 3
-=====================================  ================
-Setup slack, func, SS                  +4.6 ps
-Hold slack, func, FF                   +8.6 ps
-Hold slack, func, SS                   +32.7 ps
-Mean clock latency, SS                 208 ps
-Clock skew                             30.1 ps
-Port register skew, SS                 18.5 ps (limit 55.6)
-Clock slew at registers, TT            29.9 ps (limit 60)
-Placed cells, without fill and taps    24,827
-Utilization                            54.9%
-Wire length                            200,201 um
-Router and DRC deck violations         0 and 0
-Power on the workload, TT              23.1 mW (20.2 mW in the banks)
-Static IR drop, VDD and VSS            0.19% and 0.18% (limit 0.5%)
-=====================================  ================
+=============  ========  ========  ========  ========  ========
+Check          Run 1     Run 2     Run 3     Run 4     Run 5
+=============  ========  ========  ========  ========  ========
+slack          fail      pass      pass      pass      pass
+electrical     fail      pass      pass      pass      pass
+bench          fail      fail      pass      pass      pass
+coverage       error     error     pass      pass      pass
+mutants        error     error     pass      pass      pass
+gatesim        fail      fail      fail      pass      pass
+power          error     pass      pass      pass      pass
+ir             error     pass      pass      pass      pass
+record         error     written   written   written   written
+all others     pass      pass      pass      pass      pass
+verdict        FAIL      FAIL      FAIL      FAIL      PASS
+=============  ========  ========  ========  ========  ========
 
-The worst setup path still starts at a configuration input
-(cfg_wdata[129] to u_config.wdata[129]), and the worst hold path at FF ends
-on a scan input (SI) in u_rewrite. The IR drop peaks next to the bank 0 clock
-buffer on VDD and at bank 1 on VSS. The grid (M5 and M6 straps at a pitch of
-4.32 um) meets the slice's 0.5% share, so no denser pitch was needed.
+Figures of runs 3 and 5
+-----------------------
 
-Open
-----
+=====================================  ================  ================
+Figure                                 Run 3             Run 5
+=====================================  ================  ================
+Windows, outline (um)                  20, 119.29 x      18, 118.04 x
+                                       115.02            113.67
+Setup slack, func, SS                  +4.6 ps           +1.3 ps
+Hold slack, func, FF                   +8.6 ps           +9.8 ps
+Mean clock latency, SS                 208 ps            207 ps
+Clock skew                             30.1 ps           33.8 ps
+Port register skew, SS                 18.5 ps           21.7 ps
+Clock slew at registers, TT            29.9 ps           31.2 ps
+Synthesized cells                      20,711            19,622
+Utilization, routed                    54.9%             54.1%
+Wire length                            200,201 um        193,831 um
+Router and DRC deck violations         0 and 0           0 and 0
+Power on the workload, TT              23.1 mW           23.06 mW
+Of it in the banks                     20.2 mW           20.23 mW
+Static IR drop, VDD and VSS            0.19% and 0.18%   0.20% and 0.19%
+Mutants caught                         all               30 of 30
+=====================================  ================  ================
 
-gatesim fails on the synthesized netlist and on the final one alike, from two
-of the three random start states, so the layout is not its cause::
+The worst setup paths of run 5 all start at configuration inputs::
+
+    cfg_wdata[78] (in)                     1.1034
+    input1604/Y (BUFx4_ASAP7_75t_R)        1.1535
+    hold3050/Y (BUFx2_ASAP7_75t_R)         1.1841
+    hold3051/Y (BUFx4_ASAP7_75t_R)         1.2231
+    hold3052/Y (BUFx4_ASAP7_75t_R)         1.2645
+    u_config.wdata[78]$_DFF_P_/D           1.2646
+    ...
+    0.0013   slack (MET)
+
+Each of these paths carries three hold buffers (hold3050 to hold3052 above),
+and the slice's budget gives the configuration inputs a minimum input delay
+of 0 ps, which is what the hold repair works against. In the block the top launches these bits from its own
+registers, whose clock arrives after the slice's pin, so the real minimum is
+larger. A minimum delay taken from the top's launch could free these paths,
+but it has not been tried, so the slice's setup margin stays at 1.3 ps.
+
+The macro power is the specification's 2.5 mW per macro at each of four banks
+and the SRAM model's activity. IR drop peaks at bank 2 on both nets.
+
+Gate simulation
+---------------
+
+Runs 1 to 3 failed gatesim from two of three random start states, on the
+synthesized and the final netlist alike::
 
     fail synth/test=workload: fails from seed1, seed3: %Error: atu_dir_queue.sv:67: Assertion failed in
       whelk_atu_tb.dut.u_dir_crossbar.g_queue[0].u_queue.fill_in_range: 'assert' failed.
 
-The assertion fires at time 1000 of the bench, in the top's directory queue,
-which the bench runs as RTL from the same random start. It looks like the fill
-register being checked before any reset has reached it.
+The testbench judged outputs and armed assertions before the power-up reset
+had reached the registers. It now judges nothing until that reset has acted,
+and runs 4 and 5 pass gatesim from every start state.
 
 Not checked
 -----------
 
 The SRAM timing views are typical only, so every path through a bank is an
 estimate with a 10% derate. Bank power is the specification's 2.5 mW per
-macro, and IR drop rests on it. Flat timing of the top across the slice
-boundary was not run here.
+macro, and IR drop rests on it. Two of 19,192 compare points of the rtl check
+(u_leaf.stage9_syndrome[0] and [1]) rest on 20,000 random cycles, not a proof.
+Flat timing across the slice boundary is in `whelk_atu routing`_.
 
 .. _atu_slice clock tree: atu_slice_clock_tree.rst
 .. _atu_slice routing: atu_slice_route.rst
+.. _atu_slice window count: atu_slice_window_count.rst
+.. _whelk_atu routing: whelk_atu_route.rst

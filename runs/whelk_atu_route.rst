@@ -3,11 +3,9 @@ whelk_atu routing
 
 The top was taken from placement through its own clock tree stage, global
 and detailed route, an ECO stage on extracted wires and the finish, then
-streamed with the slice's GDS merged in. Every run here used the slice as
-routed at its 119.286 x 115.02 um outline (20 windows). The last runs read a
-copy of the slice's views, netlist, SPEF and GDS taken from the slice build
-at that time, whose LEF and timing models are identical to the slice's
-current ones.
+streamed with the slice's GDS merged in. Runs a to d used the slice as
+routed at its 119.286 x 115.02 um outline (20 windows), and run e the slice
+at 18 windows, built in the same make call. The picture is run e.
 
 .. image:: whelk_atu_routed.png
    :width: 600
@@ -122,6 +120,72 @@ shift    FF      +5.5 ns    +8.7 ps
 Header port groups at SS, worst of the four ports: ingress inputs +1.0 ps,
 ingress ready +39.0 ps, egress ready +13.6 ps, egress outputs +54.0 ps.
 
+Run e: 18 windows
+-----------------
+
+Run e is the top rebuilt from an empty build folder on the slice at 18
+windows (118.044 x 113.67 um, see `atu_slice window count`_). The die follows
+from the slice's abstract and is 521.964 x 177.39 um, with the slices at a
+pitch of 130.032 um and 11.988 um channels. The top holds 13,020 placed cells
+and 15,261 after routing, without fill and taps. No setting changed from run
+c. The ECO found axi_clk 40 ps late on its chain of 23 delay stages and took
+two off.
+
+=============================  ========  ========  =========
+Stage                          WNS (ps)  TNS (ps)  Hold (ps)
+=============================  ========  ========  =========
+8_cts after repair             +17.3     0         +10.0
+9_global_route before repair   -79.0     -821.6
+9_global_route after repair    +9.7      0         +9.9
+final, after ECO, extracted    +26.4     0         +4.2
+=============================  ========  ========  =========
+
+Flat timing, with the top's and every slice's netlist and parasitics:
+
+=======  ======  ===========  ========
+Mode     Corner  Setup        Hold
+=======  ======  ===========  ========
+func     SS      +6.3 ps      +29.8 ps
+func     FF      +172.3 ps    +10.1 ps
+shift    SS      +5,065.6 ps  +28.7 ps
+shift    FF      +5,503.9 ps  +10.1 ps
+=======  ======  ===========  ========
+
+*Overflow.* Global route ended with 1,329 tracks of overflow on 1,024 gcell
+edges, and 1,162 after the repair, all of it against the capacity left by
+the layer adjustments. No edge was short of real tracks::
+
+    [INFO GRT-9010] 937 gcell edges exceed the adjusted capacity by 1162 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (180.1, 140.2) (182.4, 142.5) um: 106% of what detailed routing can fill; 0.3% of the die is above 100%.
+
+Almost all of it is horizontal, on M2, in the north strip just above the
+slices (y = 115 to 150 um) and in four places: x = 30 to 40 um, where the
+register port's band meets slice 0's configuration pins, and above the
+configuration pins of slices 1, 2 and 3 (x = 160, 260 and 390 um). The cells
+there are the repair's buffers on the configuration bus (221 of them near
+slice 0) and hold buffers on the paths from the slices' configuration
+outputs into the stage registers (252 near slice 1). The detailed route
+cleared its 1,184 first-pass violations to 0 in eight passes.
+
+We judged one change at global route. A placement density of 0.50 in place
+of 0.60 halved the overflow but cost setup:
+
+===============================  ============  ============
+Global route, after repair       Density 0.60  Density 0.50
+===============================  ============  ============
+Overflow (tracks)                1,162         558
+Setup at SS (ps)                 +9.7          -17.8
+Hold at FF (ps)                  +9.9          +0.9
+===============================  ============  ============
+
+Routability-driven placement changed nothing, because its own estimate saw
+no congestion. We kept run c's settings and routed with the overflow, which
+breaks our rule of starting the detailed route only without overflow. The
+cause, hold and repair buffers crowded at the configuration pins, is open;
+spreading the slices' configuration pins, or giving the stage registers a
+later clock so that the slice's early outputs need no hold padding, are the
+fixes that the data points to.
+
 Sign-off
 --------
 
@@ -148,3 +212,5 @@ Not checked
 Hold after the ECO rests on 2,285 hold buffers, many of them padding that the
 router adds to ends that meet narrowly. The ECO's repair runs on the extracted
 wires of unchanged nets and estimates for the changed ones.
+
+.. _atu_slice window count: atu_slice_window_count.rst
