@@ -90,14 +90,16 @@ check-cells:
 
 # Clock tree
 # The top's budgets assume 150 ps of insertion inside the slice.
-clock_env = KIT_DIR=$(CHECK_KIT) LEVEL=$(1) DEF_FILE=$(2) SDC_FILE=$(3) RESULT_FILE=$(4)
+clock_env = KIT_DIR=$(CHECK_KIT) LEVEL=$(1) DEF_FILE=$(2) SDC_FILE=$(3) RESULT_FILE=$(4) SPEF_FILE=$(5)
+# A routed stage is read with its extracted parasitics
+clock_spef = $(if $(filter final,$(CLOCK_STAGE)),$(1)/final.spef)
 SLICE_INSERTION_BUDGET := 150
 
 check-clock-slice check-clock-top check-clock-case: LAYOUT_THREADS := 4
 
 check-clock-slice:
 	@mkdir -p $(CHECKS)/clock_slice
-	@$(call clock_env,atu_slice,$(CHECK_SLICE)/$(CLOCK_STAGE).def,constraints/atu_slice.sdc,$(CHECKS)/clock_slice/result.txt) \
+	@$(call clock_env,atu_slice,$(CHECK_SLICE)/$(CLOCK_STAGE).def,constraints/atu_slice.sdc,$(CHECKS)/clock_slice/result.txt,$(call clock_spef,$(CHECK_SLICE))) \
 	  INSERTION_BUDGET=$(SLICE_INSERTION_BUDGET) $(call layout,scripts/clock_tree.tcl,$(CHECKS)/clock_slice/run.log) || true
 	@scripts/verdict.sh clock-tree $(CHECKS)/clock_slice/run.log
 
@@ -106,7 +108,7 @@ check-clock-slice:
 check-clock-top:
 	@mkdir -p $(CHECKS)/clock_top
 	@test -s $(CHECKS)/clock_slice/result.txt || { echo "clock-tree: FAIL whelk_atu needs check-clock-slice first"; exit 1; }
-	@$(call clock_env,whelk_atu,$(CHECK_TOP)/$(CLOCK_STAGE).def,constraints/whelk_atu.sdc,$(CHECKS)/clock_top/result.txt) \
+	@$(call clock_env,whelk_atu,$(CHECK_TOP)/$(CLOCK_STAGE).def,constraints/whelk_atu.sdc,$(CHECKS)/clock_top/result.txt,$(call clock_spef,$(CHECK_TOP))) \
 	  BLOCK_LEFS=$(CHECK_TOP)/slice_views/atu_slice.lef BLOCK_LIBS=$(CHECK_TOP)/slice_views/atu_slice_SS.lib \
 	  BLOCK_RESULTS=atu_slice=$(CHECKS)/clock_slice/result.txt \
 	  $(call layout,scripts/clock_tree.tcl,$(CHECKS)/clock_top/run.log) || true

@@ -21,9 +21,17 @@ foreach lib [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}] {
 }
 read_def $::env(DEF_FILE)
 read_sdc $::env(SDC_FILE)
-source $kit/set_rc.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Parasitics
+# A routed level is read with its extracted wires. The estimates of a placed
+# one price the top's long trunks about 140 ps later than extraction does.
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  source $kit/set_rc.tcl
+  estimate_parasitics -placement
+}
 
 # Internal insertion of each block master, from that level's own run
 set inner [dict create]
@@ -57,6 +65,7 @@ foreach clock [get_clocks *] {
   set sum 0.0
   set missing 0
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[dict exists $inner [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e9} {
