@@ -148,5 +148,5 @@ signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) eco-slice
 	$(MAKE) signoff-top
-	$(MAKE) flat-timing checks CHECK_STAGE=7_place
+	$(MAKE) flat-timing checks CHECK_STAGE=final CLOCK_STAGE=final
 .PHONY: signoff

@@ -80,13 +80,15 @@ check-reset-top: $(CHECKS)/cells/cells_L.v
 	  $(CHECK_TOP)/$(CHECK_STAGE).v $(CHECK_SLICE)/$(CHECK_STAGE).v model/fakeram_256x64.sv,$(TOP_CONTROLS),--divided axi_clk)
 
 # Placed cells
-# NUM_WINDOWS moves the block by about 2,200 cells a step, so a count within
-# half a step of the plan is the nearest that the parameter can reach.
+# Counted at placement whatever the stage of the other checks, since the
+# repairs of the later stages add hold and tree buffers. NUM_WINDOWS moves
+# the block by 2,100 to 2,800 cells a step, so a count within about half a
+# step of the plan is the nearest that the parameter can reach.
 CELL_TARGET := 97000
 CELL_TOLERANCE := 1100
 
 check-cells:
-	scripts/cell_count.py $(CELL_TARGET) $(CELL_TOLERANCE) $(CHECK_SLICE)/$(CHECK_STAGE).def:4 $(CHECK_TOP)/$(CHECK_STAGE).def:1
+	scripts/cell_count.py $(CELL_TARGET) $(CELL_TOLERANCE) $(CHECK_SLICE)/7_place.def:4 $(CHECK_TOP)/7_place.def:1
 
 # Clock tree
 # The top's budgets assume 150 ps of insertion inside the slice.
