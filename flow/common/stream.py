@@ -54,5 +54,9 @@ for cell in list(layout.each_cell()):
     if cell.cell_index() != top.cell_index() and cell.cell_index() not in used and cell.parent_cells() == 0:
         layout.delete_cell_rec(cell.cell_index())
 
-layout.write(gds_file)
+# Without timestamps the same layout gives the same file, which sign-off
+# matches by its hash from one level to the next.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print("stream: %s, %d cells, top %s" % (gds_file, layout.cells(), top.name))

@@ -24,5 +24,9 @@ if block_cell is None or block_cell.is_empty():
     print("merge: no layout for " + block)
     sys.exit(1)
 
-layout.write(gds_file)
+# Without timestamps the same layout gives the same file, which sign-off
+# matches by its hash from one level to the next.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print("merge: %s, %d cells, %s from %s" % (gds_file, layout.cells(), block, block_gds))
