@@ -12,12 +12,12 @@ CLOCK_STAGE ?= 8_cts
 
 .PHONY: checks checks-slice checks-top check-cases \
   check-scan-slice check-scan-top check-reset-slice check-reset-top check-cells check-clock-slice \
-  check-clock-top check-ir check-scan-case check-scan-trace-case check-reset-case check-cells-case \
+  check-clock-top check-ir check-slvt-levels check-scan-case check-scan-trace-case check-reset-case check-cells-case \
   check-clock-case check-ir-case
 
 checks: checks-slice checks-top
 checks-slice: check-scan-slice check-reset-slice check-clock-slice
-checks-top: check-scan-top check-reset-top check-clock-top check-cells check-ir
+checks-top: check-scan-top check-reset-top check-clock-top check-cells check-ir check-slvt-levels
 
 # Cell models
 # The kit models RVT cells only. The LVT cells behave the same, so we
@@ -115,6 +115,11 @@ check-clock-top:
 	  BLOCK_RESULTS=atu_slice=$(CHECKS)/clock_slice/result.txt \
 	  $(call layout,scripts/clock_tree.tcl,$(CHECKS)/clock_top/run.log) || true
 	@scripts/verdict.sh clock-tree $(CHECKS)/clock_top/run.log
+
+# SLVT in every netlist, DEF and GDS of both levels
+check-slvt-levels:
+	scripts/check_slvt.py $(foreach level,$(CHECK_SLICE) $(CHECK_TOP),$(level)/1_synth.v $(level)/final.v \
+	  $(level)/final.def $(level)/final.gds)
 
 # IR drop of both levels
 IR_LIMIT := 2
