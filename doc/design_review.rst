@@ -79,7 +79,7 @@ First review
        slice pin with no cell of the top, while sign-off wants a buffer at every switching port.
      - medium
      - A strip of ten rows between the die's south edge and the slices holds the top's input
-       buffers. The die grows to about 490 by 170 um.
+       buffers. The die grows to 521.964 by 177.39 um (whelk_atu routing, run e).
      - sign-off electrical check on the routed top
    * - 9
      - With 24 windows and 16 domains, W16 must share a domain with W5. Both take their offset
@@ -136,9 +136,9 @@ A second review, of the plan together with the interface specification, found fo
      - high
      - The top's tree delivers the slices' clock pins early by the slice's own insertion, about
        200 ps. Flat timing with the top's and every slice's netlist and parasitics meets
-       the header budgets (egress outputs +54.0 ps, ingress inputs +1.0 ps at SS), so the egress
+       the header budgets (egress outputs +40.0 ps, ingress inputs +6.3 ps at SS), so the egress
        registers stay in the slice.
-     - flat timing of the top at SS and FF in both modes (the top's routing run), and the
+     - flat timing of the top at SS and FF in both modes (whelk_atu routing, run e), and the
        flat timing check's bad case with a late egress budget
    * - 14
      - Under continuous traffic a slice never drains, so software cannot change its directory

@@ -2,9 +2,10 @@ WHELK-ATU integration notes
 ===========================
 
 WHELK-ATU is the address translation unit of the switch, and one copy serves each four-port
-half. It is delivered as the routed block ``whelk_atu``, about 490 by 170 um, which holds four
-copies of the hardened slice ``atu_slice``. The ports and registers are defined in the WHELK-ATU
-interface specification, and the floorplan and budgets in the WHELK-ATU design plan.
+half. It is delivered as the routed block ``whelk_atu``, 521.964 by 177.39 um, which holds four
+copies of the hardened slice ``atu_slice`` (118.044 by 113.67 um). The ports and registers are
+defined in the WHELK-ATU interface specification, and the floorplan and budgets in the WHELK-ATU
+design plan.
 
 Hand-off views
 --------------
@@ -60,9 +61,21 @@ edges as coincident at the pins. Skew between the pins comes straight out of tho
 only margin is the 30 ps setup and 8 ps hold uncertainty. Any skew that the switch's clock unit
 cannot avoid must be given to us, so that it can be added to the uncertainty between the clocks.
 
-The insertion delay from each clock pin to the mean arrival at the block's registers comes from
-the top's routed run and will be entered here. The switch needs it because the port budgets
-below count from that arrival.
+The switch needs the insertion delay from each clock pin to the block's registers, because the
+port budgets below count from the mean arrival. These are the arrivals on extracted wires after
+the ECO, from flat timing of the routed top with every slice (whelk_atu routing, run e):
+
+===============================  =========  =======================  =======================
+Registers                        Clock pin  SS, late (ps)            FF, early (ps)
+===============================  =========  =======================  =======================
+Top's own (2,512)                core_clk   461 to 493, mean 476     242 to 264, mean 252
+Inside the slices (4 x 6,202)    core_clk   476 to 529, slice means  253 to 279, slice means
+                                            490 to 504               259 to 267
+Top's own (101)                  axi_clk    483 to 487, mean 484     250 to 254, mean 251
+===============================  =========  =======================  =======================
+
+The counts include the SRAM clock pins. In shift mode scan_clk reaches the same registers through
+both clock pins with the same delays.
 
 Resets
 ------
@@ -113,14 +126,80 @@ atu_slice   north  M5     egr_*, dir_req_*, dir_rsp_*, cfg_*, core_clk, core_rst
 ==========  =====  =====  ===================================================================
 
 The slice's pin order is set by the flow's pin placement script, and the slice LEF carries it.
-The order of each edge will be entered here from that script once the flow has placed the
-pins.
+The tables below give the groups in their order along each edge, with the centres of the first
+and last pin from the routed databases (atu_slice sign-off, run 5, and whelk_atu routing, run e).
+On the slice's edges and on the top's south and north edges every bus runs from bit 0 upwards,
+and neighbouring pins are 0.192 um apart.
+
+atu_slice, south edge, west to east (x from the slice's west edge):
+
+==================================================================  =========  =========
+Groups in order                                                     First x    Last x
+==================================================================  =========  =========
+ing_valid, ing_sideband, ing_hdr, ing_ready                         25.260     53.100
+==================================================================  =========  =========
+
+atu_slice, north edge, west to east:
+
+==================================================================  =========  =========
+Groups in order                                                     First x    Last x
+==================================================================  =========  =========
+cfg_valid, cfg_op, cfg_addr, cfg_wdata, cfg_pause                   2.028      30.060
+cfg_done, cfg_rdata, cfg_idle, cfg_err_valid, cfg_err_class,        30.252     55.596
+cfg_err_addr, cfg_corrected
+core_rst_n, test_mode, scan_en, scan_in, scan_out, core_clk         55.788     59.436
+dir_req_valid, dir_req_index, dir_rsp_valid, dir_rsp_hit,           59.628     62.892
+dir_rsp_block, dir_rsp_error
+egr_ready, egr_valid, egr_payload, egr_hdr                          63.084     92.460
+==================================================================  =========  =========
+
+Each header pin of the top stands straight in front of its slice pin, at the slice pin's x plus
+6.912 + 130.032 p for port p.
+
+whelk_atu, south and north edges, west to east:
+
+=====  ==================================================  =========  =========
+Edge   Groups in order                                     First x    Last x
+=====  ==================================================  =========  =========
+south  ing0_valid, ing0_sideband, ing0_hdr, ing0_ready     32.172     60.012
+south  ing1_*, in the same order                           162.204    190.044
+south  ing2_*, in the same order                           292.236    320.076
+south  ing3_*, in the same order                           422.268    450.108
+north  egr0_ready, egr0_valid, egr0_payload, egr0_hdr      69.996     99.372
+north  egr1_*, in the same order                           200.028    229.404
+north  egr2_*, in the same order                           330.060    359.436
+north  egr3_*, in the same order                           460.092    489.468
+=====  ==================================================  =========  =========
+
+The 195 west pins lie between y = 117.996 (scan_en) and y = 166.380 (scan_in[32]). Within that
+band the pin placer orders them by the placed logic, so the groups are mixed and the order can
+change whenever the top is placed again. The top's LEF of each release is the reference. In run e
+they run from south to north as follows:
+
+=========  =========  ===================================================================
+First y    Last y     Pins
+=========  =========  ===================================================================
+117.996    121.260    scan_en, scan_in[0] and [10] to [13], the valid and ready pins of the
+                      five AXI4-Lite channels, axi_rst_n, core_rst_n
+121.452    146.412    The other AXI4-Lite pins except address bits 1 and 0, err_log_valid,
+                      err_uncorrectable, irq, axi_clk (at 143.724) and the other inputs of
+                      scan_in[31:0]
+146.604    153.516    scan_out[35:0], then test_mode
+164.844    166.380    core_clk, scan_in[34], [33] and [35], s_axil_awaddr[1:0],
+                      s_axil_araddr[1:0], scan_in[32]
+=========  =========  ===================================================================
 
 The supply nets are VDD and VSS. The top's supply pins are its M9 straps, which belong to an M8
 and M9 mesh, and the slices' supply pins are on M6, reached by the top's M7 straps. The block
 uses 2% static drop of its own (0.5% in the slice, 1.5% at the top) with 2.5 mW for each of its
-20 SRAMs, and the drop of the switch's grid comes on top of that. The block's total power comes
-from the workload run on the routed netlist and will be entered here.
+20 SRAMs, and the drop of the switch's grid comes on top of that.
+
+Power is measured on the testbench's workload run at TT with the routed netlists. Each slice draws
+23.06 mW, 20.23 mW of it in its four leaf banks (atu_slice sign-off, run 5). The top reads
+22.79 mW for its own cells and its four directory banks, 20.21 mW of it in the banks (whelk_atu
+sign-off, run 2). The slices enter that run as timing models without power figures, so the block
+draws 22.79 mW plus 4 x 23.06 mW, about 115 mW. The bank figures rest on the macro's Liberty view and the
+2.5 mW per macro of the specification, so they are estimates.
 
 Scan
 ----
@@ -133,31 +212,54 @@ synchronizers are not on any chain.
 
 Every scan flop has only an inverted output, so each stage inverts. The polarity of a flop as
 seen at scan_out follows from its position in the chain. The stitching step writes the order of
-every chain, flop by flop from scan_in to scan_out, beside each level's netlist. The file's name
-and the length of each chain come from the stitching run and will be entered here.
+every chain, flop by flop from scan_in to scan_out, into ``scan_chains.txt`` beside each level's
+netlist. Each chain there begins with a line such as
+``chain 32 clock core_clk in scan_in[32] out scan_out[32] length 835``, and then names one flop
+instance a line. The slice's file numbers its chains 0 to 7 inside the slice, so chain c of
+``u_slice{p}`` is chain 8p + c of the block.
+
+==========================  =========  =========  ===========
+Chains of the block         Level      Clock      Flops each
+==========================  =========  =========  ===========
+8p and 8p + 4               atu_slice  core_clk   774
+8p + 1 to 3, 8p + 5 to 7    atu_slice  core_clk   775
+32 and 33                   whelk_atu  core_clk   835
+34                          whelk_atu  core_clk   836
+35                          whelk_atu  axi_clk    99
+==========================  =========  =========  ===========
+
+That makes 27,397 scan flops (4 x 6,198 + 2,605). The lengths come from the stitching stage of
+atu_slice sign-off run 5 and of whelk_atu routing run e.
 
 Not signed off
 --------------
 
-The block has not been through the sign-off run yet. Until it has, every item below is open.
+The slice is signed off at 18 windows (atu_slice sign-off, run 5, SIGNOFF PASS). The top's whole
+sign-off run at 18 windows has not been recorded yet, so the block is not signed off, and the
+items of the top below stay open until it is. Flat timing comes from whelk_atu routing, run e.
+"Not recorded" marks the project's own checks, which have no recorded run at 18 windows. The kit
+has no antenna rules, so antennas are not checked at either level.
 
-===================================================================  ==============================
-Item                                                                 State
-===================================================================  ==============================
-Testbench on RTL and netlists, coverage and mutants                  Open until the sign-off run
-Equivalence of each netlist with the RTL                             Open until the sign-off run
-Clock-domain crossings                                               Open until the sign-off run
-Setup and hold in func and shift at SS and FF, extracted, 5% OCV     Open until the sign-off run
-Port budgets and skew at the port registers                          Open until the sign-off run
-Slew, capacitance and fanout                                         Open until the sign-off run
-Placement, routing and antennas                                      Open until the sign-off run
-Power grid and static IR drop                                        Open until the sign-off run
-DRC and LVS                                                          Open until the sign-off run
-Scan shift through every chain                                       Open until the sign-off run
-Four-state simulation after reset                                    Open until the sign-off run
-Flat timing across both levels                                       Open until the sign-off run
-Latency, throughput, utilization and the absence of SLVT cells       Open until the sign-off run
-===================================================================  ==============================
+==================================================================  ========================  ========================
+Item                                                                atu_slice                 whelk_atu
+==================================================================  ========================  ========================
+Testbench on RTL and netlists, coverage and mutants                 Passed                    Open
+Equivalence of each netlist with the RTL                            Passed                    Open
+Clock-domain crossings                                              Passed                    Open
+Setup and hold in func and shift at SS and FF, extracted, 5% OCV    Passed                    Open
+Port budgets and skew at the port registers                         Passed                    Open
+Slew, capacitance and fanout                                        Passed                    Open
+Placement and routing                                               Passed                    Open
+Antennas                                                            Not checked               Not checked
+Power grid and static IR drop                                       Passed, 0.20%             Open
+DRC and LVS                                                         Passed                    Open
+Scan shift through every chain                                      Not recorded              Not recorded
+Four-state simulation after reset                                   Not recorded              Not recorded
+Flat timing across both levels                                      With the top              Passed
+Latency (cycles) and slots per port and cycle                       13 and 1.0                Open
+Utilization                                                         52.1% placed              Not limited
+Absence of SLVT cells                                               Not recorded              Not recorded
+==================================================================  ========================  ========================
 
 Two limits stay after sign-off. The SRAM timing rests on a typical-only view, and the SRAM cells
 in the GDS are empty. Capture in scan (test_mode at 1, scan_en at 0) has no constraints of its

@@ -24,7 +24,7 @@ Unit                   Level  Contents
 =====================  =====  ===============================================================
 Input and splitter     slice  Input register and one-entry skid register, piece generator
                               with its remainder register.
-Window match           slice  NUM_WINDOWS (20) base-limit windows with tag and mask, the
+Window match           slice  NUM_WINDOWS (18) base-limit windows with tag and mask, the
                               size order between them, and the commit engine.
 Directory client       slice  Request queue with its credit counter, response register.
 Leaf table             slice  Four 256x64 SRAM banks (1,024 entries), SEC-DED check.
@@ -135,51 +135,54 @@ whelk_atu  4       scan_in[35:32]     4,000 flops, at least one chain on axi_clk
 
 We estimated about 5,500 flops per slice at 16 windows and 6,800 at 24. The slice's first
 placement found 5,854 registers at 16 windows (5,870 scan flops after the swap) and 7,646 at 21
-windows. No run record gives the count at 20 windows, but the scan shift check reads eight slice
-chains of at most 817 flops, which leaves each chain about 18% of its room.
+windows. At 18 windows the placed slice holds 6,198 scan flops, and the stitch puts 774 or 775 on
+each of its eight chains (atu_slice sign-off, run 5), which leaves each chain about 22% of its
+room.
 
-The top's first placement found 2,604 registers in the top's own logic, against our estimate of
-2,500, most of them in the configuration bus registers beside each slice and in the directory's
-queues and holding registers. The stitch put 833, 834 and 834 flops on the three core_clk chains
-and 99 on the axi_clk chain. With one chain on axi_clk the top has less room than the slice, but
-it still keeps about 17% of it.
+The top's own logic holds 2,605 scan flops and the four synchronizer flops, against our estimate
+of 2,500, most of them in the configuration bus registers beside each slice and in the
+directory's queues and holding registers. The stitch put 835, 835 and 836 flops on the three
+core_clk chains and 99 on the axi_clk chain (whelk_atu routing, run e). With one chain on axi_clk
+the top has less room than the slice, but it still keeps about 16% of it.
 
 Floorplan
 ---------
 
-The top die is 525.80 by 178.74 um (the top's routing run), about 2.9:1. The slices stand in a row
-along the south edge, with the directory banks and the register port in a strip along the north
-edge. Sketch of the top (not to scale, in um)::
+The top die is 521.964 by 177.39 um (whelk_atu routing, run e), about 2.9:1. The slices stand in
+a row along the south edge, with the directory banks and the register port in a strip along the
+north edge. Sketch of the top (not to scale, in um)::
 
-             x=0                                                                      x=525.80
-   y=178.74  +-----------------------------------------------------------------------------+
-             |          egr0_*              egr1_*              egr2_*              egr3_* |  north, M5
-             |       +--+                +--+                +--+                +--+      |
-   west      | AXI   |D0|   stage 1      |D1|   stage 2      |D2|   stage 3      |D3|      |
-   M4        | regs  +--+                +--+                +--+                +--+      |
-             | stage 0   arbiters, ECC, crossbar, error log, egress buffers                |
-   y=119.34  |                                                                             |
-             |  +-----------+ 11.61 +-----------+ 11.61 +-----------+ 11.61 +-----------+  |
-             |  | slice 0   |       | slice 1   |       | slice 2   |       | slice 3   |  |
-             |  | 119.286 x |       |           |       |           |       |           |  |
-             |  | 115.02    |       |           |       |           |       |           |  |
-             |  +-----------+       +-----------+       +-----------+       +-----------+  |
-   y=4.32    |  input buffers, ten rows                                                    |
-   y=0       +-----------------------------------------------------------------------------+
-                      ing0_*              ing1_*              ing2_*              ing3_*      south, M5
+             x=0                                                                      x=521.964
+   y=177.39  +--------------------------------------------------------------------------------+
+             |          egr0_*               egr1_*               egr2_*               egr3_* |  north, M5
+             |       +--+                 +--+                 +--+                 +--+      |
+   west      | AXI   |D0|   stage 1       |D1|   stage 2       |D2|   stage 3       |D3|      |
+   M4        | regs  +--+                 +--+                 +--+                 +--+      |
+             | stage 0   arbiters, ECC, crossbar, error log, egress buffers                   |
+   y=117.99  |                                                                                |
+             |  +-----------+ 11.988 +-----------+ 11.988 +-----------+ 11.988 +-----------+  |
+             |  | slice 0   |        | slice 1   |        | slice 2   |        | slice 3   |  |
+             |  | 118.044 x |        |           |        |           |        |           |  |
+             |  | 113.67    |        |           |        |           |        |           |  |
+             |  +-----------+        +-----------+        +-----------+        +-----------+  |
+   y=4.32    |  input buffers, ten rows                                                       |
+   y=0       +--------------------------------------------------------------------------------+
+                      ing0_*               ing1_*               ing2_*               ing3_*      south, M5
 
-Slice p is placed at x = 6.912 + 130.896 p, y = 4.32, and none of the slices is rotated or
-mirrored. The floorplan script takes the slice pitch as the longest step of the 0.432 um
-placement grid that leaves a channel of at most 12 um. With the slice 119.286 um wide that is
-130.896 um, so the channels are 11.610 um. Four slices and three channels take 511.974 um, which
-leaves 6.912 um at each end. Below the slices lie the core margin (1.08 um), ten rows (2.7 um)
-for the top's input buffers, since every switching port needs a buffer of the top level, and
-the slices' 0.54 um halo. The strips beside and between the slices are soft keep-outs. Left
-open, the west strip filled with register port logic whose wires overflowed on their way up
-(the top's routing run).
+Slice p is placed at x = 6.912 + 130.032 p, y = 4.32, and none of the slices is rotated or
+mirrored. The floorplan script reads the slice's size from its LEF and takes the slice pitch as
+the longest step of the 0.432 um placement grid that leaves a channel of at most 12 um. With the
+slice 118.044 um wide that is 130.032 um, so the channels are 11.988 um. Four slices and three
+channels take 508.140 um, and 6.912 um at each end make the die 521.964 um wide. Below the
+slices lie the core margin (1.08 um), ten rows (2.7 um) for the top's input buffers, since every
+switching port needs a buffer of the top level, and the slices' 0.54 um halo. Those 4.32 um, the
+slice's 113.67 um, the north strip's 58.32 um and the core margin of 1.08 um make the die
+177.39 um high. The strips beside and between the slices are soft keep-outs. Left open, the west
+strip filled with register port logic whose wires overflowed on their way up (whelk_atu routing,
+run a).
 
 The north strip is 58.32 um high. Bank b is placed at y = 133.92, flush with the core's north
-edge, with its east side at the directory pins of slice b (x = 71.712 + 130.896 b). Its pins
+edge, with its east side at the directory pins of slice b (x = 66.400 + 130.032 b). Its pins
 face west, towards 16 um kept for its arbiter and ECC check, and the egress pins east of it have
 a clear run to the north edge. The AXI front end, register file and reset synchronizers are held
 in a band at the west end, which they share with slice 0's stage of the configuration bus.
@@ -188,16 +191,16 @@ left free, because it adds up the reports of all four stages in one cycle and so
 them (the top's first placement).
 
 Inside a slice the four leaf banks (16.72 by 42 um each) stand in two columns along the west and
-east edges, at x = 1.296 and 101.088, flush with the core's north edge (banks 0 and 2 at
-y = 71.28, banks 1 and 3 at y = 28.08). The macro's pins are all on M4 along one edge, so the
-west pair is mirrored about the vertical axis and both columns face the centre. No macro is
-rotated. Below the banks the slice is free across its full width for 27 um. The splitter and the
-window match sit there and between the lower banks, next to the header pins, and ECC, rewrite
-and the output queue sit in the north centre, under the pins for egress, directory and
-configuration::
+east edges, at x = 1.296 and 100.224, as close to the core's north edge as the 2.16 um grid
+allows (banks 0 and 2 at y = 69.12, banks 1 and 3 at y = 25.92). The macro's pins are all on M4
+along one edge, so the west pair is mirrored about the vertical axis and both columns face the
+centre. No macro is rotated. Below the banks the slice is free across its full width for 25 um.
+The splitter and the window match sit there and between the lower banks, next to the header
+pins, and ECC, rewrite and the output queue sit in the north centre, under the pins for egress,
+directory and configuration::
 
    north, M5, west to east: cfg_*, core_rst_n, test_mode, scan_*, core_clk, dir_*, egr_*
-   y=115.02  +------------------------------------------------------+
+   y=113.67  +------------------------------------------------------+
              | +-------+                                 +-------+  |
              | | L0 MY |>  ECC, rewrite, output queue   <| L2 R0 |  |
              | |       |   egress register               |       |  |
@@ -206,10 +209,10 @@ configuration::
              | | L1 MY |>  window match and select      <| L3 R0 |  |
              | |       |                                 |       |  |
              | +-------+                                 +-------+  |
-   y=28.08   |                                                      |
+   y=25.92   |                                                      |
              |   splitter, input and skid registers                 |
    y=0       +------------------------------------------------------+
-             x=0               south, M5: ing_*               x=119.286
+             x=0               south, M5: ing_*               x=118.044
 
 Note that the leaf banks need 50 ps of hold on every input (an estimate on the SRAM's typical
 view), so the rows in front of their pins are kept free for hold buffers.
@@ -237,21 +240,22 @@ which are the whole length of every M9 strap (21.6 um pitch). No feed points wer
 for the switch's bumps, so the top's figure is more favourable than a bump array would give.
 
 Each of the 20 SRAMs counts 2.5 mW, 50 mW in all. At 0.70 V that is about 14 mA per slice from
-its four leaf banks and 71 mA for the block. On the workload at TT the slice's sign-off run 3
-reads 23.1 mW and puts 20.2 mW of it in the banks, so the slice's own logic takes about 3 mW.
-The top's sign-off run reads 22.8 mW, and its record does not split that between the top's
-logic, its banks and the slices, so the block's total was not measured as such. The SRAM supply
-pins are M4 stripes across the macro, so each bank gets M5 straps over it with vias down to M4.
-Above M6, the vias between M6 and M7 and between M8 and M9 need a wider cut pitch than the grid
-generator's default, and M8 and M9 need a resistance, which the platform leaves out.
+its four leaf banks and 71 mA for the block. On the workload at TT the slice reads 23.06 mW and
+puts 20.23 mW of it in the banks, so the slice's own logic takes about 2.8 mW (atu_slice
+sign-off, run 5). The top reads 22.79 mW, 20.21 mW of it in its four directory banks
+(whelk_atu sign-off, run 2), so the block draws about 115 mW with the four slices. The SRAM supply pins are M4 stripes across the macro, so each bank gets M5 straps over
+it with vias down to M4. Above M6, the vias between M6 and M7 and between M8 and M9 need a wider
+cut pitch than the grid generator's default, and M8 and M9 need a resistance, which the platform
+leaves out.
 
 ================  ==========  ===============  ===============================
 Level             Budget      Static drop      Run
 ================  ==========  ===============  ===============================
-atu_slice         0.5%        0.19% VDD,       slice's sign-off run 3
-                              0.18% VSS
-whelk_atu         1.5%        0.61%            top's sign-off run
-Block             2%          0.80%            sum of the two
+atu_slice         0.5%        0.20% VDD,       atu_slice sign-off, run 5
+                              0.19% VSS
+whelk_atu         1.5%        0.51% VDD,       whelk_atu sign-off, run 2
+                              0.61% VSS
+Block             2%          0.81%            sum of the two
 ================  ==========  ===============  ===============================
 
 The slice's M5 and M6 straps at a pitch of 4.32 um meet its share with room, so no denser grid
@@ -269,23 +273,28 @@ Part           Planned   Placed    Notes
 Window match   8,800               About 550 cells per window at 16 windows, not
                                    counted on its own after placement
 Rest of slice  12,200
-Slice          21,000    21,116    Placed four times, 20 windows
-Top            13,000    13,124    Directory, crossbar, register port
-Block          97,000    97,588    4 x slice + top, and 20 SRAMs
+Slice          21,000    20,831    Placed four times, 18 windows
+Top            13,000    13,020    Directory, crossbar, register port
+Block          97,000    96,344    4 x slice + top, and 20 SRAMs
 =============  ========  ========  ===================================================
 
 Cells are counted by the cell count script as standard cells in the placed databases, without
 taps, fill and decap, with each slice counted four times. The placed counts are those of the
-slice's and the top's placements at 20 windows. NUM_WINDOWS (12 to 24) is the slice's sizing
-parameter, set once to the value whose count comes nearest 97,000.
+placements in atu_slice sign-off run 5 and whelk_atu routing run e, at 18 windows, and come to
+656 under the target. NUM_WINDOWS (12 to 24) is the slice's sizing parameter, set once to the
+value whose count comes nearest 97,000.
 
 The slice's first placement, at 16 windows, held 18,585 cells. With the top's estimate of 13,000
 that gives 87,340, about 9,700 short, which at the planned 2,200 cells a window pointed to 20 or
 21 windows. The RTL was first committed at 21 windows and placed at 22,317 cells, and the top
-held 13,291 in its first placement (run e), so the block came to 102,559, about 5,600 over. The
-slice grew by about 750 cells a window between those runs, or 3,000 for the block, although the
-RTL also changed in between. NUM_WINDOWS is therefore 20, which gives 97,588, 588 over. By the
-same slope 19 windows would come out about 2,400 under.
+held 13,291 (whelk_atu first placement, run e), so the block came to 102,559, about 5,600 over.
+NUM_WINDOWS was then set to 20.
+
+The RTL changes that followed added about 1,000 cells to each slice, and at 20 windows the block
+grew to 101,291 placed cells (4 x 22,096 + 12,907), 4,291 over. We placed the slice at 19 and 18
+windows on the same outline, which gave 98,491 (4 x 21,396) and 96,419 (4 x 20,878). One window
+is thus 520 to 700 slice cells, and 18 windows come nearest 97,000 (atu_slice window count), so
+NUM_WINDOWS is now 18. The outline was then sized again from the area placed at 18 windows.
 
 Utilization and outline
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,15 +307,17 @@ RTL freeze. The core area therefore follows from the cell area:
 The four leaf banks take 2,809 um\ :sup:`2` by their LEF outline. The planned slice of 110 by
 106 um came out at 57.0% in the slice's first placement (16 windows), so we kept the aspect ratio
 and grew the outline to 115.24 by 110.97 um (52.1%), and then to 122.69 by 118.26 um (52.0%) for
-the RTL at 21 windows. At 20 windows the outline is 119.286 by 115.02 um, both sides whole sites
-and rows, and the placement fills 52.0% of its 13,219 um\ :sup:`2` core. Cells and taps thus take
-about 4,060 um\ :sup:`2`, an average of 0.19 um\ :sup:`2` a cell, against the 0.155 um\ :sup:`2`
-that we planned. The clock tree and hold buffers raise the utilization to 54.9% after routing
-(the slice's sign-off run 3).
+the RTL at 21 windows. The outline used at 20 windows was only 50.9% full at 18 windows, so it
+was shrunk with the same aspect ratio. The slice is now 118.044 by 113.67 um, both sides whole
+sites and rows, and the floorplan check reads 52.1%: cells 3,875 um\ :sup:`2`, taps
+44 um\ :sup:`2` and macros 2,809 um\ :sup:`2` over a core of 12,922 um\ :sup:`2` (atu_slice
+window count). The 20,831 cells thus average 0.186 um\ :sup:`2`, against the 0.155 um\ :sup:`2`
+that we planned. The clock tree and hold buffers raise the utilization to 54.1% after routing
+(atu_slice sign-off, run 5).
 
-The height holds the two banks of a column (84 um, flush with the north edge) and 27 um of rows
-below them, and the width holds two bank columns (33.4 um) with 83 um of logic between them. A
-change of slice width moves the die width by about four times as much.
+The height holds the two banks of a column (84 um, at the north edge) and 25 um of rows below
+them, and the width holds two bank columns (33.4 um) with 82 um of logic between them. A change
+of slice width moves the die width by about four times as much.
 
 Pins against edge lengths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -319,18 +330,18 @@ between neighbouring pins. The span in the table is the pin count at that spacin
 Level      Side   Ports                                                Pins   Span        Side
                                                                                           length
 =========  =====  ===================================================  =====  ==========  ==========
-whelk_atu  south  ing{p}_*                                             584    4 x 28 um   525.8 um
-whelk_atu  north  egr{p}_*                                             616    4 x 30 um   525.8 um
+whelk_atu  south  ing{p}_*                                             584    4 x 28 um   522.0 um
+whelk_atu  north  egr{p}_*                                             616    4 x 30 um   522.0 um
 whelk_atu  west   s_axil_*, irq, err_*, clocks, resets, test, scan     195    37 um       58.3 um
-atu_slice  south  ing_*                                                146    28 um       119.3 um
-atu_slice  north  egr_*, dir_*, cfg_*, clock, reset, test, scan        472    91 um       119.3 um
+atu_slice  south  ing_*                                                146    28 um       118.0 um
+atu_slice  north  egr_*, dir_*, cfg_*, clock, reset, test, scan        472    91 um       118.0 um
 =========  =====  ===================================================  =====  ==========  ==========
 
 Each top port's 146 ingress and 154 egress pins stand straight in front of the slice pins that
 they feed. The top's west pins are kept to the 58.3 um of edge beside the north strip, where the
 register port sits. On the slice's north edge the configuration bus (280 pins) comes first from
-the west, and the egress pins last. In the slice's abstract from its routing run the north pins
-run from x = 24.3 to 114.7 um, so they pass over the east bank column, which blocks M1 to M4
+the west, and the egress pins last. In the slice's abstract (atu_slice sign-off, run 5) the north
+pins run from x = 2.0 to 92.5 um, so they pass over the west bank column, which blocks M1 to M4
 only.
 
 Timing budgets
@@ -401,33 +412,45 @@ same time as its own registers, the egress data would leave one slice insertion 
 We therefore budgeted the slice's internal insertion at 150 ps and had the top's tree deliver the
 slices' clock pins that much earlier than the top's own registers. This also keeps the slice's
 directory and configuration ports in step with the top's registers. The measured insertion is
-larger. The slice's sign-off run 3 reads a mean latency of 208 ps at SS with 30.1 ps of skew, and
-the slice's clock tree run gave 198.5 to 207.2 ps on estimated wires. The top's tree builder takes
+larger. The slice's mean latency is 207 ps at SS with 33.8 ps of skew (atu_slice sign-off, run 5),
+and its clock tree stage gave 192.0 to 201.8 ps on estimated wires. The top's tree builder takes
 the slice's insertion from the slice's timing model, so it delivers the slice pins about 200 ps
 ahead of the top's registers without a budget of ours. It aims each pin at the latest register
-inside and leaves the mean 20 to 40 ps early, so each slice pin then gets two or three delay
-buffers (the top's routing run). The arrivals on extracted wires before the ECO are:
+inside and leaves the mean 40 to 50 ps early, so each slice pin then gets two or three delay
+buffers. The arrivals on extracted wires after the ECO, as flat timing reads them (whelk_atu
+routing, run e), are:
 
-==============================  =========  =========
-Registers                       SS (ps)    FF (ps)
-==============================  =========  =========
-top, core_clk (2,512)           461 - 487  240 - 253
-top, axi_clk (101)              501 - 504  259 - 263
-inside each slice, flat run     490 - 527  264 - 292
-directory banks                 474 - 479  248 - 249
-==============================  =========  =========
+=================================  =========  =========
+Registers                          SS (ps)    FF (ps)
+=================================  =========  =========
+top, core_clk (2,512)              461 - 493  242 - 264
+top, axi_clk (101)                 483 - 487  250 - 254
+inside the slices (6,202 each)     476 - 529  253 - 279
+directory banks, before the ECO    464 - 480  246 - 258
+=================================  =========  =========
+
+The register counts include the four SRAM clock pins of each level. Of the clock trees the ECO
+changes only the axi_clk delay chain, so the core_clk arrivals are the same before and after it.
 
 Flat timing, with the top's and every slice's netlist and parasitics against the top's
-constraints, meets every header group at SS (the top's routing run). Its worst setup slack is
-+3.9 ps at SS and its worst hold slack +8.7 ps at FF.
+constraints, meets every header group and every mode and corner (whelk_atu routing, run e):
+
+=====  ======  ============  ==========
+Mode   Corner  Setup         Hold
+=====  ======  ============  ==========
+func   SS      +6.3 ps       +29.8 ps
+func   FF      +172.3 ps     +10.1 ps
+shift  SS      +5,065.6 ps   +28.7 ps
+shift  FF      +5,503.9 ps   +10.1 ps
+=====  ======  ============  ==========
 
 ==============================  ==========================
 Header group                    Worst of four ports, SS
 ==============================  ==========================
-ingress inputs                  +1.0 ps
-ingress ready                   +39.0 ps
-egress ready                    +13.6 ps
-egress outputs                  +54.0 ps
+ingress inputs                  +6.3 ps
+ingress ready                   +57.7 ps
+egress ready                    +15.8 ps
+egress outputs                  +40.0 ps
 ==============================  ==========================
 
 The egress registers therefore stay in the slice, and the spare pipeline stage is kept. The
@@ -461,10 +484,13 @@ since the block has no faster Vt than LVT to swap to. In the slice's first place
 ideal clocks) the window compare missed by 5.9 ps, because synthesis maps the 42-bit magnitude
 compare as a ripple of 20 AO332 and OA332 gates. In the top's first placement (run e, on the
 slice's model with ideal clocks) the crossbar group had +66.6 ps and the response group +63.2 ps.
-After routing, the records give only the worst path of each level, +4.6 ps in the slice at SS (a
-configuration input, the slice's sign-off run 3) and +21.5 ps at the top (the top's sign-off
-run). The match stage, the split loop and the crossbar therefore have at least that much, but
-their own slack after routing was not recorded.
+After routing, flat timing gives the crossbar group (through the slices' dir_req pins) +106.8 ps
+and the response group (through the dir_rsp pins) +135.1 ps at SS (whelk_atu routing, run e).
+The slice's worst path is +1.3 ps at SS, from cfg_wdata[78] into u_config.wdata[78] (atu_slice
+sign-off, run 5). It carries three hold buffers, because the slice's input budget has a minimum
+delay of 0 and the configuration write register sits behind a late clock gate. The match stage
+and the split loop therefore have at least 1.3 ps, but their own slack after routing was not
+recorded.
 
 Register port
 ~~~~~~~~~~~~~
@@ -474,13 +500,13 @@ axi_clk (2,222 ps). That leaves 1,192 ps after uncertainty, and the front end si
 pins at the west end, so these paths are short. The crossings between the front end and the
 register file get one core period each. A small axi_clk tree against a large core_clk tree would
 cost hold buffers on every crossing, so the top's tree brings both clocks to the same insertion
-at the west end. The axi_clk tree of 101 registers at the west pins ended about 350 ps ahead of
-core_clk, so its root gets a chain of 21 BUFx12f delay buffers. On extracted wires the long core
+at the west end. The axi_clk tree of 101 registers at the west pins ended about 390 ps ahead of
+core_clk, so its root gets a chain of 23 BUFx12f delay buffers. On extracted wires the long core
 tree reads about 8% faster than its estimate and the short chain does not, so axi_clk came out
-20 to 80 ps late, and the ECO stage takes buffers off the chain again (one in the last run).
-Before that ECO the axi_clk registers see the clock at 501 to 504 ps at SS, against 461 to 487 ps
-for core_clk (the table above). The gap after the ECO was not recorded on its own. The top's
-sign-off run reads 458 ps of latency and 21 ps of skew over the top's own registers, and the
-paths between the two clocks meet setup and hold there and in flat timing.
+40 ps late, and the ECO stage took two buffers off the chain again (whelk_atu routing, run e).
+After the ECO the axi_clk registers see the clock at 483 to 487 ps at SS, against 461 to 493 ps
+for core_clk (the table above), and the paths between the two clocks meet setup and hold in
+flat timing. The top's own sign-off figures for latency and skew at 18 windows wait for its
+whole sign-off run.
 
 In shift mode every port has 4,000 ps of input and output delay against scan_clk.
