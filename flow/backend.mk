@@ -25,7 +25,9 @@ build/%/10_route.odb: build/%/10_route.inputs
 
 # Finish
 # The final database comes from the routed one, or from the ECO's when
-# FINAL_FROM=11_eco is given.
+# FINAL_FROM=11_eco is given. Later rules name the database and not the DEF
+# that the same recipe writes: make remade a second target of the group that
+# another rule reached, whenever the stamp before it had been checked.
 FINAL_FROM ?= 10_route
 
 build/%/final.inputs: build/%/$(FINAL_FROM).odb FORCE
@@ -36,16 +38,16 @@ build/%/final.odb build/%/final.def &: build/%/final.inputs
 
 # The platform's layer map is used in place, and the macros, which have no
 # layout, stay empty cells.
-build/%/final.gds: build/%/final.def flow/common/stream.py build/kit.stamp
-	klayout -zz -r flow/common/stream.py -rd def_file=$< -rd gds_file=$@ \
+build/%/final.gds: build/%/final.odb flow/common/stream.py build/kit.stamp
+	klayout -zz -r flow/common/stream.py -rd def_file=build/$*/final.def -rd gds_file=$@ \
 	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  -rd lef_files="build/kit/lef/tech.lef build/kit/lef/cells_R.lef build/kit/lef/cells_L.lef build/kit/lef/fakeram_256x64.lef" \
 	  -rd gds_files="build/kit/gds/cells_R.gds build/kit/gds/cells_L.gds" \
 	  -rd allow_empty="fakeram_.*" > build/$*/stream.log 2>&1 || { tail -n 20 build/$*/stream.log; exit 1; }
 	tail -n 3 build/$*/stream.log
 
-build/%/final.png: build/%/final.def flow/common/route_picture.tcl
-	QT_QPA_PLATFORM=offscreen KIT_DIR=build/kit DEF_FILE=$< IMAGE_FILE=$(abspath $@) \
+build/%/final.png: build/%/final.odb flow/common/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen KIT_DIR=build/kit DEF_FILE=build/$*/final.def IMAGE_FILE=$(abspath $@) \
 	  openroad -no_splash -gui -exit flow/common/route_picture.tcl > build/$*/final_picture.log 2>&1
 
 cts-slice: build/atu_slice/8_cts.odb
@@ -93,7 +95,7 @@ build/atu_slice/signoff/atu_slice.toml: signoff/atu_slice.toml
 	mkdir -p $(@D)
 	sed 's#^def = .*#def = "build/atu_slice/final.def"#' $< > $@
 
-signoff-slice: build/atu_slice/final.def build/atu_slice/final.gds build/atu_slice/signoff/atu_slice.toml
+signoff-slice: build/atu_slice/final.odb build/atu_slice/final.gds build/atu_slice/signoff/atu_slice.toml
 	signoff run build/atu_slice/signoff/atu_slice.toml -j 8 $(SIGNOFF_FLAGS) --out build/so_slice \
 	  > build/atu_slice/signoff.log 2>&1 || true
 	tail -n 40 build/atu_slice/signoff.log

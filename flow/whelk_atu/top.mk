@@ -71,9 +71,9 @@ eco-top: $(TOP)/11_eco.odb
 # GDS is then read over it.
 SLICE_GDS ?= build/atu_slice/final.gds
 
-$(TOP)/final.gds: $(TOP)/final.def $(SLICE_VIEWS)/atu_slice.lef $(SLICE_GDS) flow/common/stream.py \
+$(TOP)/final.gds: $(TOP)/final.odb $(SLICE_VIEWS)/atu_slice.lef $(SLICE_GDS) flow/common/stream.py \
   flow/whelk_atu/merge.py build/kit.stamp
-	klayout -zz -r flow/common/stream.py -rd def_file=$< -rd gds_file=$(TOP)/unmerged.gds \
+	klayout -zz -r flow/common/stream.py -rd def_file=$(TOP)/final.def -rd gds_file=$(TOP)/unmerged.gds \
 	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  -rd lef_files="$(KIT)/lef/tech.lef $(KIT)/lef/cells_R.lef $(KIT)/lef/cells_L.lef $(KIT)/lef/fakeram_256x64.lef \
 	    $(SLICE_VIEWS)/atu_slice.lef" \
@@ -83,8 +83,8 @@ $(TOP)/final.gds: $(TOP)/final.def $(SLICE_VIEWS)/atu_slice.lef $(SLICE_GDS) flo
 	  -rd block=atu_slice -rd gds_file=$@ >> $(TOP)/stream.log 2>&1 || { tail -n 20 $(TOP)/stream.log; exit 1; }
 	tail -n 2 $(TOP)/stream.log
 
-$(TOP)/final.png: $(TOP)/final.def flow/whelk_atu/picture.tcl
-	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) SLICE_LEF=$(SLICE_VIEWS)/atu_slice.lef DEF_FILE=$< ROUTED=1 \
+$(TOP)/final.png: $(TOP)/final.odb flow/whelk_atu/picture.tcl
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) SLICE_LEF=$(SLICE_VIEWS)/atu_slice.lef DEF_FILE=$(TOP)/final.def ROUTED=1 \
 	  IMAGE_FILE=$(abspath $@) openroad -no_splash -gui -exit flow/whelk_atu/picture.tcl > $(TOP)/final_picture.log 2>&1
 
 finish-top: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
@@ -119,7 +119,7 @@ check-flat-timing-case: $(TOP)/final.odb
 # SIGNOFF_TOP_FLAGS can hold --only and its groups when memory is short.
 SIGNOFF_TOP_FLAGS ?=
 
-signoff-top: $(TOP)/final.def $(TOP)/final.gds
+signoff-top: $(TOP)/final.odb $(TOP)/final.gds
 	signoff run signoff/whelk_atu.toml -j 4 $(SIGNOFF_TOP_FLAGS) --out build/so_top > $(TOP)/signoff.log 2>&1 || true
 	tail -n 40 $(TOP)/signoff.log
 
