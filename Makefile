@@ -143,10 +143,12 @@ clean-slice:
 # Top level
 include flow/whelk_atu/top.mk
 
-# Every level to GDS and its sign-off run, then the project's own checks
+# Every level to GDS and its sign-off run, then the project's own checks.
+# Each sign-off target fails unless its run ends in SIGNOFF PASS. Where the
+# slice's run leaves a timing or electrical miss, make eco-slice mends it on
+# the routed database, and the slice is signed off again before the top.
 signoff:
 	$(MAKE) signoff-slice
-	$(MAKE) eco-slice
 	$(MAKE) signoff-top
 	$(MAKE) flat-timing checks CHECK_STAGE=final CLOCK_STAGE=final
 .PHONY: signoff

@@ -196,9 +196,10 @@ uses 2% static drop of its own (0.5% in the slice, 1.5% at the top) with 2.5 mW 
 
 Power is measured on the testbench's workload run at TT with the routed netlists. Each slice draws
 23.06 mW, 20.23 mW of it in its four leaf banks (atu_slice sign-off, run 5). The top reads
-22.79 mW for its own cells and its four directory banks, 20.21 mW of it in the banks (whelk_atu
-sign-off, run 2). The slices enter that run as timing models without power figures, so the block
-draws 22.79 mW plus 4 x 23.06 mW, about 115 mW. The bank figures rest on the macro's Liberty view and the
+22.79 mW for its own cells and its four directory banks, 20.21 mW of it in the banks, when the
+slices count as timing models only (whelk_atu sign-off, run 2). With each slice's own run linked,
+the top's run counts every copy's power and reads 115.05 mW for the block (whelk_atu sign-off,
+run 3). The bank figures rest on the macro's Liberty view and the
 2.5 mW per macro of the specification, so they are estimates.
 
 Scan
@@ -231,35 +232,39 @@ Chains of the block         Level      Clock      Flops each
 That makes 27,397 scan flops (4 x 6,198 + 2,605). The lengths come from the stitching stage of
 atu_slice sign-off run 5 and of whelk_atu routing run e.
 
-Not signed off
+Sign-off state
 --------------
 
-The slice is signed off at 18 windows (atu_slice sign-off, run 5, SIGNOFF PASS). The top's whole
-sign-off run at 18 windows has not been recorded yet, so the block is not signed off, and the
-items of the top below stay open until it is. Flat timing comes from whelk_atu routing, run e.
-"Not recorded" marks the project's own checks, which have no recorded run at 18 windows. The kit
-has no antenna rules, so antennas are not checked at either level.
+Both levels are signed off at 18 windows: the slice by atu_slice sign-off runs 5 and 6 and the
+top by whelk_atu sign-off run 3, each SIGNOFF PASS. The top's run links the slice's own run on
+the same GDS. The project's own checks ran on the routed netlists and DEFs of both levels
+(``make checks CHECK_STAGE=final CLOCK_STAGE=final``), and flat timing comes from whelk_atu
+routing, run e. The kit has no antenna rules, so antennas are not checked at either level.
 
 ==================================================================  ========================  ========================
 Item                                                                atu_slice                 whelk_atu
 ==================================================================  ========================  ========================
-Testbench on RTL and netlists, coverage and mutants                 Passed                    Open
-Equivalence of each netlist with the RTL                            Passed                    Open
-Clock-domain crossings                                              Passed                    Open
-Setup and hold in func and shift at SS and FF, extracted, 5% OCV    Passed                    Open
-Port budgets and skew at the port registers                         Passed                    Open
-Slew, capacitance and fanout                                        Passed                    Open
-Placement and routing                                               Passed                    Open
+Testbench on RTL and netlists, coverage and mutants                 Passed                    Passed
+Equivalence of each netlist with the RTL                            Passed                    Passed
+Clock-domain crossings                                              Passed                    Passed
+Setup and hold in func and shift at SS and FF, extracted, 5% OCV    Passed, +1.3 / +9.8 ps    Passed, +23.6 / +4.6 ps
+Port budgets and skew at the port registers                         Passed                    Passed
+Slew, capacitance and fanout                                        Passed                    Passed
+Placement and routing                                               Passed                    Passed
 Antennas                                                            Not checked               Not checked
-Power grid and static IR drop                                       Passed, 0.20%             Open
-DRC and LVS                                                         Passed                    Open
-Scan shift through every chain                                      Not recorded              Not recorded
-Four-state simulation after reset                                   Not recorded              Not recorded
+Power grid and static IR drop                                       Passed, 0.20%             Passed, 1.04%
+DRC and LVS                                                         Passed                    Passed
+Scan shift through every chain                                      Passed                    Passed
+Four-state simulation after reset                                   Passed                    Passed
 Flat timing across both levels                                      With the top              Passed
-Latency (cycles) and slots per port and cycle                       13 and 1.0                Open
+Latency (cycles) and slots per port and cycle                       13 and 1.0                13 and 1.0
 Utilization                                                         52.1% placed              Not limited
-Absence of SLVT cells                                               Not recorded              Not recorded
+Absence of SLVT cells                                               Passed                    Passed
+Clock insertion within the plan's 150 ps slice budget               Failed, 227 ps            Compensated by its tree
 ==================================================================  ========================  ========================
+
+The top's global route leaves overflow against the derated capacity at the slices'
+configuration pins, which the detailed route clears (whelk_atu routing, run e).
 
 Two limits stay after sign-off. The SRAM timing rests on a typical-only view, and the SRAM cells
 in the GDS are empty. Capture in scan (test_mode at 1, scan_en at 0) has no constraints of its

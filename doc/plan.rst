@@ -242,8 +242,9 @@ for the switch's bumps, so the top's figure is more favourable than a bump array
 Each of the 20 SRAMs counts 2.5 mW, 50 mW in all. At 0.70 V that is about 14 mA per slice from
 its four leaf banks and 71 mA for the block. On the workload at TT the slice reads 23.06 mW and
 puts 20.23 mW of it in the banks, so the slice's own logic takes about 2.8 mW (atu_slice
-sign-off, run 5). The top reads 22.79 mW, 20.21 mW of it in its four directory banks
-(whelk_atu sign-off, run 2), so the block draws about 115 mW with the four slices. The SRAM supply pins are M4 stripes across the macro, so each bank gets M5 straps over
+sign-off, run 5). The top's own cells and its four directory banks take 22.79 mW, 20.21 mW of it in the banks
+(whelk_atu sign-off, run 2), and the block draws 115.05 mW with the four slices (whelk_atu
+sign-off, run 3). The SRAM supply pins are M4 stripes across the macro, so each bank gets M5 straps over
 it with vias down to M4. Above M6, the vias between M6 and M7 and between M8 and M9 need a wider
 cut pitch than the grid generator's default, and M8 and M9 need a resistance, which the platform
 leaves out.
@@ -253,9 +254,9 @@ Level             Budget      Static drop      Run
 ================  ==========  ===============  ===============================
 atu_slice         0.5%        0.20% VDD,       atu_slice sign-off, run 5
                               0.19% VSS
-whelk_atu         1.5%        0.51% VDD,       whelk_atu sign-off, run 2
-                              0.61% VSS
-Block             2%          0.81%            sum of the two
+whelk_atu         1.5%        1.04% VDD,       whelk_atu sign-off, run 3,
+                              1.00% VSS        with the slices' current
+Block             2%          1.24%            sum of the two
 ================  ==========  ===============  ===============================
 
 The slice's M5 and M6 straps at a pitch of 4.32 um meet its share with room, so no denser grid

@@ -99,6 +99,7 @@ signoff-slice: build/atu_slice/final.odb build/atu_slice/final.gds build/atu_sli
 	signoff run build/atu_slice/signoff/atu_slice.toml -j 8 $(SIGNOFF_FLAGS) --out build/so_slice \
 	  > build/atu_slice/signoff.log 2>&1 || true
 	tail -n 40 build/atu_slice/signoff.log
+	grep -q '^SIGNOFF PASS' build/atu_slice/signoff.log
 
 # ECO on the routed database, with the parasitics of the last sign-off run
 build/atu_slice/11_eco.odb: build/atu_slice/10_route.odb build/so_slice/report.json flow/common/eco.tcl

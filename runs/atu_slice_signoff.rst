@@ -1,10 +1,10 @@
 atu_slice sign-off
 ==================
 
-The routed slice was signed off five times with ``make signoff-slice``, each
+The routed slice was signed off six times with ``make signoff-slice``, each
 a whole run of the sign-off command on the final DEF and GDS. The slice
 configuration still names the placed DEF, so the make target runs a copy of
-it that names ``build/atu_slice/final.def``. Run 5, at 18 windows, passes::
+it that names ``build/atu_slice/final.def``. Runs 5 and 6, at 18 windows, pass::
 
     SIGNOFF PASS atu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
@@ -47,6 +47,12 @@ Run 5 is the slice at 18 windows on its 118.044 x 113.67 um outline. Its
 global route left one track of overflow on one gcell edge, which had free
 tracks, and the detailed route was clean. The run took 16 min on 8 cores and
 wrote its figures to ``signoff.csv``.
+
+Run 6 is run 5's layout with its GDS written without timestamps. The top's
+first run at 18 windows could not match run 5 to the slice's GDS, because a
+later make call had streamed the unchanged DEF again into a file that
+differed only in its timestamps (see `whelk_atu sign-off`_). Run 6 gave run
+5's figures exactly.
 
 =============  ========  ========  ========  ========  ========
 Check          Run 1     Run 2     Run 3     Run 4     Run 5
@@ -99,12 +105,14 @@ The worst setup paths of run 5 all start at configuration inputs::
     ...
     0.0013   slack (MET)
 
-Each of these paths carries three hold buffers (hold3050 to hold3052 above),
-and the slice's budget gives the configuration inputs a minimum input delay
-of 0 ps, which is what the hold repair works against. In the block the top launches these bits from its own
-registers, whose clock arrives after the slice's pin, so the real minimum is
-larger. A minimum delay taken from the top's launch could free these paths,
-but it has not been tried, so the slice's setup margin stays at 1.3 ps.
+Each of these paths carries three hold buffers (hold3050 to hold3052 above).
+The configuration inputs have a minimum input delay of 0 ps, counted from
+the mean register arrival, and the configuration write register is clocked
+through its clock gate, so the hold repair pads these inputs and the setup
+margin is what remains. In the block the top's stage registers launch these
+bits at about the slice's mean arrival (252 ps against 270 to 278 ps inside
+the slices at FF, in `whelk_atu routing`_), so a larger minimum delay would
+not be justified. The slice's setup margin stays at 1.3 ps.
 
 The macro power is the specification's 2.5 mW per macro at each of four banks
 and the SRAM model's activity. IR drop peaks at bank 2 on both nets.
@@ -135,3 +143,4 @@ Flat timing across the slice boundary is in `whelk_atu routing`_.
 .. _atu_slice routing: atu_slice_route.rst
 .. _atu_slice window count: atu_slice_window_count.rst
 .. _whelk_atu routing: whelk_atu_route.rst
+.. _whelk_atu sign-off: whelk_atu_signoff.rst

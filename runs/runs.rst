@@ -31,12 +31,15 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 `atu_slice sign-off`_ (4)           sign-off       +4.6      0         +8.6       0         0      119.29 x 115.02 um, 54.9%
 `atu_slice window count`_ (19)      final          +6.0      0         +4.8       5         0      119.29 x 115.02 um, 51.9%
 `atu_slice sign-off`_ (5)           sign-off       +1.3      0         +9.8       1         0      118.04 x 113.67 um, 54.1%
+`atu_slice sign-off`_ (6)           sign-off       +1.3      0         +9.8       1         0      118.04 x 113.67 um, 54.1%
 `whelk_atu routing`_ (a)            global route   n/a       n/a       n/a        804       n/a    525.80 x 178.74 um, 65%
 `whelk_atu routing`_ (b)            global route   -436.7    -19650    +4.3       1214      0      525.80 x 178.74 um, 65%
 `whelk_atu routing`_ (c)            final          +23.6     0         +6.9       986       0      525.80 x 178.74 um, 65%
 `whelk_atu routing`_ (d)            sign-off       +21.5     0         +6.7       986       0      525.80 x 178.74 um, 65%
 `whelk_atu routing`_ (e)            final          +26.4     0         +4.2       1162      0      521.96 x 177.39 um
 `whelk_atu routing`_ (e, 0.50)      global route   -17.8     -19.4     +0.9       558       n/a    521.96 x 177.39 um
+`whelk_atu sign-off`_ (2)           sign-off       +23.6     0         +4.6       1162      0      521.96 x 177.39 um, 64.6%
+`whelk_atu sign-off`_ (3)           sign-off       +23.6     0         +4.6       1162      0      521.96 x 177.39 um, 64.6%
 ==================================  =============  ========  ========  =========  ========  =====  ===========================
 
 .. _atu_slice first placement: atu_slice_first_placement.rst
@@ -46,3 +49,4 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 .. _atu_slice clock tree: atu_slice_clock_tree.rst
 .. _atu_slice window count: atu_slice_window_count.rst
 .. _whelk_atu routing: whelk_atu_route.rst
+.. _whelk_atu sign-off: whelk_atu_signoff.rst

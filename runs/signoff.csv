@@ -13,3 +13,18 @@ atu_slice,setup_slack_ns,0.001335
 atu_slice,synth_cells,19622
 atu_slice,timed_endpoints,26066
 atu_slice,wire_length_um,193831
+whelk_atu,bench_lookup_latency_cycles,13
+whelk_atu,bench_slots_per_port_cycle,1
+whelk_atu,cell_area_um2,2099.24
+whelk_atu,core_area_um2,91085.3
+whelk_atu,die_area_um2,92591.2
+whelk_atu,excepted_endpoints,8
+whelk_atu,exceptions,6
+whelk_atu,hold_slack_ns,0.004641
+whelk_atu,max_delays_ns,0.3
+whelk_atu,period_ns,1.111
+whelk_atu,power_mw,115.047
+whelk_atu,setup_slack_ns,0.023577
+whelk_atu,synth_cells,7550
+whelk_atu,timed_endpoints,14932
+whelk_atu,wire_length_um,423334

@@ -122,6 +122,7 @@ SIGNOFF_TOP_FLAGS ?=
 signoff-top: $(TOP)/final.odb $(TOP)/final.gds
 	signoff run signoff/whelk_atu.toml -j 4 $(SIGNOFF_TOP_FLAGS) --out build/so_top > $(TOP)/signoff.log 2>&1 || true
 	tail -n 40 $(TOP)/signoff.log
+	grep -q '^SIGNOFF PASS' $(TOP)/signoff.log
 
 clean-top:
 	rm -rf $(TOP)
