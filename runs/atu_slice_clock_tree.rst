@@ -9,17 +9,19 @@ with wires estimated from the placement.
 Result
 ------
 
-On the current slice (20 windows, 119.29 x 115.02 um) the tree has 313
-buffers in seven levels, 262 of them leaves, with BUFx12f at the root::
-
-    [INFO CTS-0901]  Latency 198.5 - 207.2 ps, skew 8.7 ps, largest slew at a register 43.3 ps, wire 17778 um
-    [WARNING CTS-0927] core_clk reaches a clock gate or divider 109.9 ps before its last register.
+On the slice at 20 windows (119.29 x 115.02 um) the tree has 313 buffers in
+seven levels, 262 of them leaves, with BUFx12f at the root. The tree builder
+reports a latency of 198.5 to 207.2 ps, 8.7 ps of skew, 43.3 ps of slew at
+the worst register and 17,778 um of wire, and warns that core_clk reaches a
+clock gate 109.9 ps before its last register.
 
 After repair the stage reports +5.9 ps of setup slack at SS and +10.0 ps of
 hold slack at FF. Hold took 1,111 buffers. About 690 of them sit behind input
 ports, whose earliest arrival is the mean clock arrival with no delay outside,
-and about 380 between registers. Sign-off later measured 215 ps of mean latency at SS, 27.5 ps of skew
-and 15.8 ps of port skew on the routed slice (see `atu_slice sign-off`_).
+and about 380 between registers. A sign-off run of that routed slice (see `atu_slice sign-off`_) measured
+215 ps of mean latency at SS, 27.5 ps of skew and 15.8 ps of port skew. At
+18 windows the stage gives 192.0 to 201.8 ps of latency, and sign-off run 5
+reads 207 ps and 33.8 ps of skew.
 
 What the stage does beyond the stock tree
 -----------------------------------------
@@ -47,7 +49,7 @@ the bank clock loaded that leaf and arrived anywhere from 107 ps (FF) to
 leaf were slowed with it. A buffer of its own, fed from the parent of the
 nearest register leaf, brings the banks within about 40 ps of the registers.
 
-After that hand edit the repair leaves the tree alone (RSZ-9942). Running
+After that hand edit the repair leaves the tree alone, and says so. Running
 ``clock_tree_synthesis -keep_tree -max_skew`` once more lets repair move the
 leaves a little again. The global route stage does the same.
 
@@ -57,14 +59,16 @@ the paths from egr_ready and cfg_valid into clock gate enables. A clock gate
 sits about 110 ps ahead of its registers in the tree, so those enables have
 that much less time than a register input. The stage now finds every gate
 enable with less than 15 ps of setup slack and puts one BUFx4f in front of the
-gate's clock pin. Five gates get one on the current slice (u_egress slots and
+gate's clock pin. Five gates got one at 20 windows (u_egress slots and
 egress register, u_config write data).
 
 Not checked
 -----------
 
-Skew and latency are the tree builder's and sign-off's figures. The insertion
-delay that the top sees is in the slice's timing views, which were not yet
-compared with flat timing of the top.
+Skew and latency are the tree builder's and sign-off's figures. Flat timing
+of the top with every slice's netlist, which checks the insertion that the
+top sees in the slice's timing views, is in `whelk_atu routing`_, run e.
+
+.. _whelk_atu routing: whelk_atu_route.rst
 
 .. _atu_slice sign-off: atu_slice_signoff.rst

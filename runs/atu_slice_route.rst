@@ -13,9 +13,9 @@ Global route
 ------------
 
 Signals use M2 to M6 and clocks M4 to M6. The first routes overflowed on
-6,171 tracks of 1,141 gcell edges, and the extra rounds cleared all of them::
-
-    [INFO GRT-9011] Tightest area (54.7, 50.2) (57.0, 52.4) um: 91% of what detailed routing can fill; 0.0% of the die is above 100%.
+6,171 tracks of 1,141 gcell edges, and the extra rounds cleared all of them.
+The tightest area, at (54.7, 50.2) um, used 91% of what detailed routing can
+fill, and no part of the die was above 100%.
 
 =====  ========  =======
 Layer  Capacity  Used

@@ -152,11 +152,10 @@ shift    FF      +5,503.9 ps  +10.1 ps
 =======  ======  ===========  ========
 
 *Overflow.* Global route ended with 1,329 tracks of overflow on 1,024 gcell
-edges, and 1,162 after the repair, all of it against the capacity left by
-the layer adjustments. No edge was short of real tracks::
-
-    [INFO GRT-9010] 937 gcell edges exceed the adjusted capacity by 1162 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (180.1, 140.2) (182.4, 142.5) um: 106% of what detailed routing can fill; 0.3% of the die is above 100%.
+edges, and 1,162 on 937 edges after the repair, all of it against the
+capacity left by the layer adjustments. Every one of those edges still had
+free tracks. The tightest area, at (180.1, 140.2) um, needed 106% of what
+detailed routing can fill, and 0.3% of the die was above 100%.
 
 Almost all of it is horizontal, on M2, in the north strip just above the
 slices (y = 115 to 150 um) and in four places: x = 30 to 40 um, where the
