@@ -235,8 +235,8 @@ atu_slice sign-off run 5 and of whelk_atu routing run e.
 Sign-off state
 --------------
 
-Both levels are signed off at 18 windows: the slice by atu_slice sign-off runs 5 and 6 and the
-top by whelk_atu sign-off run 3, each SIGNOFF PASS. The top's run links the slice's own run on
+Both levels pass their whole sign-off runs at 18 windows: the slice in atu_slice sign-off runs 5
+and 6 and the top in whelk_atu sign-off run 3, each SIGNOFF PASS. The top's run links the slice's own run on
 the same GDS. The project's own checks ran on the routed netlists and DEFs of both levels
 (``make checks CHECK_STAGE=final CLOCK_STAGE=final``), and flat timing comes from whelk_atu
 routing, run e. The kit has no antenna rules, so antennas are not checked at either level.
@@ -263,7 +263,8 @@ Absence of SLVT cells                                               Passed      
 Clock insertion within the plan's 150 ps slice budget               Failed, 227 ps            Compensated by its tree
 ==================================================================  ========================  ========================
 
-The top's global route leaves overflow against the derated capacity at the slices'
+One project check misses: the clock tree check holds the slice's own insertion to the plan's
+150 ps budget and reads 227 ps, which the top's tree makes up. The top's global route leaves overflow against the derated capacity at the slices'
 configuration pins, which the detailed route clears (whelk_atu routing, run e).
 
 Two limits stay after sign-off. The SRAM timing rests on a typical-only view, and the SRAM cells

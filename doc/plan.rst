@@ -414,11 +414,10 @@ We therefore budgeted the slice's internal insertion at 150 ps and had the top's
 slices' clock pins that much earlier than the top's own registers. This also keeps the slice's
 directory and configuration ports in step with the top's registers. The measured insertion is
 larger. The slice's mean latency is 207 ps at SS with 33.8 ps of skew (atu_slice sign-off, run 5),
-and its clock tree stage gave 192.0 to 201.8 ps on estimated wires. The top's tree builder takes
+and its clock tree stage gave 192.0 to 201.8 ps on estimated wires (atu_slice clock tree). The top's tree builder takes
 the slice's insertion from the slice's timing model, so it delivers the slice pins about 200 ps
 ahead of the top's registers without a budget of ours. It aims each pin at the latest register
-inside and leaves the mean 40 to 50 ps early, so each slice pin then gets two or three delay
-buffers. The arrivals on extracted wires after the ECO, as flat timing reads them (whelk_atu
+inside and leaves the mean early, so each slice pin then gets two or three delay buffers. The arrivals on extracted wires after the ECO, as flat timing reads them (whelk_atu
 routing, run e), are:
 
 =================================  =========  =========
@@ -507,7 +506,7 @@ tree reads about 8% faster than its estimate and the short chain does not, so ax
 40 ps late, and the ECO stage took two buffers off the chain again (whelk_atu routing, run e).
 After the ECO the axi_clk registers see the clock at 483 to 487 ps at SS, against 461 to 493 ps
 for core_clk (the table above), and the paths between the two clocks meet setup and hold in
-flat timing. The top's own sign-off figures for latency and skew at 18 windows wait for its
-whole sign-off run.
+flat timing. Over its own registers the top reads 458 ps of latency and 33.1 ps of skew at SS
+(whelk_atu sign-off, run 3).
 
 In shift mode every port has 4,000 ps of input and output delay against scan_clk.

@@ -86,17 +86,11 @@ views-slice: $(addprefix build/atu_slice/views/,atu_slice.lef atu_slice_SS.lib a
 views-slice-placed: $(addprefix build/atu_slice/views_placed/,atu_slice.lef atu_slice_SS.lib atu_slice_TT.lib atu_slice_FF.lib)
 
 # Sign-off
-# The configuration names the placed DEF. Until it names the routed one, the
-# run reads a copy that points at final.def. SIGNOFF_FLAGS=--record writes
-# the run's figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-build/atu_slice/signoff/atu_slice.toml: signoff/atu_slice.toml
-	mkdir -p $(@D)
-	sed 's#^def = .*#def = "build/atu_slice/final.def"#' $< > $@
-
-signoff-slice: build/atu_slice/final.odb build/atu_slice/final.gds build/atu_slice/signoff/atu_slice.toml
-	signoff run build/atu_slice/signoff/atu_slice.toml -j 8 $(SIGNOFF_FLAGS) --out build/so_slice \
+signoff-slice: build/atu_slice/final.odb build/atu_slice/final.gds
+	signoff run signoff/atu_slice.toml -j 8 $(SIGNOFF_FLAGS) --out build/so_slice \
 	  > build/atu_slice/signoff.log 2>&1 || true
 	tail -n 40 build/atu_slice/signoff.log
 	grep -q '^SIGNOFF PASS' build/atu_slice/signoff.log

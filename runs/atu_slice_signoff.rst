@@ -2,9 +2,9 @@ atu_slice sign-off
 ==================
 
 The routed slice was signed off six times with ``make signoff-slice``, each
-a whole run of the sign-off command on the final DEF and GDS. The slice
-configuration still names the placed DEF, so the make target runs a copy of
-it that names ``build/atu_slice/final.def``. Runs 5 and 6, at 18 windows, pass::
+a whole run of the sign-off command on the final DEF and GDS. Every run read a
+copy of the configuration that named the final DEF. The configuration now
+names it itself, and the make target runs it directly. Runs 5 and 6, at 18 windows, pass::
 
     SIGNOFF PASS atu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
@@ -54,21 +54,21 @@ later make call had streamed the unchanged DEF again into a file that
 differed only in its timestamps (see `whelk_atu sign-off`_). Run 6 gave run
 5's figures exactly.
 
-=============  ========  ========  ========  ========  ========
-Check          Run 1     Run 2     Run 3     Run 4     Run 5
-=============  ========  ========  ========  ========  ========
-slack          fail      pass      pass      pass      pass
-electrical     fail      pass      pass      pass      pass
-bench          fail      fail      pass      pass      pass
-coverage       error     error     pass      pass      pass
-mutants        error     error     pass      pass      pass
-gatesim        fail      fail      fail      pass      pass
-power          error     pass      pass      pass      pass
-ir             error     pass      pass      pass      pass
-record         error     written   written   written   written
-all others     pass      pass      pass      pass      pass
-verdict        FAIL      FAIL      FAIL      FAIL      PASS
-=============  ========  ========  ========  ========  ========
+=============  ========  ========  ========  ========  ========  ========
+Check          Run 1     Run 2     Run 3     Run 4     Run 5     Run 6
+=============  ========  ========  ========  ========  ========  ========
+slack          fail      pass      pass      pass      pass      pass
+electrical     fail      pass      pass      pass      pass      pass
+bench          fail      fail      pass      pass      pass      pass
+coverage       error     error     pass      pass      pass      pass
+mutants        error     error     pass      pass      pass      pass
+gatesim        fail      fail      fail      pass      pass      pass
+power          error     pass      pass      pass      pass      pass
+ir             error     pass      pass      pass      pass      pass
+record         error     written   written   written   written   written
+all others     pass      pass      pass      pass      pass      pass
+verdict        FAIL      FAIL      FAIL      FAIL      PASS      PASS
+=============  ========  ========  ========  ========  ========  ========
 
 Figures of runs 3 and 5
 -----------------------
@@ -110,8 +110,8 @@ The configuration inputs have a minimum input delay of 0 ps, counted from
 the mean register arrival, and the configuration write register is clocked
 through its clock gate, so the hold repair pads these inputs and the setup
 margin is what remains. In the block the top's stage registers launch these
-bits at about the slice's mean arrival (252 ps against 270 to 278 ps inside
-the slices at FF, in `whelk_atu routing`_), so a larger minimum delay would
+bits at about the slice's mean arrival (252 ps against slice means of 259
+to 267 ps at FF, in `whelk_atu routing`_, run e), so a larger minimum delay would
 not be justified. The slice's setup margin stays at 1.3 ps.
 
 The macro power is the specification's 2.5 mW per macro at each of four banks

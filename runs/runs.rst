@@ -30,6 +30,7 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 `atu_slice sign-off`_ (3)           sign-off       +4.6      0         +8.6       0         0      119.29 x 115.02 um, 54.9%
 `atu_slice sign-off`_ (4)           sign-off       +4.6      0         +8.6       0         0      119.29 x 115.02 um, 54.9%
 `atu_slice window count`_ (19)      final          +6.0      0         +4.8       5         0      119.29 x 115.02 um, 51.9%
+`atu_slice window count`_ (18)      final          +2.2      0         +10.1      1         0      118.04 x 113.67 um, 52.1%
 `atu_slice sign-off`_ (5)           sign-off       +1.3      0         +9.8       1         0      118.04 x 113.67 um, 54.1%
 `atu_slice sign-off`_ (6)           sign-off       +1.3      0         +9.8       1         0      118.04 x 113.67 um, 54.1%
 `whelk_atu routing`_ (a)            global route   n/a       n/a       n/a        804       n/a    525.80 x 178.74 um, 65%

@@ -19,15 +19,15 @@ of the top's registers without help. Two trims follow, each a chain of BUFx12f
 delay buffers added one at a time until the gap at SS is under half a stage:
 
 - axi_clk, whose tree of 101 registers at the west pins ends about 350 ps
-  ahead of core_clk, gets 21 buffers at its root.
+  ahead of core_clk, gets 21 buffers at its root in run c (23 in run e).
 - Each slice pin gets two or three buffers, because the builder aims the pin
   at the latest register inside and leaves the mean 20 to 40 ps early.
 
 On extracted wires the long core tree reads about 8% faster than its estimate
 and the short delay chain does not, so axi_clk came out 20 to 80 ps late. The
 ECO stage measures the gap again on extracted wires and takes buffers off the
-axi chain (one in the last run). Arrivals on extracted wires, late at SS and
-early at FF (ps), before the ECO:
+axi chain (one in run c, two in run e). Arrivals of run c on extracted
+wires, late at SS and early at FF (ps), before the ECO:
 
 ==============================  =========  =========
 Registers                       SS         FF
@@ -38,8 +38,8 @@ inside each slice, flat run     490 - 527  264 - 292
 directory banks                 474 - 479  248 - 249
 ==============================  =========  =========
 
-Sign-off counts only the top's own registers: latency 458 ps, skew 21 ps,
-port skew 9 ps, clock slew 37 ps.
+In run d sign-off counted only the top's own registers: latency 458 ps, skew
+21 ps, port skew 9 ps, clock slew 37 ps.
 
 Causes and fixes
 ----------------
@@ -83,8 +83,8 @@ buffer::
 
 Repairs now keep 20 ps of setup in hand, also while mending hold.
 
-Figures
--------
+Figures of run c (20 windows)
+-----------------------------
 
 Timing of the flow at SS (setup) and FF (hold), on the slice model:
 
@@ -151,6 +151,27 @@ shift    SS      +5,065.6 ps  +28.7 ps
 shift    FF      +5,503.9 ps  +10.1 ps
 =======  ======  ===========  ========
 
+By path group at SS the flat run reads the header inputs at +6.3 ps, header
+outputs +40.0, crossbar +106.8, response +135.1 and configuration +615.0 ps.
+By port, the ingress inputs read +6.3 to +6.9 ps, ingress ready +57.7 to
++101.6, egress ready +15.8 to +32.6 and egress outputs +40.0 to +67.9 ps.
+The flat runs' clock arrivals after the ECO (ps):
+
+==================================  ===============  ===============
+Registers                           SS, late         FF, early
+==================================  ===============  ===============
+top, core_clk (2,512)               461 - 493, 476   242 - 264, 252
+u_slice0 (6,202)                    476 - 514, 490   253 - 272, 259
+u_slice1                            490 - 529, 504   258 - 276, 264
+u_slice2                            480 - 519, 494   253 - 272, 260
+u_slice3                            489 - 528, 503   260 - 279, 267
+top, axi_clk (101)                  483 - 487, 484   250 - 254, 251
+==================================  ===============  ===============
+
+The second figure of each cell is the mean. The stitch put 835, 835 and 836
+flops on the top's core_clk chains and 99 on its axi_clk chain, and each
+slice has chains of 774 or 775 flops.
+
 *Overflow.* Global route ended with 1,329 tracks of overflow on 1,024 gcell
 edges, and 1,162 on 937 edges after the repair, all of it against the
 capacity left by the layer adjustments. Every one of those edges still had
@@ -185,8 +206,8 @@ spreading the slices' configuration pins, or giving the stage registers a
 later clock so that the slice's early outputs need no hold padding, are the
 fixes that the data points to.
 
-Sign-off
---------
+Sign-off of run d (20 windows)
+------------------------------
 
 The whole run took 68 minutes with -j 4 and gave SIGNOFF FAIL with 26 checks
 passed. Setup +21.5 ps (func SS), hold +6.7 ps (shift FF), DRC and router
@@ -202,14 +223,19 @@ crossings  core_rst_n is traced into the slices' core_rst_n pins, which are
            no flip-flops at the top
 levels     no run of the slice's own has judged this GDS (the slice's last
            recorded run failed gatesim)
-record     runs/signoff.csv has no row for whelk_atu yet
+record     runs/signoff.csv had no row for whelk_atu then
 =========  ================================================================
+
+The first three were fixed with an [[allow]] entry, a crossing entry for the
+synchronized reset into the slices' registered reset pins, and a passing
+slice run. Sign-off at 18 windows is in `whelk_atu sign-off`_.
 
 Not checked
 -----------
 
-Hold after the ECO rests on 2,285 hold buffers, many of them padding that the
+In run d, hold after the ECO rested on 2,285 hold buffers (2,887 in run e), many of them padding that the
 router adds to ends that meet narrowly. The ECO's repair runs on the extracted
 wires of unchanged nets and estimates for the changed ones.
 
 .. _atu_slice window count: atu_slice_window_count.rst
+.. _whelk_atu sign-off: whelk_atu_signoff.rst

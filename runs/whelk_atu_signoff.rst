@@ -88,8 +88,8 @@ Not checked
 -----------
 
 The slices enter the top's timing as models, so paths inside them count only
-in flat timing (`whelk_atu routing`_, run e). The top's power leaves out the
-slices' own, which their run gives. The SRAM views are typical only and their
+in flat timing (`whelk_atu routing`_, run e). Run 2's power left out the
+slices' own, and run 3 counts every copy through the slice's own run. The SRAM views are typical only and their
 cells are empty in the GDS. The kit has no antenna rules.
 
 .. _whelk_atu routing: whelk_atu_route.rst
