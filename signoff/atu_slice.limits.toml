@@ -31,3 +31,9 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 52% utilization with 18 windows,
+# 118.044 x 113.67 um (13,418 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 13420
