@@ -13,7 +13,7 @@ CLOCK_STAGE ?= 8_cts
 .PHONY: checks checks-slice checks-top check-cases \
   check-scan-slice check-scan-top check-reset-slice check-reset-top check-cells check-clock-slice \
   check-clock-top check-ir check-slvt-levels check-scan-case check-scan-trace-case check-reset-case check-cells-case \
-  check-clock-case check-ir-case
+  check-clock-case check-ir-case risk-slack check-risk-slack-case
 
 checks: checks-slice checks-top
 checks-slice: check-scan-slice check-reset-slice check-clock-slice
@@ -127,6 +127,53 @@ IR_REPORTS := build/so_slice/report.json build/so_top/report.json
 
 check-ir:
 	scripts/ir_split.py $(IR_LIMIT) $(IR_REPORTS)
+
+# Slack of the known timing risks
+# Setup at SS and hold at FF, one session a corner, on the routed levels. The
+# top is read with the slices by their timing model and flat, and the flat
+# figures are the ones that count across the slice boundary.
+RISK_THREADS := 4
+RISK_DIR := $(CHECKS)/risk_slack
+risk_env = KIT_DIR=$(CHECK_KIT) LEVEL=$(1) VIEW=$(2) CORNER=$(3) NETLIST=$(4) SPEF=build/$(1)/final.spef \
+  SDC_FILE=constraints/$(1).sdc \
+  BLOCK_LIB=$(CHECK_TOP)/slice_views/atu_slice_$(3).lib BLOCK_MASTER=atu_slice \
+  BLOCK_NETLIST=$(CHECK_SLICE)/final.v BLOCK_SPEF=$(CHECK_SLICE)/final.spef
+
+# $(call risk_slack,LEVEL,VIEW,CORNER[,NETLIST,STEM])
+risk_stem = $(or $(5),$(RISK_DIR)/$(1)_$(2)_$(3))
+risk_slack = rm -f $(risk_stem).txt && \
+  $(call risk_env,$(1),$(2),$(3),$(or $(4),build/$(1)/final.v)) REPORT=$(risk_stem).txt \
+  sta -no_init -no_splash -threads $(RISK_THREADS) -exit scripts/risk_slack.tcl > $(risk_stem).log 2>&1 || \
+  { tail -n 3 $(risk_stem).log; echo "risk-slack: FAIL $(1) $(2) $(3)"; exit 1; }
+
+# Session tables, one after the other with a blank line between
+join_tables = awk 'FNR == 1 && NR > 1 {print ""} {print}' $(addprefix $(RISK_DIR)/,$(addsuffix .txt,$(1))) > $(2)
+
+risk-slack:
+	@mkdir -p $(RISK_DIR)
+	@rm -f $(CHECKS)/risk_slack_atu_slice.txt $(CHECKS)/risk_slack_whelk_atu.txt
+	@$(call risk_slack,atu_slice,own,SS)
+	@$(call risk_slack,atu_slice,own,FF)
+	@$(call risk_slack,whelk_atu,flat,SS)
+	@$(call risk_slack,whelk_atu,flat,FF)
+	@$(call risk_slack,whelk_atu,model,SS)
+	@$(call risk_slack,whelk_atu,model,FF)
+	@$(call join_tables,atu_slice_own_SS atu_slice_own_FF,$(CHECKS)/risk_slack_atu_slice.txt)
+	@$(call join_tables,whelk_atu_flat_SS whelk_atu_flat_FF whelk_atu_model_SS whelk_atu_model_FF,\
+	  $(CHECKS)/risk_slack_whelk_atu.txt)
+	@cat $(CHECKS)/risk_slack_atu_slice.txt $(CHECKS)/risk_slack_whelk_atu.txt
+
+# A risk whose registers were renamed must stop the run rather than drop out
+# of the table. The case renames the leaf syndrome register in a copy of the
+# slice's netlist.
+RISK_CASE := $(RISK_DIR)/case_renamed
+
+check-risk-slack-case:
+	@mkdir -p $(RISK_DIR)
+	@sed 's/u_leaf\.stage9_syndrome/u_leaf.stage9_check/g' $(CHECK_SLICE)/final.v > $(RISK_CASE).v
+	@! ( $(call risk_slack,atu_slice,own,SS,$(RISK_CASE).v,$(RISK_CASE)) )
+	@grep 'no cells named u_leaf.stage9_syndrome' $(RISK_CASE).log
+	@test ! -e $(RISK_CASE).txt
 
 # Bad cases
 # Each check must be seen to fail on its own bad input, so each target here

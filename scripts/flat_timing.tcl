@@ -1,32 +1,16 @@
 # Flat timing of the top with every slice read from its own netlist
 
-set kit $::env(KIT_DIR)
+source scripts/timing_setup.tcl
+
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set block_master $::env(BLOCK_MASTER)
-set ::env(SIGNOFF_MODE) $mode
 
 # Design
 # One corner a session, as sign-off times it.
-set handle [open $kit/lib_$corner.list]
-foreach lib [split [string trim [read $handle]] "\n"] {
-  read_liberty $lib
-}
-close $handle
-read_verilog $::env(TOP_NETLIST)
-read_verilog $::env(BLOCK_NETLIST)
-link_design $::env(TOP)
-
-set blocks [get_cells -filter "ref_name == $block_master" *]
-if {[llength $blocks] == 0} {
-  error "no instance of $block_master"
-}
-read_spef $::env(TOP_SPEF)
-foreach instance $blocks {
-  read_spef -path [get_full_name $instance] $::env(BLOCK_SPEF)
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_corner $::env(KIT_DIR) $corner
+set blocks [read_routed $::env(TOP) [list $::env(TOP_NETLIST) $::env(BLOCK_NETLIST)] $::env(TOP_SPEF) \
+  $::env(BLOCK_MASTER) $::env(BLOCK_SPEF)]
+read_constraints $::env(SDC_FILE) $mode
 
 # Path groups
 # Pins of the slices are hierarchical here, and the paths run through them
