@@ -6,7 +6,7 @@
 .PHONY: cts-slice route-slice finish-slice views-slice views-slice-placed signoff-slice eco-slice
 
 backend_inputs = flow/common/setup.tcl flow/common/corners.tcl $(wildcard flow/$(1)/backend/*.tcl) \
-  constraints/$(1).sdc build/kit.stamp
+  constraints/$(1).sdc build/kit.stamp $(wildcard $(LAYOUT_HOOKS)/estimates.tcl $(LAYOUT_HOOKS)/$(1)_*.tcl) $(block_views_$(1))
 
 # Clock tree and routing
 build/%/8_cts.inputs: build/%/7_place.odb FORCE
@@ -65,25 +65,25 @@ build/atu_slice/views/atu_slice.sdc build/atu_slice/views_placed/atu_slice.sdc: 
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-build/atu_slice/views/atu_slice.lef build/atu_slice/views/atu_slice_SS.lib &: build/atu_slice/final.odb \
+build/atu_slice/views/atu_slice.lef build/atu_slice/views/atu_slice_SS.lib build/atu_slice/views/atu_slice_SS.insertion &: build/atu_slice/final.odb \
   build/atu_slice/views/atu_slice.sdc flow/common/views.tcl
 	$(call slice_views_env,build/atu_slice/final.odb,build/atu_slice/views,build/atu_slice/final.spef,SS) \
 	  $(call layout,flow/common/views.tcl,build/atu_slice/views/SS.log)
-build/atu_slice/views/atu_slice_%.lib: build/atu_slice/final.odb build/atu_slice/views/atu_slice.sdc flow/common/views.tcl
+build/atu_slice/views/atu_slice_%.lib build/atu_slice/views/atu_slice_%.insertion: build/atu_slice/final.odb build/atu_slice/views/atu_slice.sdc flow/common/views.tcl
 	$(call slice_views_env,build/atu_slice/final.odb,build/atu_slice/views,build/atu_slice/final.spef,$*) \
 	  $(call layout,flow/common/views.tcl,build/atu_slice/views/$*.log)
 
-build/atu_slice/views_placed/atu_slice.lef build/atu_slice/views_placed/atu_slice_SS.lib &: build/atu_slice/7_place.odb \
+build/atu_slice/views_placed/atu_slice.lef build/atu_slice/views_placed/atu_slice_SS.lib build/atu_slice/views_placed/atu_slice_SS.insertion &: build/atu_slice/7_place.odb \
   build/atu_slice/views_placed/atu_slice.sdc flow/common/views.tcl
 	$(call slice_views_env,build/atu_slice/7_place.odb,build/atu_slice/views_placed,,SS) \
 	  $(call layout,flow/common/views.tcl,build/atu_slice/views_placed/SS.log)
-build/atu_slice/views_placed/atu_slice_%.lib: build/atu_slice/7_place.odb build/atu_slice/views_placed/atu_slice.sdc \
+build/atu_slice/views_placed/atu_slice_%.lib build/atu_slice/views_placed/atu_slice_%.insertion: build/atu_slice/7_place.odb build/atu_slice/views_placed/atu_slice.sdc \
   flow/common/views.tcl
 	$(call slice_views_env,build/atu_slice/7_place.odb,build/atu_slice/views_placed,,$*) \
 	  $(call layout,flow/common/views.tcl,build/atu_slice/views_placed/$*.log)
 
-views-slice: $(addprefix build/atu_slice/views/,atu_slice.lef atu_slice_SS.lib atu_slice_TT.lib atu_slice_FF.lib)
-views-slice-placed: $(addprefix build/atu_slice/views_placed/,atu_slice.lef atu_slice_SS.lib atu_slice_TT.lib atu_slice_FF.lib)
+views-slice: $(addprefix build/atu_slice/views/,atu_slice.lef $(foreach corner,SS TT FF,atu_slice_$(corner).lib atu_slice_$(corner).insertion))
+views-slice-placed: $(addprefix build/atu_slice/views_placed/,atu_slice.lef $(foreach corner,SS TT FF,atu_slice_$(corner).lib atu_slice_$(corner).insertion))
 
 # Sign-off
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.

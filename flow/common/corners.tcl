@@ -30,6 +30,10 @@ proc load_corners {source} {
   read_db $source
   read_sdc $sdc
   source $kit/set_rc.tcl
+  # Estimates that foretell extraction, where the layout tool can make them
+  if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/estimates.tcl]} {
+    source $::env(LAYOUT_HOOKS)/estimates.tcl
+  }
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }

@@ -5,6 +5,17 @@ source flow/common/corners.tcl
 source flow/$level/backend/settings.tcl
 load_corners $out/7_place.odb
 
+# Layout tool settings
+# What OpenROAD's commands cannot set comes from a hook of the tool's own,
+# when the make include names one.
+set clock_tree_tool_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  set hook [file join $::env(LAYOUT_HOOKS) ${level}_cts.tcl]
+  if {[file exists $hook]} {
+    source $hook
+  }
+}
+
 # Port buffers
 # Every port that switches gets a buffer of its own at the pin, which the
 # later repairs keep. Constant ports and the clock are left out.
@@ -28,7 +39,8 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[llength $macro_pins] / 2}] macro clock pins taken off the clock"
 
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  {*}$clock_tree_tool_options
 
 # Macros onto the register tree
 # Each macro gets a buffer of its own, driven by the parent net of the
@@ -129,28 +141,6 @@ report_corners "after the tree"
 
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
-
-# Late clock gates
-# A clock gate is clocked about 110 ps ahead of its registers, so an enable
-# that comes from a port can miss setup. A gate whose enable keeps less than
-# late_gate_slack gets one more buffer ahead of its clock pin, and its
-# registers move later with it.
-set late_gates 0
-foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 100 -endpoint_path_count 1 \
-    -slack_max $late_gate_slack] {
-  set pin [$path pin]
-  if {[get_property $pin lib_pin_name] ne "ENA"} continue
-  set gate [get_cells -of_objects $pin]
-  insert_buffer -buffer_cell $late_gate_buffer -load_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
-    -buffer_name late_gate_clock -net_name late_gate_clock
-  incr late_gates
-}
-puts "cts: $late_gates clock gates clocked one buffer later"
-if {$late_gates > 0} {
-  detailed_placement
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin $setup_margin
-}
 
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement

@@ -32,6 +32,15 @@ if {$spef ne ""} {
   estimate_parasitics -placement
 }
 
+# Mean late clock arrival at the registers, which the top's tree aims at
+set arrivals [lmap pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+  get_property $pin arrival_max_rise
+}]
+set handle [open $out/${level}_$corner.insertion w]
+puts $handle [format %.2f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+close $handle
+
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef

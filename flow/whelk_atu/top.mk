@@ -6,12 +6,16 @@
 # SLICE_VIEW_SOURCE=build/atu_slice/views_placed for an early start.
 SLICE_VIEW_SOURCE ?= build/atu_slice/views
 SLICE_VIEWS := $(TOP)/slice_views
-SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/,atu_slice.lef atu_slice_SS.lib atu_slice_TT.lib atu_slice_FF.lib)
+SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/,atu_slice.lef $(foreach corner,SS TT FF,atu_slice_$(corner).lib atu_slice_$(corner).insertion))
 
 .PHONY: slice-views place-top cts-top route-top eco-top finish-top flat-timing check-flat-timing-case \
   signoff-top clean-top
 
 slice-views: $(SLICE_VIEW_FILES)
+
+# Every stage of the top reads the slice's views, so each is redone when they
+# change, not only the floorplan.
+block_views_whelk_atu = $(SLICE_VIEW_FILES)
 
 $(SLICE_VIEWS)/atu_slice%: $(SLICE_VIEW_SOURCE)/atu_slice%
 	mkdir -p $(@D)

@@ -8,10 +8,6 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set macro_clock_pin clk
-# Clock gates whose enable keeps less than late_gate_slack are clocked one
-# buffer later. Routing has cost up to 10 ps on those enable paths.
-set late_gate_buffer BUFx4f_ASAP7_75t_L
-set late_gate_slack 15
 
 # Timing repair
 # Hold keeps 10 ps in hand, because flat timing of the top has read hold

@@ -1,21 +1,16 @@
 # Clock arrivals at the top's registers, the slices and the banks
 
-# Mean insertion inside the slice at one corner: the middle of the earliest
-# and latest clock tree paths of its model, at the sharpest input slew.
+# Mean insertion inside the slice at one corner: the mean late arrival at its
+# registers, which the slice's views give beside each timing model
 proc slice_insertion {corner} {
-  set lib [string map [list _SS. _$corner.] [lindex $::block_libs 0]]
-  set handle [open $lib]
-  set text [read $handle]
+  set path [string map [list _SS.lib _$corner.insertion] [lindex $::block_libs 0]]
+  set handle [open $path]
+  set value [string trim [read $handle]]
   close $handle
-  set paths {}
-  foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\([^)]*\) \x7b\s*values\("([0-9.]+)} $kind]
-    if {![regexp $pattern $text -> value]} {
-      error "no ${kind}_clock_tree_path in $lib"
-    }
-    lappend paths $value
+  if {![string is double -strict $value]} {
+    error "no insertion in $path"
   }
-  expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}
+  return $value
 }
 
 # With both corners loaded, an arrival property gives the late arrival at SS
