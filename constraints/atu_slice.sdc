@@ -28,12 +28,31 @@ set north_header_ps 800
 set registered_ps 861
 set shift_ps 4500
 
+# Minimum delays of the registered ports
+# Derived in the plan from the earliest launch and the latest capture on the
+# top's side, at FF and SS, less a 5 ps guard. The configuration outputs are
+# captured late in the top's clock-gated stage, so their minimum is negative.
+# Header inputs are padded here for an arrival 10 ps ahead of the mean, where
+# their setup has room, so that the top's repair needs no hold buffers in its
+# 40 ps share of the header budget.
+set header_min_in_ps -10
+set directory_min_in_ps 55
+set configuration_min_in_ps 10
+set reset_min_in_ps 65
+set scan_min_in_ps 25
+set directory_min_out_ps 10
+set configuration_min_out_ps -10
+set scan_min_out_ps 30
+
 set header_south_in [get_ports {ing_valid ing_hdr[*] ing_sideband[*]}]
 set header_south_out [get_ports ing_ready]
 set header_north_in [get_ports egr_ready]
 set header_north_out [get_ports {egr_valid egr_hdr[*] egr_payload[*]}]
-set registered_in [get_ports {core_rst_n dir_rsp_* cfg_valid cfg_op[*] cfg_addr[*] cfg_wdata[*] cfg_pause}]
-set registered_out [get_ports {dir_req_* cfg_done cfg_rdata[*] cfg_idle cfg_err_* cfg_corrected}]
+set directory_in [get_ports {dir_rsp_*}]
+set configuration_in [get_ports {cfg_valid cfg_op[*] cfg_addr[*] cfg_wdata[*] cfg_pause}]
+set reset_in [get_ports core_rst_n]
+set directory_out [get_ports {dir_req_*}]
+set configuration_out [get_ports {cfg_done cfg_rdata[*] cfg_idle cfg_err_* cfg_corrected}]
 set scan_in_ports [get_ports {scan_in[*]}]
 set scan_out_ports [get_ports {scan_out[*]}]
 
@@ -70,6 +89,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The top drives the clock pin from a buffer of its own tree.
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports core_clk]
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 
@@ -79,25 +100,28 @@ set outside [at_mean_arrival $clock]
 # Functional port delays
 if {$mode eq "func"} {
   set_input_delay {*}$outside -max $south_header_ps $header_south_in
-  set_input_delay {*}$outside -min 0 $header_south_in
+  set_input_delay {*}$outside -min $header_min_in_ps $header_south_in
   set_output_delay {*}$outside -max $south_header_ps $header_south_out
   set_output_delay {*}$outside -min 0 $header_south_out
 
   set_input_delay {*}$outside -max $north_header_ps $header_north_in
-  set_input_delay {*}$outside -min 0 $header_north_in
+  set_input_delay {*}$outside -min $header_min_in_ps $header_north_in
   set_output_delay {*}$outside -max $north_header_ps $header_north_out
   set_output_delay {*}$outside -min 0 $header_north_out
 
-  set_input_delay {*}$outside -max $registered_ps $registered_in
-  set_input_delay {*}$outside -min 0 $registered_in
-  set_output_delay {*}$outside -max $registered_ps $registered_out
-  set_output_delay {*}$outside -min 0 $registered_out
+  set_input_delay {*}$outside -max $registered_ps [concat $directory_in $configuration_in $reset_in]
+  set_input_delay {*}$outside -min $directory_min_in_ps $directory_in
+  set_input_delay {*}$outside -min $configuration_min_in_ps $configuration_in
+  set_input_delay {*}$outside -min $reset_min_in_ps $reset_in
+  set_output_delay {*}$outside -max $registered_ps [concat $directory_out $configuration_out]
+  set_output_delay {*}$outside -min $directory_min_out_ps $directory_out
+  set_output_delay {*}$outside -min $configuration_min_out_ps $configuration_out
 
   # Scan pins are wired through the top like the registered ports.
   set_input_delay {*}$outside -max $registered_ps $scan_in_ports
-  set_input_delay {*}$outside -min 0 $scan_in_ports
+  set_input_delay {*}$outside -min $scan_min_in_ps $scan_in_ports
   set_output_delay {*}$outside -max $registered_ps $scan_out_ports
-  set_output_delay {*}$outside -min 0 $scan_out_ports
+  set_output_delay {*}$outside -min $scan_min_out_ps $scan_out_ports
 }
 
 # Shift port delays

@@ -33,6 +33,9 @@ if {$mode eq "func"} {
 } else {
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
+  # The tester holds both resets released through shift. Left free, their
+  # ports took hold padding for shift that broke the functional 300 ps bound.
+  set_case_analysis 1 [get_ports {core_rst_n axi_rst_n}]
 }
 
 # Derates

@@ -22,20 +22,42 @@ vars = { SIGNOFF_MODE = "shift" }
 [[timing.port]]
 name = ["ing_*"]
 modes = ["func"]
-input_ns = [0.0, 0.760]
+input_ns = [-0.010, 0.760]
 output_ns = [0.0, 0.760]
 
 [[timing.port]]
 name = ["egr_*"]
 modes = ["func"]
-input_ns = [0.0, 0.800]
+input_ns = [-0.010, 0.800]
 output_ns = [0.0, 0.800]
 
+# Registered ports, with the minimum delays of the constraints
 [[timing.port]]
-name = ["dir_*", "cfg_*", "core_rst_n", "scan_in*", "scan_out*"]
+name = ["dir_*"]
 modes = ["func"]
-input_ns = [0.0, 0.861]
-output_ns = [0.0, 0.861]
+input_ns = [0.055, 0.861]
+output_ns = [0.010, 0.861]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.010, 0.861]
+output_ns = [-0.010, 0.861]
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.065, 0.861]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.025, 0.861]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.030, 0.861]
 
 [[timing.port]]
 name = ["*"]
@@ -43,8 +65,14 @@ modes = ["shift"]
 input_ns = [0.0, 4.500]
 output_ns = [0.0, 4.500]
 
+# The top drives the clock pin from its own tree, whose buffers are larger
 [[timing.port]]
-name = ["*"]
+name = ["core_clk"]
+driver = "BUFx8_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ing_*", "egr_*", "dir_*", "cfg_*", "core_rst_n", "scan_*", "test_mode"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
