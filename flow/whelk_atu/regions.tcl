@@ -1,16 +1,18 @@
 # Placement regions in the north strip
-# The AXI front end, the register file and the reset synchronizers are held at
-# the west end, next to their pins, up to the space that bank 0 keeps for its
-# own logic on its west side. Each slice stage is held in a band above the
-# configuration pins of its slice, up to the space of that slice's bank. Only
-# registers are held, and the logic between them follows. The error log
-# stays free: it merges the reports of all four slice stages in one cycle, so
-# the placer puts it between them.
+# The AXI front end and the reset synchronizers are held at the west end, next
+# to their pins, up to the space that bank 0 keeps for its own logic on its
+# west side. Each slice stage is held in a band above the configuration pins
+# of its slice, up to the space of that slice's bank, and slice 0's stage
+# shares the west band. Only registers are held, and the logic between them
+# follows. The register file and the error log stay free. The register file
+# feeds all four stages and the directory tables, and the error log merges
+# the reports of all four stages in one cycle, so the placer puts both
+# between them. Held at the west end, the register file's buses to the other
+# stages piled its cells against the band's east edge, where they overflowed.
 
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set bank_logic_width 16.0
 set strip_bottom [expr {round(($slice_y + $slice_height + $macro_halo) * $unit)}]
 
 proc add_band {name left right prefixes} {
@@ -42,7 +44,7 @@ foreach name $slices bank $banks {
   set right [expr {[[[$block findInst $bank] getBBox] xMin] - round($bank_logic_width * $unit)}]
   if {$slice == 0} {
     add_band register_port [$core xMin] $right \
-      [concat {u_axi_frontend. u_regfile. u_core_reset_sync. u_axi_reset_sync.} $stage]
+      [concat {u_axi_frontend. u_core_reset_sync. u_axi_reset_sync.} $stage]
   } else {
     set left [expr {[[[$block findInst $name] getBBox] xMin] + $configuration_left}]
     add_band slice_stage$slice $left $right $stage

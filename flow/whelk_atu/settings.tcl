@@ -35,6 +35,8 @@ set die_width [format %.3f [expr {2 * $slice_end_space + ($slice_count - 1) * $s
 set die_height [format %.3f [expr {$slice_y + $slice_height + $north_strip + $core_margin}]]
 
 set macro_master fakeram_256x64
+# Room west of each bank for its arbiter and ECC check, towards its pins
+set bank_logic_width 16.0
 set macro_halo 0.54
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
