@@ -116,6 +116,57 @@ foreach clock [all_clocks] {
   }
 }
 
+# Boundary of each slice
+# Earliest data at the slice's inputs, and the earliest time at which its
+# outputs may change, both against the mean clock arrival at the slice's own
+# registers (midway between early and late, as the port budgets count). Hold
+# buffers on the way count as wire, since they are the top's to keep.
+if {$mode eq "func"} {
+  set groups {
+    directory_in {dir_rsp_*}
+    configuration_in {cfg_valid cfg_op* cfg_addr* cfg_wdata* cfg_pause}
+    reset_in {core_rst_n}
+    scan_in {scan_in*}
+    header_south_in {ing_valid ing_hdr* ing_sideband*}
+    header_north_in {egr_ready}
+    directory_out {dir_req_*}
+    configuration_out {cfg_done cfg_rdata* cfg_idle cfg_err_* cfg_corrected}
+    scan_out {scan_out*}
+    header_south_out {ing_ready}
+    header_north_out {egr_valid egr_hdr* egr_payload*}
+  }
+  line ""
+  line [format "%-18s %-10s %12s %12s" "boundary group" slice "earliest" "min delay"]
+  foreach instance $blocks {
+    set slice [get_full_name $instance]
+    set values [lmap pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+      if {![string match "$slice/*" [get_full_name $pin]]} continue
+      expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+    }]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    foreach {group patterns} $groups {
+      set pins [get_pins [lmap pattern $patterns { string cat $slice/ $pattern }]]
+      if {[llength $pins] == 0} {
+        error "no pin of $slice in $group"
+      }
+      set earliest Inf
+      set budget Inf
+      foreach pin $pins {
+        set arrival [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+        if {[string match *_in $group]} {
+          set earliest [expr {min($earliest, $arrival - $mean)}]
+        } else {
+          # The latest that the outside needs the old value, as an output delay
+          set slack [get_property $pin slack_min]
+          set budget [expr {min($budget, $mean + 8.0 - $arrival + $slack)}]
+        }
+      }
+      line [format "%-18s %-10s %12s %12s" $group $slice \
+        [expr {$earliest == Inf ? "" : [format %.1f $earliest]}] [expr {$budget == Inf ? "" : [format %.1f $budget]}]]
+    }
+  }
+}
+
 # Worst paths
 line ""
 close $report
