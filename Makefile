@@ -152,4 +152,5 @@ signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
 	$(MAKE) flat-timing checks CHECK_STAGE=final CLOCK_STAGE=final
+	$(MAKE) risk-slack
 .PHONY: signoff

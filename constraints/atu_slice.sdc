@@ -39,10 +39,11 @@ set header_min_in_ps -10
 set directory_min_in_ps 55
 set configuration_min_in_ps 10
 set reset_min_in_ps 65
-set scan_min_in_ps 25
 set directory_min_out_ps 10
 set configuration_min_out_ps -10
-set scan_min_out_ps 30
+# Scan ports keep 0, because shift mode times them from 0 and binds.
+set scan_min_in_ps 0
+set scan_min_out_ps 0
 
 set header_south_in [get_ports {ing_valid ing_hdr[*] ing_sideband[*]}]
 set header_south_out [get_ports ing_ready]

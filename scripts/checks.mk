@@ -91,11 +91,12 @@ check-cells:
 	scripts/cell_count.py $(CELL_TARGET) $(CELL_TOLERANCE) $(CHECK_SLICE)/7_place.def:4 $(CHECK_TOP)/7_place.def:1
 
 # Clock tree
-# The top's budgets assume 150 ps of insertion inside the slice.
+# The slice's mean insertion at SS is held to 200 ps, as the plan derives it
+# from the top's tree (Timing budgets, Clock insertion at the header ports).
 clock_env = KIT_DIR=$(CHECK_KIT) LEVEL=$(1) DEF_FILE=$(2) SDC_FILE=$(3) RESULT_FILE=$(4) SPEF_FILE=$(5)
 # A routed stage is read with its extracted parasitics
 clock_spef = $(if $(filter final,$(CLOCK_STAGE)),$(1)/final.spef)
-SLICE_INSERTION_BUDGET := 150
+SLICE_INSERTION_BUDGET := 200
 
 check-clock-slice check-clock-top check-clock-case: LAYOUT_THREADS := 4
 
@@ -201,6 +202,10 @@ check-clock-case:
 	@$(call clock_env,clock_case,tests/cases/clock_open.def,tests/cases/clock_case.sdc,$(CHECKS)/clock_case/result.txt) \
 	  INSERTION_BUDGET=$(SLICE_INSERTION_BUDGET) $(call layout,scripts/clock_tree.tcl,$(CHECKS)/clock_case/run.log) || true
 	@! scripts/verdict.sh clock-tree $(CHECKS)/clock_case/run.log
+	@$(call clock_env,clock_case,tests/cases/clock_open.def,tests/cases/clock_case.sdc,$(CHECKS)/clock_case/result.txt) \
+	  INSERTION_BUDGET=20 $(call layout,scripts/clock_tree.tcl,$(CHECKS)/clock_case/budget.log) || true
+	@grep -q 'over the 20 ps budget' $(CHECKS)/clock_case/budget.log
+	@! scripts/verdict.sh clock-tree $(CHECKS)/clock_case/budget.log
 
 check-ir-case:
 	! scripts/ir_split.py $(IR_LIMIT) tests/cases/ir_slice_report.json tests/cases/ir_top_report.json

@@ -50,14 +50,10 @@ modes = ["func"]
 input_ns = [0.065, 0.861]
 
 [[timing.port]]
-name = ["scan_in*"]
+name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.025, 0.861]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.030, 0.861]
+input_ns = [0.0, 0.861]
+output_ns = [0.0, 0.861]
 
 [[timing.port]]
 name = ["*"]
