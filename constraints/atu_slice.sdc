@@ -101,35 +101,32 @@ set outside [at_mean_arrival $clock]
 # Functional port delays
 if {$mode eq "func"} {
   set_input_delay {*}$outside -max $south_header_ps $header_south_in
-  set_input_delay {*}$outside -min $header_min_in_ps $header_south_in
   set_output_delay {*}$outside -max $south_header_ps $header_south_out
-  set_output_delay {*}$outside -min 0 $header_south_out
-
   set_input_delay {*}$outside -max $north_header_ps $header_north_in
-  set_input_delay {*}$outside -min $header_min_in_ps $header_north_in
   set_output_delay {*}$outside -max $north_header_ps $header_north_out
-  set_output_delay {*}$outside -min 0 $header_north_out
-
   set_input_delay {*}$outside -max $registered_ps [concat $directory_in $configuration_in $reset_in]
-  set_input_delay {*}$outside -min $directory_min_in_ps $directory_in
-  set_input_delay {*}$outside -min $configuration_min_in_ps $configuration_in
-  set_input_delay {*}$outside -min $reset_min_in_ps $reset_in
   set_output_delay {*}$outside -max $registered_ps [concat $directory_out $configuration_out]
-  set_output_delay {*}$outside -min $directory_min_out_ps $directory_out
-  set_output_delay {*}$outside -min $configuration_min_out_ps $configuration_out
-
   # Scan pins are wired through the top like the registered ports.
   set_input_delay {*}$outside -max $registered_ps $scan_in_ports
-  set_input_delay {*}$outside -min $scan_min_in_ps $scan_in_ports
   set_output_delay {*}$outside -max $registered_ps $scan_out_ports
-  set_output_delay {*}$outside -min $scan_min_out_ps $scan_out_ports
 }
 
 # Shift port delays
 if {$mode eq "shift"} {
-  set shift_inputs [all_inputs -no_clocks]
-  set_input_delay {*}$outside -max $shift_ps $shift_inputs
-  set_input_delay {*}$outside -min 0 $shift_inputs
+  set_input_delay {*}$outside -max $shift_ps [all_inputs -no_clocks]
   set_output_delay {*}$outside -max $shift_ps [all_outputs]
-  set_output_delay {*}$outside -min 0 [all_outputs]
+  set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
 }
+
+# Minimum port delays
+# The same in both modes, because scan_clk reaches both sides through the
+# same trees as core_clk.
+set_input_delay {*}$outside -min $header_min_in_ps [concat $header_south_in $header_north_in]
+set_output_delay {*}$outside -min 0 [concat $header_south_out $header_north_out]
+set_input_delay {*}$outside -min $directory_min_in_ps $directory_in
+set_input_delay {*}$outside -min $configuration_min_in_ps $configuration_in
+set_input_delay {*}$outside -min $reset_min_in_ps $reset_in
+set_output_delay {*}$outside -min $directory_min_out_ps $directory_out
+set_output_delay {*}$outside -min $configuration_min_out_ps $configuration_out
+set_input_delay {*}$outside -min $scan_min_in_ps $scan_in_ports
+set_output_delay {*}$outside -min $scan_min_out_ps $scan_out_ports

@@ -55,8 +55,32 @@ modes = ["func"]
 input_ns = [0.0, 0.861]
 output_ns = [0.0, 0.861]
 
+# Shift, with the minimum delays of the functional mode
 [[timing.port]]
-name = ["*"]
+name = ["ing_*", "egr_*"]
+modes = ["shift"]
+input_ns = [-0.010, 4.500]
+output_ns = [0.0, 4.500]
+
+[[timing.port]]
+name = ["dir_*"]
+modes = ["shift"]
+input_ns = [0.055, 4.500]
+output_ns = [0.010, 4.500]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.010, 4.500]
+output_ns = [-0.010, 4.500]
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["shift"]
+input_ns = [0.065, 4.500]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
 modes = ["shift"]
 input_ns = [0.0, 4.500]
 output_ns = [0.0, 4.500]

@@ -46,3 +46,13 @@ proc report_corners {title} {
     puts "$corner hold: worst [format %.1f [worst_slack -corner $corner -min]] tns [format %.1f [total_negative_slack -corner $corner -min]]"
   }
 }
+
+# Slew and load on the test enables
+# test_mode and scan_en are constant in both modes, so repairs neither see
+# slew on their nets nor mind loading them. Sign-off judges those nets too.
+proc repair_test_nets {} {
+  global sdc
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design
+  read_sdc $sdc
+}

@@ -139,14 +139,11 @@ read_sdc $sdc
 estimate_parasitics -placement
 report_corners "after the tree"
 
-# The clock gates' test enables are constant in both modes, so repair would
-# leave their nets alone, but the copies of the gates load them heavily.
-unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -case_ports
-read_sdc $sdc
 repair_timing -setup -setup_margin $setup_margin
 
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_test_nets
 detailed_placement
 global_connect
 check_placement -verbose

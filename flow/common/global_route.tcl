@@ -21,6 +21,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_test_nets
 detailed_placement
 global_route -end_incremental
 global_connect
