@@ -50,9 +50,63 @@ proc report_corners {title} {
 # Slew and load on the test enables
 # test_mode and scan_en are constant in both modes, so repairs neither see
 # slew on their nets nor mind loading them. Sign-off judges those nets too.
+# Later repairs see the nets as constant again, so they are kept as they are.
 proc repair_test_nets {} {
   global sdc
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design
   read_sdc $sdc
+
+  set nets {}
+  set front [get_nets -of_objects [get_ports {test_mode scan_en}]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      lappend nets $net
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {![string match BUF* [get_property $cell ref_name]]} continue
+        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+    set front $next
+  }
+  # Buffers with many loads in these trees are sized up, since placement
+  # estimates read their slew lower than the routed wires do.
+  set sized 0
+  foreach net $nets {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $loads] <= 8 || [llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^BUFx[0-9a-z]+(_ASAP7_75t_[RL])$} $master -> flavor]} continue
+    if {$master eq "BUFx12f$flavor"} continue
+    replace_cell $cell BUFx12f$flavor
+    incr sized
+  }
+  set_dont_touch $nets
+  puts "test nets: [llength $nets] kept from later repairs, $sized drivers sized up"
+}
+
+# Hold repair
+# The nets from the ports named in hold_free_ports, through their port
+# buffers, take no hold buffers. Their hold is kept on the far side of the
+# boundary, as the plan budgets it.
+proc repair_hold {args} {
+  set nets {}
+  if {[info exists ::hold_free_ports]} {
+    foreach port [get_ports $::hold_free_ports] {
+      set net [get_nets -of_objects $port]
+      lappend nets $net
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        lappend nets {*}[get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]]
+      }
+    }
+    set_dont_touch $nets
+  }
+  repair_timing -hold {*}$args
+  if {[llength $nets] > 0} {
+    unset_dont_touch $nets
+  }
 }

@@ -142,7 +142,7 @@ report_corners "after the tree"
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 repair_test_nets
 detailed_placement
 global_connect

@@ -20,8 +20,7 @@ clock_tree_synthesis -keep_tree -max_skew $clock_max_skew
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-repair_test_nets
+repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental
 global_connect

@@ -105,9 +105,9 @@ global_route -start_incremental
 if {$mode eq "func"} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 } else {
-  repair_timing -hold -hold_margin $shift_hold_margin -setup_margin $setup_margin
+  repair_hold -hold_margin $shift_hold_margin -setup_margin $setup_margin
 }
 detailed_placement
 

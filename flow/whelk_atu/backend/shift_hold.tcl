@@ -16,7 +16,7 @@ set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $shift_hold_margin
+repair_hold -hold_margin $shift_hold_margin
 
 # The setup repair of later stages, in functional mode, sees these buffers as
 # needless, above all those on the resets, whose hold is false there. They
