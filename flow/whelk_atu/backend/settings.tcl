@@ -21,9 +21,10 @@ set clock_delay_buffer BUFx12f_ASAP7_75t_L
 # hand, also while they mend hold.
 set setup_margin 20
 set hold_margin 10
-# The slice pads its header inputs for an arrival 10 ps ahead of its mean, so
-# the top's share of the header budget, a port buffer and its wire, takes no
-# hold buffers.
+# After the tree stage the header-input nets take no more hold buffers. The
+# tree stage pads them against the slice's model. More padding there on the
+# later estimates took setup that no repair can win back on a path of one
+# port buffer, and flat timing showed it unneeded.
 set hold_free_ports {ing*_valid ing*_hdr[*] ing*_sideband[*] egr*_ready}
 # Scan shift gets only its true hold misses mended. A margin just under zero
 # stops the padding of ends that meet narrowly, which lands on the header
