@@ -54,7 +54,8 @@ build/%/1_synth.v: build/%/synth/inputs
 # input database changes.
 layout_env = LEVEL=$(1) KIT_DIR=$(KIT) OUT_DIR=build/$(1) SDC_FILE=constraints/$(1).sdc
 
-stage_inputs = flow/common/setup.tcl $(wildcard flow/$(1)/*.tcl) constraints/$(1).sdc build/kit.stamp $(block_views_$(1))
+stage_inputs = flow/common/setup.tcl $(wildcard flow/$(1)/*.tcl) constraints/$(1).sdc build/kit.stamp $(block_views_$(1)) \
+  $(wildcard $(LAYOUT_HOOKS)/repair.tcl $(LAYOUT_HOOKS)/clock_tree.tcl)
 
 build/%/2_floorplan.inputs: build/%/1_synth.v FORCE
 	@scripts/stamp.sh $@ $< flow/common/floorplan.tcl $(call stage_inputs,$*)

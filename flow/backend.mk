@@ -6,7 +6,7 @@
 .PHONY: cts-slice route-slice finish-slice views-slice views-slice-placed signoff-slice eco-slice
 
 backend_inputs = flow/common/setup.tcl flow/common/corners.tcl $(wildcard flow/$(1)/backend/*.tcl) \
-  constraints/$(1).sdc build/kit.stamp $(wildcard $(LAYOUT_HOOKS)/estimates.tcl $(LAYOUT_HOOKS)/$(1)_*.tcl) $(block_views_$(1))
+  constraints/$(1).sdc build/kit.stamp $(wildcard $(LAYOUT_HOOKS)/estimates.tcl $(LAYOUT_HOOKS)/repair.tcl $(LAYOUT_HOOKS)/clock_tree.tcl $(LAYOUT_HOOKS)/$(1)_*.tcl) $(block_views_$(1))
 
 # Clock tree and routing
 build/%/8_cts.inputs: build/%/7_place.odb FORCE

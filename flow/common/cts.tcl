@@ -39,7 +39,8 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[llength $macro_pins] / 2}] macro clock pins taken off the clock"
 
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  {*}[clock_tree_limits $clock_max_skew] \
   {*}$clock_tree_tool_options
 
 # Macros onto the register tree
@@ -129,7 +130,7 @@ detailed_placement
 
 # Keeping the tree with a skew limit lets timing repair move its leaves a
 # little. Without it, repair leaves a tree that was edited by hand alone.
-clock_tree_synthesis -keep_tree -max_skew $clock_max_skew
+keep_clock_tree $clock_max_skew
 
 # Timing against the tree
 # The port budgets count from the mean arrival at the registers, which the
@@ -139,7 +140,7 @@ read_sdc $sdc
 estimate_parasitics -placement
 report_corners "after the tree"
 
-repair_design -case_ports
+repair_design {*}$repair_design_tool_options
 repair_timing -setup -setup_margin $setup_margin
 
 repair_hold -hold_margin $hold_margin -setup_margin $setup_margin

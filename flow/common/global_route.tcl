@@ -16,7 +16,7 @@ report_corners "after global route"
 # Repair on the routes
 # Hold repair keeps the setup margin, because on port paths the hold buffers
 # otherwise take the setup slack that the first repair won.
-clock_tree_synthesis -keep_tree -max_skew $clock_max_skew
+keep_clock_tree $clock_max_skew
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -6,9 +6,9 @@ load_design $out/6_scan_stitch.odb
 
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
-# Without -case_ports the repair leaves scan_en and test_mode, which are
-# constant in the constraints, with all their loads on the port.
-repair_design -case_ports
+# scan_en and test_mode are constant in the constraints, so the repair
+# needs the layout tool's own option to buffer them.
+repair_design {*}$repair_design_tool_options
 if {[info exists place_repair_timing] && $place_repair_timing} {
   repair_timing -setup
 }

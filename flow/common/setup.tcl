@@ -6,6 +6,19 @@ set out $::env(OUT_DIR)
 set sdc $::env(SDC_FILE)
 source flow/$level/settings.tcl
 
+# Settings of the layout tool's own, when the make include names them
+set repair_design_tool_options {}
+proc clock_tree_limits {max_skew} {
+  return {}
+}
+proc keep_clock_tree {max_skew} {
+}
+foreach hook {repair clock_tree} {
+  if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/$hook.tcl]} {
+    source $::env(LAYOUT_HOOKS)/$hook.tcl
+  }
+}
+
 # Reads the technology, the cells and the slow-corner Liberty, then a netlist
 # or the database of an earlier stage.
 proc load_design {source} {

@@ -66,7 +66,8 @@ puts "cts: $buffered ports buffered"
 # slices' own insertion from their model, so their clock pins come early by
 # it and the registers inside see the clock with the top's registers.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  {*}[clock_tree_limits $clock_max_skew]
 set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
@@ -158,7 +159,7 @@ detailed_placement
 
 # Keeping the tree with a skew limit lets timing repair move its leaves a
 # little. Without it, repair leaves a tree that was edited by hand alone.
-clock_tree_synthesis -keep_tree -max_skew $clock_max_skew
+keep_clock_tree $clock_max_skew
 
 # Timing against the tree
 read_sdc $sdc
@@ -166,7 +167,7 @@ estimate_parasitics -placement
 report_corners "after the tree"
 report_insertion "after the axi delay"
 
-repair_design -case_ports
+repair_design {*}$repair_design_tool_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
