@@ -124,7 +124,7 @@ check-flat-timing-case: $(TOP)/final.odb
 SIGNOFF_TOP_FLAGS ?=
 
 signoff-top: $(TOP)/final.odb $(TOP)/final.gds
-	signoff run signoff/whelk_atu.toml -j 4 $(SIGNOFF_TOP_FLAGS) --out build/so_top > $(TOP)/signoff.log 2>&1 || true
+	signoff run signoff/whelk_atu.toml -j 4 $(SIGNOFF_FLAGS) $(SIGNOFF_TOP_FLAGS) --out build/so_top > $(TOP)/signoff.log 2>&1 || true
 	tail -n 40 $(TOP)/signoff.log
 	grep -q '^SIGNOFF PASS' $(TOP)/signoff.log
 
