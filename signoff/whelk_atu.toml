@@ -61,12 +61,6 @@ from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "outside pins, each synchronized by reset_sync in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in shift mode test_mode bypasses the synchronizers and the tester drives the resets"
-
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -106,8 +106,11 @@ if {$mode eq "func"} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
+  # Misses on the header-input nets, which only extracted wires show. The
+  # small margin covers the difference to sign-off's extraction.
+  repair_timing -hold -hold_margin $eco_header_hold_margin -setup_margin $setup_margin
 } else {
-  repair_hold -hold_margin $shift_hold_margin -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $shift_hold_margin -setup_margin $setup_margin
 }
 detailed_placement
 

@@ -26,6 +26,7 @@ set hold_margin 10
 # later estimates took setup that no repair can win back on a path of one
 # port buffer, and flat timing showed it unneeded.
 set hold_free_ports {ing*_valid ing*_hdr[*] ing*_sideband[*] egr*_ready}
+set eco_header_hold_margin 5
 # Scan shift gets only its true hold misses mended. A margin just under zero
 # stops the padding of ends that meet narrowly, which lands on the header
 # inputs, whose functional setup has no room for it.
