@@ -155,10 +155,10 @@ north edge. Sketch of the top (not to scale, in um)::
              x=0                                                                      x=521.964
    y=177.39  +--------------------------------------------------------------------------------+
              |          egr0_*               egr1_*               egr2_*               egr3_* |  north, M5
-             |       +--+                 +--+                 +--+                 +--+      |
-   west      | AXI   |D0|   stage 1       |D1|   stage 2       |D2|   stage 3       |D3|      |
-   M4        | regs  +--+                 +--+                 +--+                 +--+      |
-             | stage 0   arbiters, ECC, crossbar, error log, egress buffers                   |
+             |            +--+                 +--+                 +--+                 +--+ |
+   west      | AXI        |D0|  stage 1        |D1|  stage 2        |D2|  stage 3        |D3| |
+   M4        | stage 0    +--+                 +--+                 +--+                 +--+ |
+             | register file, arbiters, ECC, crossbar, error log, egress buffers              |
    y=117.99  |                                                                                |
              |  +-----------+ 11.988 +-----------+ 11.988 +-----------+ 11.988 +-----------+  |
              |  | slice 0   |        | slice 1   |        | slice 2   |        | slice 3   |  |
@@ -182,13 +182,22 @@ strip filled with register port logic whose wires overflowed on their way up (wh
 run a).
 
 The north strip is 58.32 um high. Bank b is placed at y = 133.92, flush with the core's north
-edge, with its east side at the directory pins of slice b (x = 66.400 + 130.032 b). Its pins
-face west, towards 16 um kept for its arbiter and ECC check, and the egress pins east of it have
-a clear run to the north edge. The AXI front end, register file and reset synchronizers are held
-in a band at the west end, which they share with slice 0's stage of the configuration bus.
-Slices 1 to 3 have a band each for their stage, above their configuration pins. The error log is
-left free, because it adds up the reports of all four stages in one cycle and so belongs between
-them (the top's first placement).
+edge, at x = 78.624 + 130.032 b, east of slice b's configuration pins and of the 16 um kept for its
+arbiter and ECC check, towards which its pins face. The bank blocks M1 to M4 only, so the
+directory and egress pins under it reach the north strip on M5 and above. The AXI front end and
+the reset synchronizers are held in a band at the west end, which they share with slice 0's stage
+of the configuration bus. Slices 1 to 3 have a band each for their stage, above their
+configuration pins. The register file and the error log are left free. The register file feeds
+all four stages and the four directory tables, and the error log adds up the reports of all four
+stages in one cycle, so both belong between them.
+
+Each bank blocks the lower metals over 42 of the strip's 58.32 um, so wires that run along the
+strip pass under a bank in 16 um of rows or over it on M6. Held in the west band, the register
+file piled its cells against the band's east edge, and each stage band, which ended short of its
+bank while the bank stood over half of the configuration pins, did the same. Both made walls of
+global-route overflow across the strip (whelk_atu routing, run f). With the banks east of the
+configuration pins and the register file free, the overflow fell from 1,329 tracks to 544, and
+it now sits beside banks 0 and 1. It is not closed.
 
 Inside a slice the four leaf banks (16.72 by 42 um each) stand in two columns along the west and
 east edges, at x = 1.296 and 100.224, as close to the core's north edge as the 2.16 um grid
@@ -386,8 +395,8 @@ dir_req_*, cfg outputs (out)                north  861 ps       out 861 ps    25
 dir_rsp_*, cfg inputs (in)                  north  861 ps       in 861 ps     250 ps
 ==========================================  =====  ===========  ============  ==========
 
-All slice budgets are against core_clk with minimum delays of 0 ps, and the 30 ps of uncertainty
-comes out of the slice's part. For scale, the kit's LVT cells at SS give an SDFH clock-to-output
+All slice budgets are against core_clk, and the 30 ps of uncertainty comes out of the slice's
+part. The minimum delays are derived below. For scale, the kit's LVT cells at SS give an SDFH clock-to-output
 of 70 to 85 ps and a BUFx4 delay of 30 to 55 ps at the loads in question, so the slice needs
 about 160 ps of its 311 ps on the egress side, uncertainty included. The south strip's buffer and
 a few micrometres of wire take about 30 ps at SS, and the north strip's 58 um with a buffer about
@@ -401,6 +410,44 @@ the top's two buffers across the north strip took 97 ps against its 80 ps. With 
 egress outputs driven harder, the header outputs met by 98.5 ps (run e). The routed figures
 follow below.
 
+Minimum delays at the slice boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum side of each boundary group follows from the other side's earliest launch (its
+clock arrival at FF or SS, its clock-to-output and the shortest wire) or, for the slice's outputs,
+from the top's latest capture. Flat timing measures both against the mean clock arrival at each
+slice's own registers, for every slice and boundary group, and the budget is the worst of the
+four slices at FF and SS, less 5 ps for later layout changes, rounded down to 5 ps. The
+derivation is in the run record (boundary minimums). In ps:
+
+==========================  ======================  ==========  ==========  ======
+Group                       Other side              Earliest,   Earliest,   Budget
+                                                    FF          SS
+==========================  ======================  ==========  ==========  ======
+dir_rsp_* (in)              response registers,     63.8        148.6       55
+                            ECC
+cfg_* (in)                  stage registers         15.4        53.7        10
+core_rst_n (in)             stage register          72.8        165.8       65
+scan_in* (in)               chain ends, scan pins   31.7        73.1        0
+ing_*, egr_ready (in)       port and port buffer    0.0         5.4         -10
+dir_req_* (out)             request queues          16.8        31.8        10
+cfg_* (out)                 clock-gated stage       1.0         -2.4        -10
+scan_out* (out)             chain heads, scan pins  36.1        58.2        0
+header outputs              port buffer and port    9.2         8.7         0
+==========================  ======================  ==========  ==========  ======
+
+For an output the figure is the minimum output delay that the top allows. The same minimums hold
+in shift mode, because scan_clk reaches both sides through the same trees. The scan ports keep
+0, since shift times them from 0 at the top's scan pins. The header inputs get -10 ps, so that
+the slice pads them for an arrival ahead of its mean, where its own ingress paths have room. The
+top's share of the header budget is a port buffer, and after the top's tree stage those nets take
+no further hold buffers. Flat timing in both modes at both corners then proves the boundary.
+
+The routed top's share on the ingress side is the port's driving cell and its buffer, 45 ps at SS
+against the 40 ps above. A slice budget of 770 ps, which would give the top that much, left the
+slice 23 ps short after its own repair, so the budget stays at 760 ps and the slice's margin on
+those paths covers the difference (boundary minimums).
+
 Clock insertion at the header ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -410,53 +457,67 @@ mean arrival at the top's registers. If the top's tree delivered the slices' clo
 same time as its own registers, the egress data would leave one slice insertion late and fail the
 720 ps output delay by that amount.
 
-We therefore budgeted the slice's internal insertion at 150 ps and had the top's tree deliver the
-slices' clock pins that much earlier than the top's own registers. This also keeps the slice's
-directory and configuration ports in step with the top's registers. The measured insertion is
-larger. The slice's mean latency is 207 ps at SS with 33.8 ps of skew (atu_slice sign-off, run 5),
-and its clock tree stage gave 192.0 to 201.8 ps on estimated wires (atu_slice clock tree). The top's tree builder takes
-the slice's insertion from the slice's timing model, so it delivers the slice pins about 200 ps
-ahead of the top's registers without a budget of ours. It aims each pin at the latest register
-inside and leaves the mean early, so each slice pin then gets two or three delay buffers. The arrivals on extracted wires after the ECO, as flat timing reads them (whelk_atu
-routing, run e), are:
+The top's tree therefore delivers the slices' clock pins early by the slice's insertion, and
+this also keeps the slice's directory and configuration ports in step with the top's registers.
+The tree builder takes the slice's insertion from the slice's timing model and aims each pin at
+the latest register inside. The trims then add delay buffers at each slice pin until the
+slice's mean arrival, which the slice's views give beside each timing model, meets the mean of
+the top's registers at SS.
 
-=================================  =========  =========
-Registers                          SS (ps)    FF (ps)
-=================================  =========  =========
-top, core_clk (2,512)              461 - 493  242 - 264
-top, axi_clk (101)                 483 - 487  250 - 254
-inside the slices (6,202 each)     476 - 529  253 - 279
-directory banks, before the ECO    464 - 480  246 - 258
-=================================  =========  =========
+We first budgeted the slice's internal insertion at 150 ps. The slice's tree came to 227 ps of
+mean insertion at SS in the project's clock tree check, and to 184 ps after its clock gates were
+copied to their register groups and its clock pin was driven as the top drives it (atu_slice
+clock tree). A tree of five BUFx12f-class stages takes about 150 ps before wires at SS, so
+150 ps is out of reach. The budget is what the top's tree needs: before its trims, the top's tree
+reaches the slice pins at about 300 ps at SS and its own registers at about 500 ps, so it feeds
+a slice insertion of up to about 200 ps, as the slice's views measure it, without a deeper tree,
+and adds delay buffers for less. The check reads the slice with a BUFx8 on its pin, which adds
+about 16 ps. The budget is 200 ps in the check's terms, which leaves the top about 15 ps. A longer
+slice tree also costs the boundary paths their derated share, 5% of the clock path that they do
+not share on each side, or about 1 ps for each 10 ps of insertion. The arrivals on extracted
+wires after the ECO, as flat timing reads them (release run), are:
+
+=================================  ==============  ==============
+Registers                          SS, late (ps)   FF, early (ps)
+=================================  ==============  ==============
+top, core_clk (2,512)              437 - 481, 456  225 - 257, 235
+top, axi_clk (101)                 452 - 458, 457  236 - 239, 239
+u_slice0 (6,202)                   446 - 473, 454  228 - 243, 233
+u_slice1                           452 - 480, 461  233 - 249, 238
+u_slice2                           449 - 476, 458  237 - 253, 242
+u_slice3                           460 - 487, 469  250 - 265, 255
+=================================  ==============  ==============
+
+The second figure of each cell is the mean. The slice's views give a mean insertion of 168.5 ps at
+SS and 102.0 ps at FF, and the trims added no more than two delay buffers at any slice pin.
 
 The register counts include the four SRAM clock pins of each level. Of the clock trees the ECO
 changes only the axi_clk delay chain, so the core_clk arrivals are the same before and after it.
 
 Flat timing, with the top's and every slice's netlist and parasitics against the top's
-constraints, meets every header group and every mode and corner (whelk_atu routing, run e):
+constraints, meets every header group and every mode and corner (release run):
 
 =====  ======  ============  ==========
 Mode   Corner  Setup         Hold
 =====  ======  ============  ==========
-func   SS      +6.3 ps       +29.8 ps
-func   FF      +172.3 ps     +10.1 ps
-shift  SS      +5,065.6 ps   +28.7 ps
-shift  FF      +5,503.9 ps   +10.1 ps
+func   SS      +9.8 ps       +29.7 ps
+func   FF      +171.7 ps     +7.6 ps
+shift  SS      +5,299.2 ps   +29.7 ps
+shift  FF      +5,587.1 ps   +7.6 ps
 =====  ======  ============  ==========
 
 ==============================  ==========================
 Header group                    Worst of four ports, SS
 ==============================  ==========================
-ingress inputs                  +6.3 ps
-ingress ready                   +57.7 ps
-egress ready                    +15.8 ps
-egress outputs                  +40.0 ps
+ingress inputs                  +9.8 ps
+ingress ready                   +49.1 ps
+egress ready                    +22.7 ps
+egress outputs                  +43.3 ps
 ==============================  ==========================
 
 The egress registers therefore stay in the slice, and the spare pipeline stage is kept. The
 ingress inputs have the least room, because flat timing counts their budget from the mean of
-every register, the slices' included. The top's repairs keep 20 ps of setup in hand for that
-reason, also while they mend hold.
+every register, the slices' included, and the top's share runs 5 ps over its 40 ps.
 
 Directory round trip
 ~~~~~~~~~~~~~~~~~~~~
@@ -482,15 +543,42 @@ within the slice, and stage 8 is an SRAM read (240 ps, estimate) and a syndrome 
 The match stage, the split loop and the crossbar were expected to run closest to the period,
 since the block has no faster Vt than LVT to swap to. In the slice's first placement (16 windows,
 ideal clocks) the window compare missed by 5.9 ps, because synthesis maps the 42-bit magnitude
-compare as a ripple of 20 AO332 and OA332 gates. In the top's first placement (run e, on the
-slice's model with ideal clocks) the crossbar group had +66.6 ps and the response group +63.2 ps.
-After routing, flat timing gives the crossbar group (through the slices' dir_req pins) +106.8 ps
-and the response group (through the dir_rsp pins) +135.1 ps at SS (whelk_atu routing, run e).
-The slice's worst path is +1.3 ps at SS, from cfg_wdata[78] into u_config.wdata[78] (atu_slice
-sign-off, run 5). It carries three hold buffers, because the slice's input budget has a minimum
-delay of 0 and the configuration write register sits behind a late clock gate. The match stage
-and the split loop therefore have at least 1.3 ps, but their own slack after routing was not
-recorded.
+compare as a ripple of 20 AO332 and OA332 gates.
+
+Margins of the known risks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make risk-slack`` times each known risk after routing, setup at SS and hold at FF, with one
+corner a session and the extracted parasitics, and fails on a risk whose registers it cannot
+find. The slice is timed alone against its own budgets, and the top flat with every slice's
+netlist and parasitics, which is what counts across the boundary. Figures marked with an
+asterisk start or end at an SRAM and rest on its typical view (release run):
+
+=======================  ==========  ==========  ==========================================
+atu_slice, alone         Setup, SS   Hold, FF    Worst setup path
+=======================  ==========  ==========  ==========================================
+window compare           +20.9       +35.1       u_splitter.match_granule to u_match.select_hit
+priority select          +143.3      +36.8       u_match.select_hit to u_select.dir_req_index
+split loop               +159.4      +61.2       u_splitter.in_hdr to the skid register's gate
+directory response       +21.9       +61.1       dir_rsp_valid to u_context.response_error
+leaf ECC                 +58.8 *     +227.1 *    leaf bank read data to u_leaf.stage9_parity
+configuration write      +13.2       +14.4       cfg_valid to the write data's clock gate
+whole level              +13.1       +9.9
+=======================  ==========  ==========  ==========================================
+
+=======================  ==========  ==========  ==========================================
+whelk_atu, flat          Setup, SS   Hold, FF    Worst setup path
+=======================  ==========  ==========  ==========================================
+crossbar request         +96.3 *     +95.4 *     slice request index to a bank's address
+crossbar queue           +145.2      +76.6       slice request index to a request queue entry
+directory response       +97.3       +111.7      bank holding register to a slice's response
+configuration bus        +555.7      +21.7       stage write data to the slice's u_config
+register port            +372.7      +18.2       u_regfile state to u_axi_frontend
+whole level              +10.5       +7.6        ing2_hdr[70] to u_slice2's input register
+=======================  ==========  ==========  ==========================================
+
+The window compare and the configuration write run closest among the named risks of the slice, and the header
+inputs closest in the block.
 
 Register port
 ~~~~~~~~~~~~~
@@ -500,13 +588,11 @@ axi_clk (2,222 ps). That leaves 1,192 ps after uncertainty, and the front end si
 pins at the west end, so these paths are short. The crossings between the front end and the
 register file get one core period each. A small axi_clk tree against a large core_clk tree would
 cost hold buffers on every crossing, so the top's tree brings both clocks to the same insertion
-at the west end. The axi_clk tree of 101 registers at the west pins ended about 390 ps ahead of
-core_clk, so its root gets a chain of 23 BUFx12f delay buffers. On extracted wires the long core
-tree reads about 8% faster than its estimate and the short chain does not, so axi_clk came out
-40 ps late, and the ECO stage took two buffers off the chain again (whelk_atu routing, run e).
-After the ECO the axi_clk registers see the clock at 483 to 487 ps at SS, against 461 to 493 ps
-for core_clk (the table above), and the paths between the two clocks meet setup and hold in
-flat timing. Over its own registers the top reads 458 ps of latency and 33.1 ps of skew at SS
-(whelk_atu sign-off, run 3).
+at the west end. The axi_clk tree of 101 registers at the west pins ends far ahead of core_clk, so
+its root gets a chain of BUFx12f delay buffers, and the ECO stage measures the gap again on
+extracted wires and takes buffers off the chain where axi_clk came out late. In the release run the chain has 19 buffers, and after extraction axi_clk came out 1 ps late, so the ECO took none off. The axi_clk registers then see the clock at 452 to 458 ps at SS, against 437 to 481 ps for core_clk, and the paths between the two clocks meet setup and hold in flat timing. Over its own registers the top reads 428 ps of mean latency and 38.9 ps of skew at SS (release run).
 
-In shift mode every port has 4,000 ps of input and output delay against scan_clk.
+In shift mode every port has 4,000 ps of input and output delay against scan_clk. The tester holds
+both resets released through shift, so the constraints hold core_rst_n and axi_rst_n at 1 in that
+mode. Left free, their ports took hold padding for shift that broke their functional 300 ps
+bound.

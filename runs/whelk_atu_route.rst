@@ -230,6 +230,88 @@ The first three were fixed with an [[allow]] entry, a crossing entry for the
 synchronized reset into the slices' registered reset pins, and a passing
 slice run. Sign-off at 18 windows is in `whelk_atu sign-off`_.
 
+Run f: the overflow at its cause
+--------------------------------
+
+Run f is the top on the slice with the new tree and boundary minimums (see
+`atu_slice clock tree`_ and `boundary minimums`_), with every stage on
+estimates that foretell extraction. Each try below rebuilt the top from its
+floorplan. Overflow is that of the global route stage against the derated
+capacity, and setup and hold are those of the finished top, extracted. Tries
+f1 and f2 were taken before the trims aimed at the slice's mean arrival, the
+rest after.
+
+Hold buffers first. In run e the top held 2,887 hold buffers, most of them
+padding for the estimates at global route, where the top's long clock
+branches read later than after extraction:
+
+===========================================  ======  ======
+Hold buffers, by where the chain leads        Run e   Run f
+===========================================  ======  ======
+slices' cfg_rdata to the stage registers      670     375
+slices' cfg_err_addr to the stage registers   354     33
+header inputs to the slices' pins             858     272
+top register to top register                  386     402
+other                                         619     230
+total                                         2,887   1,312
+===========================================  ======  ======
+
+With estimates from the extraction rules, hold at global route read +4.4 ps
+before repair instead of -15.3 ps, and the slices' means after the trims met
+the top's within a few ps at both corners, since the trims now aim at the
+slice's own mean arrival rather than the middle of its earliest and latest.
+That took the overflow from 1,329 to 889 tracks, but its place stayed.
+
+The congestion map put it in walls one or two gcells wide across the north
+strip, on M2 and M4: at x = 28 to 36 um over y = 116 to 148 um, which is the
+east edge of the register port's band, and at the east edges of the stage
+bands of slices 1 to 3. Every bank blocks M1 to M4 over 42 of the strip's
+58.3 um, so east-west wires pass under it in 16 um of rows. The register
+port's band held the register file, whose buses reach all four stages and the
+four directory banks, and its cells piled against the band's east edge. The
+stage bands ended 16 um west of their banks, which stood over the east half
+of their slice's configuration pins, so half of each stage's registers piled
+against that edge too.
+
+================================================  ========  ===============  ======
+Try                                               Overflow  Setup (ps)       Hold
+                                                  (tracks)                   (ps)
+================================================  ========  ===============  ======
+f0  as run e, on the new slice and estimates      889       +15.2            +4.0
+f1  slice north pins 5 tracks apart, not 4        1,129     -44.2            n/a
+f2  stage bands up to their banks' edges          14,701    global route     n/a
+                                                            stopped
+f3  north strip 6.48 um taller                    913       +32.5            n/a
+f4  register file free of the west band           1,050     +26.6            n/a
+f5  banks east of the configuration pins          1,207     +25.4            n/a
+f6  f4 and f5                                     569       +20.6            n/a
+f7  f6, register file and error log in a band     8,946     global route
+    between banks 1 and 2                                   stopped
+f8  f6, stage bands removed                       1,340     +26.7            n/a
+f9  f6, north strip 6.48 um taller                541       +17.6            n/a
+================================================  ========  ===============  ======
+
+Spreading the slice's pins (f1) moved the egress pins away from their top
+pins and cost setup. A taller strip (f3, f9) widened the rows under the
+banks, but gained little and costs 3.7% of the die. What worked was
+removing both walls at once (f6): each bank now stands east of its slice's
+configuration pins, beyond the 16 um kept for its logic, so the stage above
+those pins covers all of them, and the register file is placed free, between
+the stages and banks that it feeds. The overflow fell to 569 tracks, and to
+544 in the release run with the slice's final tree. It now sits beside banks
+0 and 1 and at the west ends of the stage bands. Holding the register file in
+a band of its own (f7) or freeing the stages (f8) made it worse.
+
+The overflow is not closed. The top is routed with it, which breaks our rule
+of starting the detailed route only without overflow, and the item stands in
+signoff/pending. The detailed route has ended clean in every run so far. The
+next step the data points to is fewer wires across the strip: the four
+64-bit read returns of the configuration stages could share one chained bus,
+which changes the top's RTL but not the slice.
+
+.. _boundary minimums: boundary_minimums.rst
+.. _atu_slice clock tree: atu_slice_clock_tree.rst
+
 Not checked
 -----------
 
