@@ -41,6 +41,12 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 `whelk_atu routing`_ (e, 0.50)      global route   -17.8     -19.4     +0.9       558       n/a    521.96 x 177.39 um
 `whelk_atu sign-off`_ (2)           sign-off       +23.6     0         +4.6       1162      0      521.96 x 177.39 um, 64.6%
 `whelk_atu sign-off`_ (3)           sign-off       +23.6     0         +4.6       1162      0      521.96 x 177.39 um, 64.6%
+`atu_slice clock tree`_ (j)         8_cts          +9.8      0         +10.0      n/a       n/a    118.04 x 113.67 um
+`whelk_atu routing`_ (f0)           final          +15.2     0         +4.0       889       0      521.96 x 177.39 um
+`whelk_atu routing`_ (f6)           final          +20.6     0         n/a        569       0      521.96 x 177.39 um
+`release 1.0`_ (first attempt)      sign-off       +16.9     0         -1.5       544       0      521.96 x 177.39 um, 64.4%
+`release 1.0`_, atu_slice           sign-off       +13.5     0         +9.6       0         0      118.04 x 113.67 um, 54.6%
+`release 1.0`_, whelk_atu           sign-off       +16.9     0         +0.2       544       0      521.96 x 177.39 um, 64.4%
 ==================================  =============  ========  ========  =========  ========  =====  ===========================
 
 .. _atu_slice first placement: atu_slice_first_placement.rst
@@ -51,3 +57,4 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 .. _atu_slice window count: atu_slice_window_count.rst
 .. _whelk_atu routing: whelk_atu_route.rst
 .. _whelk_atu sign-off: whelk_atu_signoff.rst
+.. _release 1.0: release_1_0.rst
