@@ -3,45 +3,116 @@ WHELK-ATU integration notes
 
 WHELK-ATU is the address translation unit of the switch, and one copy serves each four-port
 half. It is delivered as the routed block ``whelk_atu``, 521.964 by 177.39 um, which holds four
-copies of the hardened slice ``atu_slice`` (118.044 by 113.67 um). The ports and registers are
-defined in the WHELK-ATU interface specification, and the floorplan and budgets in the WHELK-ATU
-design plan.
+copies of the hardened slice ``atu_slice`` (118.044 by 113.67 um). The slices ``u_slice0`` to
+``u_slice3`` stand in a row along the south edge at x = 6.912 + 130.032 p and y = 4.32 um,
+neither rotated nor mirrored, and the four directory banks stand along the north edge. The ports
+and registers are defined in the WHELK-ATU interface specification, and the floorplan and budgets
+in the WHELK-ATU design plan.
+
+Every figure in these notes comes from the release run, a clean ``make signoff`` from a fresh
+clone of commit 35343e360aeb followed by ``make risk-slack`` and ``make handoff`` in the same
+checkout, and each is marked as such. Both levels end in SIGNOFF PASS there and flat timing
+passes. One of the project's own checks misses, the count of placed cells, and ``make signoff``
+stopped at it before the IR split and SLVT checks, so by our own rule the release is not yet
+signed off (see Open items).
+
+=======================================  =======================  ==========================
+Release run                              atu_slice                whelk_atu
+=======================================  =======================  ==========================
+Sign-off verdict                         SIGNOFF PASS, 28 checks  SIGNOFF PASS, 29 checks
+Setup at SS, func                        +13.5 ps                 +16.9 ps
+Hold at FF, func                         +9.6 ps                  +0.2 ps
+Flat timing, setup and hold                                       +9.8 ps and +7.6 ps
+Mean clock arrival at SS                 168 ps                   428 ps, own registers
+Clock skew                               16.5 ps                  38.9 ps
+Static IR drop, VDD and VSS              0.24% and 0.22%          1.06% and 1.02%
+Power on the workload at TT              23.45 mW                 116.44 mW with the slices
+DRC and router violations                0 and 0                  0 and 0
+Lookup latency, slots per port cycle     13 and 1.0               13 and 1.0
+=======================================  =======================  ==========================
 
 Hand-off views
 --------------
 
+``make handoff`` writes one folder for each level, ``build/handoff/atu_slice`` and
+``build/handoff/whelk_atu``, from the routed database that the level's sign-off run judged.
 Both levels are delivered, so that the switch can time the block flat as well as by its views.
+LEVEL stands for the level's name.
 
-==========  ==========================================  ==========================================
-View        atu_slice                                   whelk_atu
-==========  ==========================================  ==========================================
-GDS         Routed slice                                Routed top with the slices merged
-LEF         Abstract with pins and obstructions         Abstract with pins and obstructions
-Liberty     Slow, fast and typical, one file each       Slow, fast and typical, one file each
-Netlist     Verilog after scan insertion                Verilog, slices as instances of atu_slice
-SPEF        Extracted slice                             Extracted top, slices excluded
-SDC         func and shift                              func and shift
-==========  ==========================================  ==========================================
+================================  ============================================================
+File                              Content
+================================  ============================================================
+LEVEL.gds                         Routed layout. The top's GDS has the slice merged in.
+LEVEL.lef                         Abstract with pins and obstructions
+LEVEL_SS.lib, _TT.lib, _FF.lib    Timing model, one for each corner
+LEVEL_SS.insertion, _TT, _FF      Mean clock arrival at the level's registers in ps, one for
+                                  each corner (see Clocks)
+LEVEL.v                           Netlist after scan insertion. The top's netlist has the
+                                  slices as instances of atu_slice.
+LEVEL.pg.v                        The same netlist with supply pins, for LVS
+LEVEL.spef                        Extracted wires. The top's file holds its own wires only.
+LEVEL.func.sdc, LEVEL.shift.sdc   Constraints of each mode
+LEVEL_pin_order.tsv               Signal pins in order along each edge (see Pins)
+README.txt                        Short notes on the folder
+MANIFEST.tsv                      Commit, sign-off run and SHA-256 of every file
+================================  ============================================================
 
 ===========  =========  ========  ===========
 Corner       Process    Supply    Temperature
 ===========  =========  ========  ===========
 slow         SS         0.63 V    100 C
-fast         FF         0.77 V    0 C
 typical      TT         0.70 V    25 C
+fast         FF         0.77 V    0 C
 ===========  =========  ========  ===========
 
 The kit has one set of extraction rules, so each level has one SPEF for all corners. Each
-Liberty view is written in a session with its own corner alone, because a session with several
-corners gives the fast view the slow clock-to-output and hides hold problems. The views are
-written from constraints without a driving cell on the clock port, which would otherwise add
-its delay to every arc. The Makefile builds every view from a clean checkout, as the README
-describes.
+timing model is written in a session with its own corner alone, because a session with several
+corners gives the fast model the slow clock-to-output and hides hold problems.
 
-Note that the kit's fakeram_256x64 comes with LEF, Liberty and a simulation model but without a
-layout. The GDS therefore holds an empty cell of that name at each of the 20 SRAM places, and
-the switch has to merge a real 256x64 SRAM layout into it. Its timing view is typical only, so
-all SRAM timing in the views is an estimate.
+The manifest ties a folder to its run. It gives the commit and whether the checkout was clean,
+the sign-off run (name, version, verdict and the SHA-256 of its report), every input as that run
+recorded it, and the size and SHA-256 of every file. Before it writes the manifest, ``make
+handoff`` checks that every view is newer than the database and no other file is in the folder,
+that the GDS copy has the hash that the sign-off run recorded, and that the run's verdict is
+PASS. A folder without a manifest is therefore not a hand-off. In the release run both folders
+got their manifest, with 15 files each, sign-off version 1.6d and verdict PASS. Both name commit
+35343e360aeb with the checkout marked dirty, because the sign-off runs write their figures into
+``runs/signoff.csv`` of the checkout, and that is the only file changed.
+
+The SDC files are written by the layout tool after it has read ``constraints/LEVEL.sdc`` in each
+mode as sign-off reads it, with the clock tree built and the extracted parasitics loaded. The
+committed constraints count each port budget from the mean clock arrival at the registers, with a
+helper that only our sign-off installation has. The written files name instead a register with
+that arrival in ``-reference_pin``, so that any timer can read them. In the release run these are
+``u_match.g_window[0].fields[34]`` in the slice, and ``g_stage[3].u_slice_stage.cfg_wdata[40]``
+(core_clk) and ``u_axi_frontend.s_axil_rdata[16]`` (axi_clk) in the top. Note that the top's files
+are written as sign-off times the top, with each slice as its timing model. Their reference
+register is therefore one of the top's own, whose arrival is the mean of the top's registers and
+not that of the flat design, which our flat timing uses. Port slacks in a flat run with these
+files differ from ours by that gap.
+
+The SDC files keep ``set_driving_cell``. The timing models come from the same functional
+constraints without it, because the driver's delay would otherwise be counted into every arc.
+The top's models also leave out the two exceptions on core_rst_n and axi_rst_n (the 300 ps bound
+to the reset synchronizers and the dropped hold check there), so they can time those inputs more
+tightly than the SDC does.
+
+The top's folder holds only the top's own cells and wires. The flat design is put together from
+both folders, with the slice's parasitics read once for each instance, as our flat timing does:
+
+.. code-block:: tcl
+
+   read_verilog whelk_atu/whelk_atu.v
+   read_verilog atu_slice/atu_slice.v
+   link_design whelk_atu
+   read_spef whelk_atu/whelk_atu.spef
+   foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
+     read_spef -path $instance atu_slice/atu_slice.spef
+   }
+   read_sdc whelk_atu/whelk_atu.func.sdc
+
+For LVS the flat netlist is ``whelk_atu.pg.v`` with ``atu_slice.pg.v``. The top's GDS already
+holds the slice's layout.
 
 Clocks
 ------
@@ -49,158 +120,196 @@ Clocks
 =========  ==========  ====================================================================
 Clock      Period      Requirement at the pins
 =========  ==========  ====================================================================
-core_clk   1,111 ps    900 MHz.
-axi_clk    2,222 ps    core_clk divided by 2, with every rising edge aligned with a rising
-                       edge of core_clk.
-scan_clk   10 ns       Applied to core_clk and axi_clk together in shift mode.
+core_clk   1,111 ps    900 MHz
+axi_clk    2,222 ps    core_clk divided by 2, every rising edge aligned with a rising edge
+                       of core_clk
+scan_clk   10 ns       Applied to core_clk and axi_clk together in shift mode
 =========  ==========  ====================================================================
 
-The constraints declare axi_clk as a generated clock of core_clk at its pin, so the paths
-between the two domains are timed as synchronous with one core period. They take the two rising
-edges as coincident at the pins. Skew between the pins comes straight out of those paths, whose
-only margin is the 30 ps setup and 8 ps hold uncertainty. Any skew that the switch's clock unit
-cannot avoid must be given to us, so that it can be added to the uncertainty between the clocks.
+The constraints declare axi_clk as a generated clock of core_clk at its pin, so the paths between
+the two domains are timed as synchronous with one core period, and the two rising edges are taken
+as coincident at the pins. Their only margin for skew between the pins is the 30 ps setup and
+8 ps hold uncertainty. Any skew that the switch's clock unit cannot avoid must be given to us, so
+that it can be added to the uncertainty between the clocks.
 
-The switch needs the insertion delay from each clock pin to the block's registers, because the
-port budgets below count from the mean arrival. These are the arrivals on extracted wires after
-the ECO, from flat timing of the routed top with every slice (whelk_atu routing, run e):
+The port budgets count from the mean clock arrival at the registers, not from the clock pin. A
+slice counts its own budgets from the mean arrival at its own registers, which comes one internal
+insertion after its core_clk pin. If the top's tree fed the slice pins at the same time as its
+own registers, the egress outputs would leave one slice insertion late and miss the 720 ps output
+budget by that much. The top's tree therefore feeds each slice pin early by the slice's mean
+insertion. Each folder gives its level's mean arrival beside each timing model, as the mean late
+arrival at its registers with the SRAMs and slices left out. The files are written from the
+constraints without driving cells, so the clock pin is driven ideally (release run):
 
-===============================  =========  =======================  =======================
-Registers                        Clock pin  SS, late (ps)            FF, early (ps)
-===============================  =========  =======================  =======================
-Top's own (2,512)                core_clk   461 to 493, mean 476     242 to 264, mean 252
-Inside the slices (4 x 6,202)    core_clk   476 to 529, slice means  253 to 279, slice means
-                                            490 to 504               259 to 267
-Top's own (101)                  axi_clk    483 to 487, mean 484     250 to 254, mean 251
-===============================  =========  =======================  =======================
+===========================================  ========  ========  ========
+Insertion file                               SS        TT        FF
+===========================================  ========  ========  ========
+atu_slice, clock pin to its registers        168.5 ps  125.8 ps  102.0 ps
+whelk_atu, clock pins to its own registers   404.0 ps  304.9 ps  249.3 ps
+===========================================  ========  ========  ========
 
-The counts include the SRAM clock pins. In shift mode scan_clk reaches the same registers through
-both clock pins with the same delays.
+The tree builder takes the slice's insertion from its timing model and aims each slice pin at the
+latest register inside. The trims then add BUFx12f delay buffers at each slice pin until the
+slice's mean arrival (pin arrival plus insertion) meets the mean of the top's registers at SS,
+and a chain at the root of axi_clk until its mean meets core_clk's. In the release run the tree
+stage added these buffers. The gap is the mean of the trimmed registers less that of the top's
+core_clk registers at SS, on the wires that placement estimates:
+
+==========  ==============  ========
+Trimmed     Delay buffers   Gap
+==========  ==============  ========
+axi_clk     19              -5 ps
+u_slice0    0               +9 ps
+u_slice1    2               +7 ps
+u_slice2    1               +7 ps
+u_slice3    0               +9 ps
+==========  ==============  ========
+
+The ECO stage measured axi_clk again on extracted wires, found it 1 ps late on its chain of
+19 stages of 17.7 ps and removed none. Flat timing, with the netlists and parasitics of the top
+and of every slice, then reads these arrivals, late at SS and early at FF (release run):
+
+===============================  ==========================  ==========================
+Registers                        SS (ps)                     FF (ps)
+===============================  ==========================  ==========================
+Top's own, core_clk (2,512)      437 to 481, mean 456        225 to 257, mean 235
+u_slice0 (6,202)                 446 to 473, mean 454        228 to 243, mean 233
+u_slice1 (6,202)                 452 to 480, mean 461        233 to 249, mean 238
+u_slice2 (6,202)                 449 to 476, mean 458        237 to 253, mean 242
+u_slice3 (6,202)                 460 to 487, mean 469        250 to 265, mean 255
+Top's own, axi_clk (101)         452 to 458, mean 457        236 to 239, mean 239
+===============================  ==========================  ==========================
+
+The counts include the SRAM clock pins. Slice 3 gets its clock last, 13 ps after the top's mean
+at SS and 20 ps after it at FF. In shift mode scan_clk reaches the same registers through both
+clock pins with the same delays. The project's clock tree check reads the slice's own mean
+insertion at 185 ps (147 to 203 ps) at SS with its pin driven as the top drives it, within the
+200 ps that the design plan derives (release run).
+
+Port timing
+-----------
+
+===================================================  =========  ======  ==========  ==========
+Ports                                                Clock      Mode    Input       Output
+                                                                        delay       delay
+===================================================  =========  ======  ==========  ==========
+ing{p}_valid, ing{p}_hdr, ing{p}_sideband,           core_clk   func    0 to 720
+egr{p}_ready
+ing{p}_ready, egr{p}_valid, egr{p}_hdr,              core_clk   func                0 to 720
+egr{p}_payload
+s_axil_* inputs                                      axi_clk    func    0 to 1,000
+s_axil_* outputs, irq, err_log_valid,                axi_clk    func                0 to 1,000
+err_uncorrectable
+scan_in, scan_out                                    core_clk   func    0 to 300    0 to 300
+every port except the resets                         scan_clk   shift   0 to 4,000  0 to 4,000
+===================================================  =========  ======  ==========  ==========
+
+Delays are in ps and count from the mean clock arrival at the block's registers on the port
+paths. The minimum of 0 means that an input must not change before that arrival. In the top's
+own sign-off that mean is taken over the top's registers, and flat timing takes it over every
+register, the slices' included. The top's sign-off measured these means, with the clock pins
+driven as the constraints drive every input (release run):
+
+=========  ========  ========  ========
+Clock      SS        TT        FF
+=========  ========  ========  ========
+core_clk   428 ps    317 ps    256 ps
+axi_clk    426 ps    317 ps    256 ps
+=========  ========  ========  ========
+
+The scan ports carry no data in functional mode, but the chain heads and the slice scan pins
+still check setup and hold there. core_rst_n and axi_rst_n have no port budget. In functional
+mode their wire to the two reset synchronizers is held to 300 ps and its hold check is dropped,
+because the synchronizer's second stage makes it irrelevant. In shift mode both are held at 1
+(see Resets). The constraints assume a BUFx2_ASAP7_75t_R driving each input and a load of 4 fF on
+each output. test_mode and scan_en are static levels held by case analysis (0 in functional
+mode, 1 in shift), so the switch must not toggle them in functional operation.
+
+Flat timing reads the header ports of the four slices as follows, setup at SS and hold at FF in
+ps (release run):
+
+=================================  =============  =============
+Ports of each slice                Setup, SS      Hold, FF
+=================================  =============  =============
+ing{p}_valid, _hdr, _sideband      9.8 to 13.0    9.3 to 29.7
+ing{p}_ready                       49.1 to 81.0   52.1 to 72.5
+egr{p}_ready                       22.7 to 37.9   16.4 to 41.1
+egr{p}_valid, _hdr, _payload       43.3 to 64.9   57.2 to 73.5
+=================================  =============  =============
+
+The least room is on port 2's ingress inputs for setup and on port 3's for hold. Timed with the
+slices as their timing models, as the top's sign-off does, the header inputs meet setup by
+16.9 ps (ing2_hdr[70]) and hold by only 0.2 ps (ing3_valid), and the header outputs meet setup by
+77.7 ps (egr3_hdr[43]). The recovery check of the core reset synchronizer meets by 238 ps at SS.
+
+Slice boundary
+--------------
+
+The slice's own constraints split each cycle between the slice and the top. The maximum is the
+delay that the slice allows outside its pin, so on the header ports the top's share is the
+maximum less the switch's 720 ps, and the slice keeps the rest of the 1,111 ps period. The
+minimum is the earliest that the top may change a slice input, or for an output the latest that
+the top still needs its old value, both against the mean arrival at the slice's own registers.
+The derivation is in the design plan (Timing budgets). Flat timing measures the same two figures
+for every slice, and the table gives the worst of the four slices at each corner (release run):
+
+=======================================================  =====  ===  =====  ======  =======  ========  ========
+Slice ports                                              Edge   Dir  Max    Top's   Min      Measured  Measured
+                                                                            share            FF        SS
+=======================================================  =====  ===  =====  ======  =======  ========  ========
+ing_valid, ing_hdr, ing_sideband                         south  in   760    40      -10      -14.0     -3.3
+ing_ready                                                south  out  760    40      0        -0.1      13.2
+egr_ready                                                north  in   800    80      -10      -6.8      9.0
+egr_valid, egr_hdr, egr_payload                          north  out  800    80      0        0.2       -15.8
+dir_rsp_*                                                north  in   861    861     55       67.2      153.4
+cfg_valid, cfg_op, cfg_addr, cfg_wdata, cfg_pause        north  in   861    861     10       20.0      72.9
+core_rst_n                                               north  in   861    861     65       88.4      181.4
+scan_in                                                  north  in   861    861     0        22.0      45.4
+dir_req_*                                                north  out  861    861     10       31.3      43.8
+cfg_done, cfg_rdata, cfg_idle, cfg_err_*, cfg_corrected  north  out  861    861     -10      -9.8      -21.3
+scan_out                                                 north  out  861    861     0        24.0      55.3
+=======================================================  =====  ===  =====  ======  =======  ========  ========
+
+Figures are in ps against core_clk, and the 30 ps setup uncertainty comes out of the slice's
+part. On the registered ports the slice keeps 250 ps and the top gets 861 ps for its crossbar,
+register file and wires. In shift mode every slice port allows 4,500 ps outside, since the top
+gives 4,000 ps at its pins and its buffered wire to the farthest slice takes at most 500 ps.
+The minimums are the same in shift, because scan_clk reaches both sides through the same trees
+as core_clk, and test_mode and scan_en get a minimum of 0 there.
+
+The header inputs have a minimum of -10 ps, so the slice itself pads them for an arrival 10 ps ahead
+of its mean, where its own ingress paths have room. The top's part of those paths is the port's
+driver and one port buffer, and after the top's tree stage those nets take hold buffers only where
+the ECO stage finds a miss on extracted wires. A measured figure below its minimum means that the
+top is earlier, or needs the old value longer, than the slice's own sign-off assumed. In the release
+run that holds for four groups: the south header inputs of u_slice3 at FF, the configuration outputs
+of every slice at SS, ing_ready of u_slice0 at FF and the north header outputs of u_slice1 at SS.
+Flat timing still meets hold there in both modes at both corners, so the assembled block is proven,
+but the slice's own run no longer covers these four groups by itself (see Open items).
 
 Resets
 ------
 
-core_rst_n and axi_rst_n are asynchronous and active low, and each is synchronized inside the
-block by its own clock. Each domain can be reset alone. When a reset takes effect and ends, and
-what it clears, are given in the interface specification (Resets).
+core_rst_n and axi_rst_n are asynchronous and active low. Each is synchronized in its own domain
+by a two-stage synchronizer and registered once more before use, and each domain can be reset
+alone. The cycles at which the ready outputs fall, the logic clears and the first transfer can
+complete, and what each reset clears, are given in the interface specification (Resets).
 
-The clock of a domain must run while its reset is low, because every flop other than the
-synchronizers resets synchronously. Any pulse that clears the synchronizer is long enough, since
-the synchronizer then holds its output low until the second edge after the pin rises. In shift
-mode test_mode bypasses the synchronizers, so the reset pins reach the logic directly.
+Every flop other than the synchronizers resets synchronously, so the clock of a domain must run
+while its reset is low. At power-up each reset pin must be held low for at least four rising
+edges of its clock, and the outputs of its domain are unknown until the third of them. The two
+resets can be released in either order. While the core domain is in reset the AXI front end
+holds its ready outputs low, so no command is lost by releasing axi_rst_n first. The project's
+four-state simulation found the control outputs of both levels (7 of the slice, 16 of the top)
+known for 64 cycles after reset, on RTL and on the routed netlists (release run).
 
 Neither reset clears the directory or the leaf tables, and their contents are undefined after
 power-up. Software must therefore write every directory word and leaf entry that a window can
 reach before it enables that window.
 
-Port timing
------------
-
-============================  =========  ===========  ============  ======
-Ports                         Clock      Input delay  Output delay  Mode
-============================  =========  ===========  ============  ======
-ing{p}_*, egr{p}_*            core_clk   0 to 720 ps  0 to 720 ps   func
-s_axil_*, irq, err_*          axi_clk    0 to 1 ns    0 to 1 ns     func
-every port                    scan_clk   0 to 4 ns    0 to 4 ns     shift
-============================  =========  ===========  ============  ======
-
-Delays count from the mean clock arrival at the block's registers on the port paths, and not
-from the clock pin. The minimum of 0 ps means that an input must not change before that
-arrival. The constraints assume a BUFx2_ASAP7_75t_R driving each input and a load of 4 fF on
-each output. test_mode and scan_en are static levels (0 in functional mode, 1 in shift) and are
-held by case analysis, so the switch must not toggle them in functional operation.
-
-Pins
-----
-
-==========  =====  =====  ===================================================================
-Level       Edge   Layer  Pins
-==========  =====  =====  ===================================================================
-whelk_atu   south  M5     ing{p}_* in front of slice p, port 0 at the west end
-whelk_atu   north  M5     egr{p}_* above slice p
-whelk_atu   west   M4     s_axil_*, irq, err_*, clocks, resets, test_mode, scan_en, scan_in,
-                          scan_out
-atu_slice   south  M5     ing_*
-atu_slice   north  M5     egr_*, dir_req_*, dir_rsp_*, cfg_*, core_clk, core_rst_n,
-                          test_mode, scan_en, scan_in, scan_out
-==========  =====  =====  ===================================================================
-
-The slice's pin order is set by the flow's pin placement script, and the slice LEF carries it.
-The tables below give the groups in their order along each edge, with the centres of the first
-and last pin from the routed databases (atu_slice sign-off, run 5, and whelk_atu routing, run e).
-On the slice's edges and on the top's south and north edges every bus runs from bit 0 upwards,
-and neighbouring pins are 0.192 um apart.
-
-atu_slice, south edge, west to east (x from the slice's west edge):
-
-==================================================================  =========  =========
-Groups in order                                                     First x    Last x
-==================================================================  =========  =========
-ing_valid, ing_sideband, ing_hdr, ing_ready                         25.260     53.100
-==================================================================  =========  =========
-
-atu_slice, north edge, west to east:
-
-==================================================================  =========  =========
-Groups in order                                                     First x    Last x
-==================================================================  =========  =========
-cfg_valid, cfg_op, cfg_addr, cfg_wdata, cfg_pause                   2.028      30.060
-cfg_done, cfg_rdata, cfg_idle, cfg_err_valid, cfg_err_class,        30.252     55.596
-cfg_err_addr, cfg_corrected
-core_rst_n, test_mode, scan_en, scan_in, scan_out, core_clk         55.788     59.436
-dir_req_valid, dir_req_index, dir_rsp_valid, dir_rsp_hit,           59.628     62.892
-dir_rsp_block, dir_rsp_error
-egr_ready, egr_valid, egr_payload, egr_hdr                          63.084     92.460
-==================================================================  =========  =========
-
-Each header pin of the top stands straight in front of its slice pin, at the slice pin's x plus
-6.912 + 130.032 p for port p.
-
-whelk_atu, south and north edges, west to east:
-
-=====  ==================================================  =========  =========
-Edge   Groups in order                                     First x    Last x
-=====  ==================================================  =========  =========
-south  ing0_valid, ing0_sideband, ing0_hdr, ing0_ready     32.172     60.012
-south  ing1_*, in the same order                           162.204    190.044
-south  ing2_*, in the same order                           292.236    320.076
-south  ing3_*, in the same order                           422.268    450.108
-north  egr0_ready, egr0_valid, egr0_payload, egr0_hdr      69.996     99.372
-north  egr1_*, in the same order                           200.028    229.404
-north  egr2_*, in the same order                           330.060    359.436
-north  egr3_*, in the same order                           460.092    489.468
-=====  ==================================================  =========  =========
-
-The 195 west pins lie between y = 117.996 (scan_en) and y = 166.380 (scan_in[32]). Within that
-band the pin placer orders them by the placed logic, so the groups are mixed and the order can
-change whenever the top is placed again. The top's LEF of each release is the reference. In run e
-they run from south to north as follows:
-
-=========  =========  ===================================================================
-First y    Last y     Pins
-=========  =========  ===================================================================
-117.996    121.260    scan_en, scan_in[0] and [10] to [13], the valid and ready pins of the
-                      five AXI4-Lite channels, axi_rst_n, core_rst_n
-121.452    146.412    The other AXI4-Lite pins except address bits 1 and 0, err_log_valid,
-                      err_uncorrectable, irq, axi_clk (at 143.724) and the other inputs of
-                      scan_in[31:0]
-146.604    153.516    scan_out[35:0], then test_mode
-164.844    166.380    core_clk, scan_in[34], [33] and [35], s_axil_awaddr[1:0],
-                      s_axil_araddr[1:0], scan_in[32]
-=========  =========  ===================================================================
-
-The supply nets are VDD and VSS. The top's supply pins are its M9 straps, which belong to an M8
-and M9 mesh, and the slices' supply pins are on M6, reached by the top's M7 straps. The block
-uses 2% static drop of its own (0.5% in the slice, 1.5% at the top) with 2.5 mW for each of its
-20 SRAMs, and the drop of the switch's grid comes on top of that.
-
-Power is measured on the testbench's workload run at TT with the routed netlists. Each slice draws
-23.06 mW, 20.23 mW of it in its four leaf banks (atu_slice sign-off, run 5). The top reads
-22.79 mW for its own cells and its four directory banks, 20.21 mW of it in the banks, when the
-slices count as timing models only (whelk_atu sign-off, run 2). With each slice's own run linked,
-the top's run counts every copy's power and reads 115.05 mW for the block (whelk_atu sign-off,
-run 3). The bank figures rest on the macro's Liberty view and the
-2.5 mW per macro of the specification, so they are estimates.
+In shift mode test_mode bypasses the synchronizers, so the reset pins would reach the logic
+directly. The shift constraints hold both resets at 1, released, as the tester and the project's
+scan shift simulation do, and the tester must keep them there through shift.
 
 Scan
 ----
@@ -208,16 +317,8 @@ Scan
 There are 36 chains. Chain 8p + c (0 to 31) is chain c of slice p, and chains 32 to 35 run
 through the top's own logic. Each is driven at scan_in and read at scan_out with the same index.
 Shift is done with test_mode and scan_en at 1 and the 10 ns clock on both clock ports. A chain
-holds at most 1,000 flops and never mixes the core_clk and axi_clk trees. The reset
-synchronizers are not on any chain.
-
-Every scan flop has only an inverted output, so each stage inverts. The polarity of a flop as
-seen at scan_out follows from its position in the chain. The stitching step writes the order of
-every chain, flop by flop from scan_in to scan_out, into ``scan_chains.txt`` beside each level's
-netlist. Each chain there begins with a line such as
-``chain 32 clock core_clk in scan_in[32] out scan_out[32] length 835``, and then names one flop
-instance a line. The slice's file numbers its chains 0 to 7 inside the slice, so chain c of
-``u_slice{p}`` is chain 8p + c of the block.
+never mixes the core_clk and axi_clk trees, and the reset synchronizers are on no chain. These
+are the lengths that the stitch wrote in the release run:
 
 ==========================  =========  =========  ===========
 Chains of the block         Level      Clock      Flops each
@@ -229,44 +330,199 @@ Chains of the block         Level      Clock      Flops each
 35                          whelk_atu  axi_clk    99
 ==========================  =========  =========  ===========
 
-That makes 27,397 scan flops (4 x 6,198 + 2,605). The lengths come from the stitching stage of
-atu_slice sign-off run 5 and of whelk_atu routing run e.
+That makes 27,397 scan flops (4 x 6,198 + 2,605). Every scan flop has only an inverted output,
+so each stage inverts, and the polarity of a bit at scan_out follows from its position in the
+chain. The stitch writes the order of every chain, flop by flop from scan_in to scan_out, into
+``build/LEVEL/scan_chains.txt`` of the run. Each chain there begins with a line such as
+``chain 32 clock core_clk in scan_in[32] out scan_out[32] length 835`` and then names one flop
+instance a line. The slice's file numbers its chains 0 to 7 inside the slice, so chain c of
+``u_slice{p}`` is chain 8p + c of the block. Note that this file is not in the hand-off folder.
+
+The project's scan shift simulation shifted all 36 chains through the routed netlists with the
+length and inversion traced from them, and passed (release run). Capture (test_mode at 1,
+scan_en at 0) has no constraints of its own, since the block defines only the functional and
+shift modes, so capture timing is not checked.
+
+Power
+-----
+
+The supply nets are VDD and VSS. The top's supply pins are its M9 straps (24 pin shapes for each
+net), which belong to an M8 and M9 mesh. The slices' supply pins are on M6 (26 shapes for each
+net) and are reached by the top's M7 straps.
+
+The static drop may be 2% in all, 0.5% in the slice and 1.5% at the top, at the typical corner
+with 2.5 mW for each of the 20 SRAMs. The release run's sign-off measured:
+
+===========  ======  ==============================  ==============================
+Level        Budget  VDD                             VSS
+===========  ======  ==============================  ==============================
+atu_slice    0.5%    0.24% (1.68 mV)                 0.22% (1.54 mV)
+whelk_atu    1.5%    1.06% (7.40 mV, over u_slice0)  1.02% (7.13 mV, over u_slice2)
+Sum          2%      1.30%                           1.24%
+===========  ======  ==============================  ==============================
+
+The sum is that of the two sign-off figures, since the project's IR split check was not run in
+the release run. The top is judged fed along every M9 strap, as if the whole strap were a
+supply. A bump array feeds the grid only at the bumps, so the drop in the switch will be higher
+than these figures. It must be computed again with the switch's bump map, and the block's 2%
+holds only if that run meets it.
+
+Power is measured on the testbench's workload run at TT with the routed netlists (release run).
+Each slice draws 23.45 mW, 20.23 mW of it in its four leaf banks. With each slice counted at
+that figure the block draws 116.44 mW, of which the top's own cells and its four directory banks
+take 22.63 mW and the banks 20.21 mW. The activity comes from a simulation without cell delays,
+so glitch power is left out, and the bank figures rest on the 2.5 mW per macro of the
+specification, so they are estimates.
+
+SRAM macros
+-----------
+
+The kit's fakeram_256x64 comes with LEF, Liberty and a simulation model but without a layout.
+The GDS therefore holds an empty cell of that name at each of the 20 SRAM places (four leaf banks
+in each slice and four directory banks in the top), and the switch must merge a real 256x64 SRAM
+layout into it. Sign-off took these cells as black boxes with their LEF pins in DRC and LVS.
+
+The macro's timing view is typical only. We derate it by 10% instead of 5% and take its 218 ps
+clock-to-output as 240 ps, with 50 ps of setup and 50 ps of hold, so every figure on a path that
+starts or ends at an SRAM is an estimate. The kit's simulation model ORs each write into the
+word, so netlist simulations must use the project's ``model/fakeram_256x64.sv``, which overwrites
+on a write and drives X when the macro is not enabled.
+
+Antennas
+--------
+
+The kit has no antenna rules, so antennas were not checked at either level, and sign-off marks
+the check not applicable. The router's own antenna report of 0 violations is against no rules.
+The switch must run its antenna check on the merged layout.
+
+Pins
+----
+
+The pin order files ``build/handoff/atu_slice/atu_slice_pin_order.tsv`` and
+``build/handoff/whelk_atu/whelk_atu_pin_order.tsv`` list every signal pin with its direction,
+edge, layer, centre and width in um. Edges come in the order bottom (south), right, top (north)
+and left (west). Pins on the bottom and top edges follow by increasing x, and pins on the right
+and left edges by increasing y. The supply pins are straps across the whole block, so only the
+LEF carries them.
+
+North and south pins are on M5 and west pins on M4, each 0.024 um wide, and neighbouring pins
+are 0.192 um apart. Each bus runs from bit 0 upwards except on the top's west edge. The table
+gives the groups in order along each edge, with the centre of the first and last pin in um
+(x on the south and north edges, y on the west edge), from the release run's pin order files.
+The top's columns are those of port 0, and port p lies 130.032 p further east.
+
+========  =====  =======  ==================================================  ========  ========
+Level     Edge   Pins     Groups in order                                     First     Last
+========  =====  =======  ==================================================  ========  ========
+slice     south  146      ing_valid, ing_sideband, ing_hdr, ing_ready         25.260    53.100
+slice     north  280      cfg_valid, cfg_op, cfg_addr, cfg_wdata, cfg_pause,  2.028     55.596
+                          cfg_done, cfg_rdata, cfg_idle, cfg_err_valid,
+                          cfg_err_class, cfg_err_addr, cfg_corrected
+slice     north  20       core_rst_n, test_mode, scan_en, scan_in, scan_out,  55.788    59.436
+                          core_clk
+slice     north  18       dir_req_valid, dir_req_index, dir_rsp_valid,        59.628    62.892
+                          dir_rsp_hit, dir_rsp_block, dir_rsp_error
+slice     north  154      egr_ready, egr_valid, egr_payload, egr_hdr          63.084    92.460
+top       south  4 x 146  ing0_* in the slice's order, then ing1_* to ing3_*  32.172    60.012
+top       north  4 x 154  egr0_* in the slice's order, then egr1_* to egr3_*  69.996    99.372
+top       west   195      see below                                           117.996   175.020
+========  =====  =======  ==================================================  ========  ========
+
+Each header pin of the top stands straight in front of its slice pin, at the slice pin's x plus
+6.912 + 130.032 p for port p. Along the west edge the pin placer orders the pins by the placed
+logic, so the groups are mixed and the order can change whenever the top is placed again. The pin
+order file of each release is the reference. In the release run they run from south to north as
+follows:
+
+=========  =========  ===================================================================
+First y    Last y     Pins
+=========  =========  ===================================================================
+117.996    130.284    scan_en, then scan_in[31:0] and scan_out[31:0], each by its index
+                      read as text (0, 10 to 19, 1, 20 and so on)
+130.476    152.748    The AXI4-Lite pins except address bits 1 and 0, mixed with
+                      test_mode (132.972), core_rst_n (134.316), axi_rst_n (134.700),
+                      irq, err_uncorrectable, axi_clk (140.844) and err_log_valid
+152.940    153.708    scan_out[32] to [35], then core_clk
+171.180    175.020    scan_in[35], [34], [33] and [32], s_axil_awaddr[1:0],
+                      s_axil_araddr[1:0]
+=========  =========  ===================================================================
 
 Sign-off state
 --------------
 
-Both levels pass their whole sign-off runs at 18 windows: the slice in atu_slice sign-off runs 5
-and 6 and the top in whelk_atu sign-off run 3, each SIGNOFF PASS. The top's run links the slice's own run on
-the same GDS. The project's own checks ran on the routed netlists and DEFs of both levels
-(``make checks CHECK_STAGE=final CLOCK_STAGE=final``), and flat timing comes from whelk_atu
-routing, run e. The kit has no antenna rules, so antennas are not checked at either level.
+In the release run the slice gives SIGNOFF PASS with 28 checks passed, and the top SIGNOFF PASS
+with 29, on the slice's run of the same GDS. The project's own checks follow the two sign-off
+runs in ``make signoff``, which stops at the first that fails.
 
-==================================================================  ========================  ========================
-Item                                                                atu_slice                 whelk_atu
-==================================================================  ========================  ========================
-Testbench on RTL and netlists, coverage and mutants                 Passed                    Passed
-Equivalence of each netlist with the RTL                            Passed                    Passed
-Clock-domain crossings                                              Passed                    Passed
-Setup and hold in func and shift at SS and FF, extracted, 5% OCV    Passed, +1.3 / +9.8 ps    Passed, +23.6 / +4.6 ps
-Port budgets and skew at the port registers                         Passed                    Passed
-Slew, capacitance and fanout                                        Passed                    Passed
-Placement and routing                                               Passed                    Passed
-Antennas                                                            Not checked               Not checked
-Power grid and static IR drop                                       Passed, 0.20%             Passed, 1.04%
-DRC and LVS                                                         Passed                    Passed
-Scan shift through every chain                                      Passed                    Passed
-Four-state simulation after reset                                   Passed                    Passed
-Flat timing across both levels                                      With the top              Passed
-Latency (cycles) and slots per port and cycle                       13 and 1.0                13 and 1.0
-Utilization                                                         52.1% placed              Not limited
-Absence of SLVT cells                                               Passed                    Passed
-Clock insertion within the plan's 150 ps slice budget               Failed, 227 ps            Compensated by its tree
-==================================================================  ========================  ========================
+==================================================================  ==================  ==================
+Item (release run)                                                  atu_slice           whelk_atu
+==================================================================  ==================  ==================
+Testbench on RTL and netlists, coverage and mutants                 Passed              Passed
+Equivalence of each netlist with the RTL                            Passed              Passed
+Clock-domain crossings                                              Passed              Passed
+Setup and hold in func and shift at SS and FF, extracted, 5% OCV    Passed, +13.5 and   Passed, +16.9 and
+                                                                    +9.6 ps             +0.2 ps
+Port budgets and skew at the port registers                         Passed, 8.1 ps      Passed, 14.9 ps
+Slew, capacitance and fanout                                        Passed              Passed
+Placement and routing                                               Passed              Passed
+Antennas                                                            Not checked         Not checked
+Power grid and static IR drop                                       Passed, 0.24%       Passed, 1.06%
+DRC and LVS                                                         Passed              Passed
+Flat timing in func and shift at SS and FF                          With the top        Passed, +9.8 and
+                                                                                        +7.6 ps
+Scan shift through every chain                                      Passed              Passed
+Four-state simulation after reset, RTL and netlist                  Passed              Passed
+Slice insertion within 200 ps                                       Passed, 185 ps      Not applicable
+Placed cells against 97,000                                         20,835 each         Failed, 95,818
+                                                                                        for the block
+IR split between the levels, SLVT cells                             Not run             Not run
+Latency (cycles) and slots per port and cycle                       13 and 1.0          13 and 1.0
+==================================================================  ==================  ==================
 
-One project check misses: the clock tree check holds the slice's own insertion to the plan's
-150 ps budget and reads 227 ps, which the top's tree makes up. The top's global route leaves overflow against the derated capacity at the slices'
-configuration pins, which the detailed route clears (whelk_atu routing, run e).
+The slice's utilization after routing is 54.6% in its sign-off. Equivalence and the RTL check
+compare the functional mode only (scan_en and test_mode at 0), and the scan outputs are left
+out. LVS traces the metal and vias of the GDS to the cells' pins, since the kit has no LVS deck,
+and extracts no devices. The DRC deck ran on a sample of windows (36 of 144 in the slice and 191
+of 954 in the top), and 19,767 and 136,387 markers lie in rules that stock blocks break too,
+which are not judged.
 
-Two limits stay after sign-off. The SRAM timing rests on a typical-only view, and the SRAM cells
-in the GDS are empty. Capture in scan (test_mode at 1, scan_en at 0) has no constraints of its
-own, since the block defines only the functional and shift modes.
+Open items
+----------
+
+*Placed cells.* The cell count check reads 95,818 placed cells (4 x 20,835 in the slices and
+12,478 in the top), 1,182 short of 97,000 against a tolerance of 1,100, and fails. ``make
+signoff`` stopped there, so the IR split and the SLVT check of every netlist, DEF and GDS were
+not run in the release run. The known-risk margins were run after it by ``make risk-slack``.
+
+*Global-route overflow at the top.* signoff/pending lists 544 tracks of overflow on 464 gcell
+edges against the derated capacity, in the north strip beside directory banks 0 and 1 and at the
+configuration stage bands. The release run's global route ends with the same 544 tracks on 464
+edges, and with 867 tracks on 811 edges after the repair's incremental route. Every one of those
+edges still has free tracks, the tightest area, at (208.6, 152.8) um, needs 118% of what
+detailed routing can fill, and 0.4% of the die is above 100%. The detailed route ended with no
+violations.
+
+*Boundary minimums.* Four groups of slice ports measure below the minimum that the slice was
+signed off with (see Slice boundary), by up to 11.3 ps on the configuration outputs at SS and
+15.8 ps on the north header outputs of u_slice1 at SS. Flat timing covers them in this layout,
+and the budgets must be derived again before the slice or the top is changed.
+
+*Thin margins.* The release run leaves little room in these places:
+
+=============================================  ========  ===================================
+Path                                           Slack     Where measured
+=============================================  ========  ===================================
+ing3_valid to u_slice3, hold at FF             +0.2 ps   top's sign-off, slices as models
+ing3 header inputs, hold at FF                 +9.3 ps   flat timing
+ing2 header inputs, setup at SS                +9.8 ps   flat timing
+Worst hold of the block at FF                  +7.6 ps   flat timing
+cfg_valid to a write data clock gate of        +13.1 ps  slice's risk table, setup at SS
+u_config
+Window compare, setup at SS                    +20.9 ps  slice's risk table
+Slice clock pin, minimum period at SS          +13.1 ps  top's sign-off (1,097.9 ps in the
+                                                         slice's timing model)
+=============================================  ========  ===================================
+
+The top's own finish stage reads hold at FF 3.6 ps short on the port 3 header inputs, where
+sign-off reads +0.2 ps and flat timing +9.3 ps, so the margin there depends on the extraction and
+the timer.
