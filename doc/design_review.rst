@@ -147,3 +147,34 @@ A second review, of the plan together with the interface specification, found fo
      - CTRL.PAUSE stops a slice from accepting headers through its registered ready, and
        STATUS.IDLE reports when every accepted piece has left.
      - pause
+
+Third review: read return chains
+--------------------------------
+
+The change to return chains (design plan, Units) was reviewed against the requirements and the
+plan alone before it was built. The first draft ran every chain from slice 3's stage and bank 3
+to slice 0's stage and bank 0, at the west end, while the register file stays free in the
+middle of the strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 15
+     - A configuration read on slice 3 travels about 390 um west to slice 0's stage and then
+       about 220 um back east to the register file, through four multiplexers, in one cycle.
+       The reviewer's estimate at SS missed the period by 66 ps. The west half of the strip also
+       carries each chain twice, once in and once back.
+     - medium
+     - Two chains a kind meet at the register file: slice 0's stage feeds slice 1's and slice
+       3's feeds slice 2's, and the same for the banks. The register file ORs the two halves,
+       since a half without the target is zero. In the drop chain the lower slice goes first,
+       so slice 1's stage passes slice 0's address when both report. The chain paths are a risk
+       row of their own in the risk slack tables.
+     - risk slack tables (return chains), errors (reports of several slices in one cycle),
+       registers, windows

@@ -18,6 +18,9 @@ module atu_dir_bank (
   input  logic [7:0]  table_addr,
   input  logic [63:0] table_wdata,
   output logic        table_done,
+
+  // table read data, chained towards the register file
+  input  logic [63:0] table_rdata_in,
   output logic [63:0] table_rdata,
 
   // checked response of the requesting slice
@@ -86,8 +89,10 @@ module atu_dir_bank (
   end
 
   // table result
+  // Only the bank that the register file waits on raises table_done, so its data replaces the
+  // chain's input for that cycle.
   assign table_done = table_read;
-  assign table_rdata = read_data;
+  assign table_rdata = table_read ? read_data : table_rdata_in;
 
   // check and correction
   secded_decode #(

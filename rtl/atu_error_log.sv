@@ -1,7 +1,8 @@
 // Error log, event counters and interrupt status of the core domain.
 // Every event arrives registered next to the slice or bank that raised it.
 // The lowest reporting slice fills an empty log, and every other report
-// counts in MORE, which stops at 255.
+// counts in MORE, which stops at 255. The stages chain their drop addresses in
+// two halves, and each half delivers the address of its lowest reporting slice.
 module atu_error_log (
   input  logic             clk,
   input  logic             rst,
@@ -9,7 +10,8 @@ module atu_error_log (
   // events from the slice stages and banks
   input  logic [3:0]       report,
   input  logic [3:0][2:0]  report_class,
-  input  logic [3:0][61:0] report_addr,
+  input  logic [61:0]      report_addr_low,
+  input  logic [61:0]      report_addr_high,
   input  logic [3:0]       leaf_fixed,
   input  logic [3:0]       dir_fixed,
   input  logic [3:0]       piece_out,
@@ -160,7 +162,7 @@ module atu_error_log (
     end else if (log_empty && report != '0) begin
       log_class <= report_class[first_slice];
       log_slice <= first_slice;
-      log_addr <= report_addr[first_slice];
+      log_addr <= report[1:0] != 2'd0 ? report_addr_low : report_addr_high;
     end else if (write_err_info) begin
       log_class <= 3'd0;
       log_slice <= 2'd0;

@@ -31,7 +31,7 @@ module atu_regfile
   output logic [9:0]                  cfg_addr,
   output logic [WINDOW_WORD_BITS-1:0] cfg_wdata,
   input  logic [3:0]                  cfg_done,
-  input  logic [3:0][63:0]            cfg_rdata,
+  input  logic [63:0]                 cfg_rdata,
   output logic [3:0]                  pause,
   input  logic [3:0]                  idle,
 
@@ -41,7 +41,7 @@ module atu_regfile
   output logic [7:0]                  table_addr,
   output logic [63:0]                 table_wdata,
   input  logic [3:0]                  table_done,
-  input  logic [3:0][63:0]            table_rdata,
+  input  logic [63:0]                 table_rdata,
 
   // error log registers
   output logic                        write_irq_status,
@@ -364,9 +364,9 @@ module atu_regfile
       core_error <= bad_access;
       core_rdata <= (is_global && !bad_access) ? global_rdata : 32'd0;
     end else if (state == WAIT_SLICE && cfg_done[target]) begin
-      core_rdata <= read_high ? cfg_rdata[target][63:32] : cfg_rdata[target][31:0];
+      core_rdata <= read_high ? cfg_rdata[63:32] : cfg_rdata[31:0];
     end else if (state == WAIT_BANK && table_done[target]) begin
-      core_rdata <= read_high ? table_rdata[target][63:32] : table_rdata[target][31:0];
+      core_rdata <= read_high ? table_rdata[63:32] : table_rdata[31:0];
     end
   end
 
@@ -572,6 +572,9 @@ module atu_regfile
 
   // checks
   cfg_done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (cfg_done != 4'd0) |-> state == WAIT_SLICE);
+  // The read data arrives on chains that pass the one stage or bank with done raised.
+  cfg_done_target: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (cfg_done != 4'd0) |-> cfg_done == 4'd1 << target);
+  table_done_target: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (table_done != 4'd0) |-> table_done == 4'd1 << target);
   table_done_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (table_done != 4'd0) |-> state == WAIT_BANK);
   no_start_when_cut: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (state == IDLE && cut) |=> state == IDLE);
 

@@ -1,6 +1,10 @@
 // Registers between the top and one slice, placed next to the slice
 module atu_slice_stage
   import atu_pkg::*;
+#(
+  // the drop chain's input comes from a lower slice and goes first
+  parameter bit LOWER_INPUT = 1'b0
+)
 (
   input  logic                        clk,
   input  logic                        rst,
@@ -13,8 +17,14 @@ module atu_slice_stage
   input  logic [WINDOW_WORD_BITS-1:0] cfg_wdata_in,
   input  logic                        cfg_pause_in,
   output logic                        cfg_done_out,
-  output logic [63:0]                 cfg_rdata_out,
   output logic                        cfg_idle_out,
+
+  // read data and drop addresses, chained towards the register file
+  input  logic [63:0]                 read_return_in,
+  output logic [63:0]                 read_return_out,
+  input  logic                        drop_valid_in,
+  input  logic [61:0]                 drop_addr_in,
+  output logic [61:0]                 drop_addr_out,
 
   // configuration bus to the slice
   output logic                        cfg_valid,
@@ -36,7 +46,6 @@ module atu_slice_stage
   input  logic                        egr_drop,
   output logic                        drop_valid,
   output logic [2:0]                  drop_class,
-  output logic [61:0]                 drop_addr,
   output logic                        leaf_corrected,
   output logic                        piece_out,
   output logic                        drop_out
@@ -49,6 +58,8 @@ module atu_slice_stage
   logic handshake_valid;
   logic handshake_ready;
   logic handshake_drop;
+  logic [63:0] result;
+  logic [61:0] drop_addr;
 
   // control
   always_ff @(posedge clk) begin
@@ -109,7 +120,7 @@ module atu_slice_stage
   );
 
   always_ff @(posedge result_clk) begin
-    cfg_rdata_out <= cfg_rdata;
+    result <= cfg_rdata;
   end
 
   // drop report, loaded only with a report
@@ -124,6 +135,14 @@ module atu_slice_stage
     drop_class <= cfg_err_class;
     drop_addr <= cfg_err_addr;
   end
+
+  // Return chains
+  // Only the stage of the operation's target raises cfg_done_out, in the cycle in which the
+  // register file samples the chain, so its result passes and every other stage passes its input
+  // on. Of two drop reports in one cycle the lower slice's address passes, because the error log
+  // keeps the lowest reporting slice.
+  assign read_return_out = cfg_done_out ? result : read_return_in;
+  assign drop_addr_out = (drop_valid && !(LOWER_INPUT && drop_valid_in)) ? drop_addr : drop_addr_in;
 
   // Assertions count only after a reset held for two cycles, since a random start is no state of
   // the design and may show a reset for one cycle.

@@ -101,7 +101,7 @@ module whelk_atu
   logic [3:0]                       slice_cfg_idle;
   logic [3:0]                       drop_valid;
   logic [3:0][2:0]                  drop_class;
-  logic [3:0][61:0]                 drop_addr;
+  logic [3:0][61:0]                 drop_addr_chain;
   logic [3:0]                       slice_err_valid;
   logic [3:0][2:0]                  slice_err_class;
   logic [3:0][61:0]                 slice_err_addr;
@@ -128,7 +128,7 @@ module whelk_atu
   logic [7:0]                       table_addr;
   logic [63:0]                      table_wdata;
   logic [3:0]                       table_done;
-  logic [3:0][63:0]                 table_rdata;
+  logic [3:0][63:0]                 table_rdata_chain;
 
   // register file
   logic                             cmd_request;
@@ -147,7 +147,7 @@ module whelk_atu
   logic [9:0]                       cfg_addr;
   logic [WINDOW_WORD_BITS-1:0]      cfg_wdata;
   logic [3:0]                       cfg_done;
-  logic [3:0][63:0]                 cfg_rdata;
+  logic [3:0][63:0]                 read_return_chain;
   logic [3:0]                       cfg_pause;
   logic [3:0]                       cfg_idle;
 
@@ -341,8 +341,14 @@ module whelk_atu
   assign egr_drop = {egr3_payload[21], egr2_payload[21], egr1_payload[21], egr0_payload[21]};
 
   // configuration bus and events, one register stage next to each slice
+  // Read data and drop addresses return on two chains that meet at the register file in the
+  // middle of the strip, one from slice 0 to slice 1 and one from slice 3 to slice 2. Only
+  // the target of the one open operation passes its data, so either chain is zero when the
+  // other one carries it.
   for (genvar s = 0; s < 4; s++) begin : g_stage
-    atu_slice_stage u_slice_stage (
+    atu_slice_stage #(
+      .LOWER_INPUT(s == 1)
+    ) u_slice_stage (
       .clk(core_clk),
       .rst(core_reset),
       .test_mode(test_mode),
@@ -352,8 +358,12 @@ module whelk_atu
       .cfg_wdata_in(cfg_wdata),
       .cfg_pause_in(cfg_pause[s]),
       .cfg_done_out(cfg_done[s]),
-      .cfg_rdata_out(cfg_rdata[s]),
       .cfg_idle_out(cfg_idle[s]),
+      .read_return_in(s == 1 ? read_return_chain[0] : s == 2 ? read_return_chain[3] : 64'd0),
+      .read_return_out(read_return_chain[s]),
+      .drop_valid_in(s == 1 ? drop_valid[0] : 1'b0),
+      .drop_addr_in(s == 1 ? drop_addr_chain[0] : s == 2 ? drop_addr_chain[3] : 62'd0),
+      .drop_addr_out(drop_addr_chain[s]),
       .cfg_valid(slice_cfg_valid[s]),
       .cfg_op(slice_cfg_op[s]),
       .cfg_addr(slice_cfg_addr[s]),
@@ -371,7 +381,6 @@ module whelk_atu
       .egr_drop(egr_drop[s]),
       .drop_valid(drop_valid[s]),
       .drop_class(drop_class[s]),
-      .drop_addr(drop_addr[s]),
       .leaf_corrected(leaf_corrected[s]),
       .piece_out(piece_out[s]),
       .drop_out(drop_out[s])
@@ -399,6 +408,7 @@ module whelk_atu
     .rsp_error(dir_rsp_error)
   );
 
+  // Table read data returns on chains from bank 0 to bank 1 and from bank 3 to bank 2.
   atu_dir_bank u_dir_bank0 (
     .clk(core_clk),
     .rst(core_reset),
@@ -410,7 +420,8 @@ module whelk_atu
     .table_addr(table_addr),
     .table_wdata(table_wdata),
     .table_done(table_done[0]),
-    .table_rdata(table_rdata[0]),
+    .table_rdata_in(64'd0),
+    .table_rdata(table_rdata_chain[0]),
     .rsp_valid(bank_rsp_valid[0]),
     .rsp_slice(bank_rsp_slice[0]),
     .rsp_hit(bank_rsp_hit[0]),
@@ -430,7 +441,8 @@ module whelk_atu
     .table_addr(table_addr),
     .table_wdata(table_wdata),
     .table_done(table_done[1]),
-    .table_rdata(table_rdata[1]),
+    .table_rdata_in(table_rdata_chain[0]),
+    .table_rdata(table_rdata_chain[1]),
     .rsp_valid(bank_rsp_valid[1]),
     .rsp_slice(bank_rsp_slice[1]),
     .rsp_hit(bank_rsp_hit[1]),
@@ -450,7 +462,8 @@ module whelk_atu
     .table_addr(table_addr),
     .table_wdata(table_wdata),
     .table_done(table_done[2]),
-    .table_rdata(table_rdata[2]),
+    .table_rdata_in(table_rdata_chain[3]),
+    .table_rdata(table_rdata_chain[2]),
     .rsp_valid(bank_rsp_valid[2]),
     .rsp_slice(bank_rsp_slice[2]),
     .rsp_hit(bank_rsp_hit[2]),
@@ -470,7 +483,8 @@ module whelk_atu
     .table_addr(table_addr),
     .table_wdata(table_wdata),
     .table_done(table_done[3]),
-    .table_rdata(table_rdata[3]),
+    .table_rdata_in(64'd0),
+    .table_rdata(table_rdata_chain[3]),
     .rsp_valid(bank_rsp_valid[3]),
     .rsp_slice(bank_rsp_slice[3]),
     .rsp_hit(bank_rsp_hit[3]),
@@ -539,7 +553,7 @@ module whelk_atu
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .cfg_done(cfg_done),
-    .cfg_rdata(cfg_rdata),
+    .cfg_rdata(read_return_chain[1] | read_return_chain[2]),
     .pause(cfg_pause),
     .idle(cfg_idle),
     .table_valid(table_valid),
@@ -547,7 +561,7 @@ module whelk_atu
     .table_addr(table_addr),
     .table_wdata(table_wdata),
     .table_done(table_done),
-    .table_rdata(table_rdata),
+    .table_rdata(table_rdata_chain[1] | table_rdata_chain[2]),
     .write_irq_status(write_irq_status),
     .write_irq_enable(write_irq_enable),
     .write_err_info(write_err_info),
@@ -570,7 +584,8 @@ module whelk_atu
     .rst(core_reset),
     .report(drop_valid),
     .report_class(drop_class),
-    .report_addr(drop_addr),
+    .report_addr_low(drop_addr_chain[1]),
+    .report_addr_high(drop_addr_chain[2]),
     .leaf_fixed(leaf_corrected),
     .dir_fixed(dir_corrected),
     .piece_out(piece_out),
