@@ -20,8 +20,7 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 # Every port that switches gets a buffer of its own at the pin, which the
 # later repairs keep. Constant ports and the clock are left out.
 buffer_ports -inputs -outputs
-detailed_placement
-
+legalize
 # Macro clock pins
 # The tree builder puts macros on a tree of their own, clocked well ahead of
 # the registers, which costs hold buffers on every macro input. The pins come
@@ -126,8 +125,7 @@ foreach {iterm root} $macro_pins {
   puts "cts: [[$iterm getInst] getName] on [$buffer getName] from [$parent getName], [format %.1f $microns] um from the nearest leaf"
   incr index
 }
-detailed_placement
-
+legalize
 # Keeping the tree with a skew limit lets timing repair move its leaves a
 # little. Without it, repair leaves a tree that was edited by hand alone.
 keep_clock_tree $clock_max_skew
@@ -145,7 +143,7 @@ repair_timing -setup -setup_margin $setup_margin
 
 repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 repair_test_nets
-detailed_placement
+legalize
 global_connect
 check_placement -verbose
 estimate_parasitics -placement

@@ -21,7 +21,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
-detailed_placement
+legalize
 global_route -end_incremental
 global_connect
 check_placement -verbose

@@ -12,7 +12,7 @@ repair_design {*}$repair_design_tool_options
 if {[info exists place_repair_timing] && $place_repair_timing} {
   repair_timing -setup
 }
-detailed_placement
+legalize
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS

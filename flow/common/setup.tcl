@@ -19,6 +19,31 @@ foreach hook {repair clock_tree} {
   }
 }
 
+# Legalization
+# The placer keeps every cell that is not a member out of a placement band,
+# and buffers added after the bands were made join none. A buffer that the
+# repair puts on a band's own nets joins the band it stands in, so that it is
+# not pushed to the band's edge.
+proc legalize {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    set boxes [$region getBoundaries]
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x y
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          break
+        }
+      }
+    }
+  }
+  detailed_placement
+}
+
 # Reads the technology, the cells and the slow-corner Liberty, then a netlist
 # or the database of an earlier stage.
 proc load_design {source} {

@@ -58,7 +58,7 @@ foreach bterm [$block getBTerms] {
   incr buffered
 }
 global_connect
-detailed_placement
+legalize
 puts "cts: $buffered ports buffered"
 
 # core_clk and axi_clk trees
@@ -109,7 +109,7 @@ proc core_mean {} {
 # Each measure follows a legalization, because the new buffers stand on one
 # spot until then and their wires read short.
 proc axi_gap {} {
-  detailed_placement
+  legalize
   estimate_parasitics -placement
   set values [lmap pin [all_registers -clock axi_clk -edge_triggered -clock_pins] {
     get_property $pin arrival_max_rise
@@ -118,7 +118,7 @@ proc axi_gap {} {
 }
 
 proc slice_gap {pin} {
-  detailed_placement
+  legalize
   estimate_parasitics -placement
   expr {[core_mean] - [get_property $pin arrival_max_rise] - [slice_insertion SS]}
 }
@@ -155,8 +155,7 @@ foreach slice [get_cells -filter "ref_name == $slice_master" *] {
   }] count gap
   puts [format "cts: %s clock delayed by %d buffers, %.0f ps from the top's registers" $name $count $gap]
 }
-detailed_placement
-
+legalize
 # Keeping the tree with a skew limit lets timing repair move its leaves a
 # little. Without it, repair leaves a tree that was edited by hand alone.
 keep_clock_tree $clock_max_skew
@@ -170,7 +169,7 @@ report_insertion "after the axi delay"
 repair_design {*}$repair_design_tool_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 global_connect
 check_placement -verbose
 estimate_parasitics -placement

@@ -112,8 +112,7 @@ if {$mode eq "func"} {
 } else {
   repair_timing -hold -hold_margin $shift_hold_margin -setup_margin $setup_margin
 }
-detailed_placement
-
+legalize
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue

@@ -29,7 +29,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "shift: $kept hold cells kept from later repairs"
-detailed_placement
+legalize
 global_connect
 check_placement -verbose
 estimate_parasitics -placement
