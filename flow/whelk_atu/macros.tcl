@@ -1,9 +1,10 @@
 # Slices in a row along the south edge, directory banks in the north strip
 # Slice p stands under its own header pins, unrotated, with the ten buffer
-# rows below it. Bank b stands above slice b, flush with the core's north
-# edge, east of the slice's configuration pins. Its own pins face west,
-# towards the space kept for its logic. Wires over it use M5 and up, so the
-# directory and egress pins under it still have a clear run to the north.
+# rows below it. Bank b stands flush with the core's north edge over the east
+# end of slice b, where the slice has no pins, with its own pins facing west.
+# So no bank stands over the configuration, directory or egress pins, and the
+# middle of the strip, where the crossbar, register file and error log
+# gather, has no bank in it. Wires over a bank use M5 and up.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -35,25 +36,13 @@ foreach name $slices {
   place_macro -macro_name $name -location [list $x $slice_y] -orientation R0 -exact
 }
 
-# Configuration pins of the slice
-# Each bank stands east of its slice's configuration pins, beyond the space
-# kept for its own logic, so that the stage above those pins has room for all
-# of them. Pins under a bank could reach their stage only sideways, through
-# the rows under the bank.
-set slice_cell [$db findMaster $slice_master]
-set configuration_x {}
-foreach mterm [$slice_cell getMTerms] {
-  if {![string match cfg_* [$mterm getName]]} continue
-  lappend configuration_x [expr {double([[$mterm getBBox] xMax]) / $unit}]
-}
-set configuration_right [tcl::mathfunc::max {*}$configuration_x]
-
 # Banks
 set bank_cell [$db findMaster $macro_master]
+set bank_width [expr {double([$bank_cell getWidth]) / $unit}]
 set bank_height [expr {double([$bank_cell getHeight]) / $unit}]
 set bank_y [format %.3f [expr {floor(($core_top - $bank_height) / $macro_grid_y) * $macro_grid_y}]]
 foreach name $banks x $slice_x {
-  set bank_x [format %.3f [expr {ceil(($x + $configuration_right + $bank_logic_width) / $macro_grid_x) * $macro_grid_x}]]
+  set bank_x [format %.3f [expr {round(($x + $slice_width - $bank_width) / $macro_grid_x) * $macro_grid_x}]]
   place_macro -macro_name $name -location [list $bank_x $bank_y] -orientation R0 -exact
 }
 

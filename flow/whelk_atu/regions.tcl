@@ -1,25 +1,28 @@
 # Placement regions in the north strip
-# The AXI front end and the reset synchronizers are held at the west end, next
-# to their pins, up to the space that bank 0 keeps for its own logic on its
-# west side. Each slice stage is held in a band above the configuration pins
-# of its slice, up to the space of that slice's bank, and slice 0's stage
-# shares the west band. Only registers are held, and the logic between them
-# follows. The register file and the error log stay free. The register file
-# feeds all four stages and the directory tables, and the error log merges
-# the reports of all four stages in one cycle, so the placer puts both
-# between them. Held at the west end, the register file's buses to the other
-# stages piled its cells against the band's east edge, where they overflowed.
+# Each slice stage is held in a band of the rows under the banks, from its
+# slice's first configuration pin to 16 um past the last. The AXI front end
+# and the reset synchronizers are held in a column at the west edge, next to
+# their pins, above slice 0's band. The registers are held together with the
+# logic that only they feed, and the rest follows. The register file, the
+# error log and the crossbar stay free, because each of them talks to all four
+# stages or banks.
+#
+# The placer keeps every cell that is not a member out of a band. Bands of the
+# strip's full height left the crossbar, register file and error log only the
+# space around the banks, and they piled up beside bank 1, where their wires
+# overflowed in the rows under it.
 
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set strip_bottom [expr {round(($slice_y + $slice_height + $macro_halo) * $unit)}]
+set band_top [expr {[[[$block findInst [lindex $banks 0]] getBBox] yMin] - round($macro_halo * $unit)}]
 
-proc add_band {name left right prefixes} {
-  global block core strip_bottom
+proc add_band {name left bottom right top prefixes} {
+  global block
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $left $strip_bottom $right [$core yMax]
+  odb::dbBox_create $region $left $bottom $right $top
   set group [odb::dbGroup_create $region $name]
   foreach inst [$block getInsts] {
     foreach prefix $prefixes {
@@ -29,27 +32,71 @@ proc add_band {name left right prefixes} {
       }
     }
   }
+  # Logic fed by the band's registers alone, such as the inverters behind
+  # their QN outputs, belongs in the band too. Left out, it lined the band's
+  # edge in one column, with every wire to the slice's pins through it.
+  set added 1
+  while {$added} {
+    set added 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+      set inputs 0
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        incr inputs
+        set driver NULL
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "NULL" || [$driver getGroup] ne $group} {
+          set inside 0
+          break
+        }
+      }
+      if {$inside && $inputs > 0} {
+        $group addInst $inst
+        set added 1
+      }
+    }
+  }
   puts "region $name: [llength [$group getInsts]] instances"
 }
 
-# West edge of the configuration pins, in slice coordinates
-set configuration_left [tcl::mathfunc::min {*}[lmap mterm [[[ord::get_db] findMaster $slice_master] getMTerms] {
+# Span of the configuration pins, in slice coordinates
+set configuration_boxes [lmap mterm [[[ord::get_db] findMaster $slice_master] getMTerms] {
   if {![string match cfg_* [$mterm getName]]} continue
-  [$mterm getBBox] xMin
-}]]
+  $mterm getBBox
+}]
+set configuration_left [tcl::mathfunc::min {*}[lmap box $configuration_boxes {$box xMin}]]
+set configuration_right [tcl::mathfunc::max {*}[lmap box $configuration_boxes {$box xMax}]]
 
+# Stage bands
 set slice 0
-foreach name $slices bank $banks {
-  set stage [list "g_stage\\\[$slice\\\]."]
-  set right [expr {[[[$block findInst $bank] getBBox] xMin] - round($bank_logic_width * $unit)}]
-  if {$slice == 0} {
-    add_band register_port [$core xMin] $right \
-      [concat {u_axi_frontend. u_core_reset_sync. u_axi_reset_sync.} $stage]
-  } else {
-    set left [expr {[[[$block findInst $name] getBBox] xMin] + $configuration_left}]
-    add_band slice_stage$slice $left $right $stage
-  }
+foreach name $slices {
+  set left [expr {[[[$block findInst $name] getBBox] xMin] + $configuration_left}]
+  set right [expr {[[[$block findInst $name] getBBox] xMin] + $configuration_right + round($stage_band_reach * $unit)}]
+  add_band slice_stage$slice $left $strip_bottom $right $band_top [list "g_stage\\\[$slice\\\]."]
   incr slice
+}
+
+# Register port column
+add_band register_port [$core xMin] $band_top [expr {[$core xMin] + round($port_band_width * $unit)}] [$core yMax] \
+  {u_axi_frontend. u_core_reset_sync. u_axi_reset_sync.}
+
+# Keep-outs under the banks and along their pins
+# Wires that pass a bank have only the rows under it and M6 over it, so the
+# rows under a bank, and 4 um to either side, hold no cells. A cluster of
+# logic that straddled a bank overflowed there. The keep-outs are soft,
+# because the rows beside a bank end in its tap cells.
+set bank_margin [expr {round(4.0 * $unit)}]
+foreach name $banks {
+  set box [[$block findInst $name] getBBox]
+  [odb::dbBlockage_create $block [expr {[$box xMin] - $bank_margin}] $strip_bottom [expr {[$box xMax] + $bank_margin}] \
+    [$box yMin]] setSoft
+  [odb::dbBlockage_create $block [expr {[$box xMin] - round($bank_pin_clearance * $unit)}] [$box yMin] [$box xMin] [$box yMax]] setSoft
 }
 
 # Keep-outs beside the slices

@@ -27,17 +27,23 @@ set slice_pitch [format %.3f [expr {floor(($slice_width + $slice_channel_max) / 
 set slice_end_space 6.912
 # Ten free rows under the slices hold the input buffers of the header ports.
 set slice_y 4.32
-# The north strip holds a 42 um bank flush with the core edge, and 16 um of
-# rows under it for the crossbar, the ECC check and the egress buffers.
-set north_strip 58.32
+# The north strip holds a 42 um bank flush with the core edge, and 22.5 um
+# of rows under it for the stages of the configuration bus and the wires
+# that pass under the bank.
+set north_strip 64.8
 
 set die_width [format %.3f [expr {2 * $slice_end_space + ($slice_count - 1) * $slice_pitch + $slice_width}]]
 set die_height [format %.3f [expr {$slice_y + $slice_height + $north_strip + $core_margin}]]
 
 set macro_master fakeram_256x64
-# Room west of each bank for its arbiter and ECC check, towards its pins
-set bank_logic_width 16.0
 set macro_halo 0.54
+# Free sites beside each bank's pin edge, where its 140 pin wires arrive on M4
+set bank_pin_clearance 2.16
+# Placement bands: each stage reaches 16 um past the last configuration pin,
+# over the slice's reset, scan and directory pins, and the AXI front end has
+# a column at the west edge.
+set stage_band_reach 16.0
+set port_band_width 12.96
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
