@@ -118,6 +118,11 @@ if {$level eq "whelk_atu"} {
     [list -from [named cells u_dir_bank*.read_data*] -through [named pins u_slice*/dir_rsp_*]]
   risk "configuration bus" \
     [list -through [named pins u_slice*/cfg_*]]
+  # Read data and drop addresses cross half the strip on unregistered chains.
+  risk "return chains" \
+    [list -from [named cells g_stage*.u_slice_stage.result* u_dir_bank*.read_data*] \
+      -to [data_pins u_regfile.core_rdata*]] \
+    [list -from [named cells g_stage*.u_slice_stage.drop_addr*] -to [data_pins u_error_log.log_addr*]]
   # The AXI ports and every path that starts or ends in the front end, which
   # holds all the axi_clk registers but the reset synchronizer.
   risk "register port" \
