@@ -38,9 +38,9 @@ set shift_ps 4500
 set header_min_in_ps -10
 set directory_min_in_ps 55
 set configuration_min_in_ps 10
-set reset_min_in_ps 65
+set reset_min_in_ps 35
 set directory_min_out_ps 10
-set configuration_min_out_ps -10
+set configuration_min_out_ps -30
 # Scan ports keep 0, because shift mode times them from 0 and binds.
 set scan_min_in_ps 0
 set scan_min_out_ps 0

@@ -42,12 +42,12 @@ output_ns = [0.010, 0.861]
 name = ["cfg_*"]
 modes = ["func"]
 input_ns = [0.010, 0.861]
-output_ns = [-0.010, 0.861]
+output_ns = [-0.030, 0.861]
 
 [[timing.port]]
 name = ["core_rst_n"]
 modes = ["func"]
-input_ns = [0.065, 0.861]
+input_ns = [0.035, 0.861]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -72,12 +72,12 @@ output_ns = [0.010, 4.500]
 name = ["cfg_*"]
 modes = ["shift"]
 input_ns = [0.010, 4.500]
-output_ns = [-0.010, 4.500]
+output_ns = [-0.030, 4.500]
 
 [[timing.port]]
 name = ["core_rst_n"]
 modes = ["shift"]
-input_ns = [0.065, 4.500]
+input_ns = [0.035, 4.500]
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]
