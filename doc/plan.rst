@@ -34,11 +34,29 @@ Directory              top    Four 256x64 SRAM banks, one round-robin arbiter an
                               check per bank, the 4x4 request and response crossbar.
 Register port          top    AXI4-Lite front end (axi_clk), register file, staging
                               registers, error log, counters and interrupt (core_clk).
-Configuration bus      top    Registered bus from the register file to each slice.
+Configuration bus      top    Registered bus from the register file to each slice, and the
+                              chains that carry read data and drop addresses back.
 =====================  =====  ===============================================================
 
 A slice sees only its own port. Everything that differs between the four copies enters through
 slice ports, because the copies share one layout and the top cannot give them parameters.
+
+Read data comes back to the register file on chains rather than one bus per source. The
+register file has at most one operation open, so exactly one slice stage raises its done pulse,
+or one bank its table done, in the cycle in which the register file samples the data. Each stage
+passes its own result in that cycle and its neighbour's input in every other. Two chains meet at
+the register file in the middle of the strip, one from slice 0's stage to slice 1's and one from
+slice 3's stage to slice 2's, and the banks are chained the same way. The inputs at slices 0 and
+3 and at banks 0 and 3 are tied to zero, so the half without the target delivers zero and the
+register file ORs the two halves. Drop reports use chains of the same kind for their 62-bit
+address. The error log keeps the lowest reporting slice, so slice 1's stage passes slice 0's
+address when both report, slice 2's stage puts its own ahead of slice 3's, and the log takes
+the west half whenever slice 0 or 1 reports. The report bits and classes of all four stages
+still reach the log directly. A change of the log's rule, to a severity order for example,
+would have to change the chains with it. Each chain is one multiplexer a bit per stage and has
+no register, so the register file and error log see the data in the same cycle as they did over
+four buses. Along the north strip one 64-bit, one 64-bit and one 62-bit bus then run in place of
+four of each (whelk_atu north strip).
 
 Pipeline
 ~~~~~~~~
@@ -148,17 +166,17 @@ the top has less room than the slice, but it still keeps about 16% of it.
 Floorplan
 ---------
 
-The top die is 521.964 by 177.39 um (whelk_atu routing, run e), about 2.9:1. The slices stand in
+The top die is 521.964 by 183.87 um (whelk_atu north strip), about 2.8:1. The slices stand in
 a row along the south edge, with the directory banks and the register port in a strip along the
 north edge. Sketch of the top (not to scale, in um)::
 
              x=0                                                                      x=521.964
-   y=177.39  +--------------------------------------------------------------------------------+
-             |          egr0_*               egr1_*               egr2_*               egr3_* |  north, M5
-             |            +--+                 +--+                 +--+                 +--+ |
-   west      | AXI        |D0|  stage 1        |D1|  stage 2        |D2|  stage 3        |D3| |
-   M4        | stage 0    +--+                 +--+                 +--+                 +--+ |
-             | register file, arbiters, ECC, crossbar, error log, egress buffers              |
+   y=183.87  +--------------------------------------------------------------------------------+
+             |         egr0_*               egr1_*               egr2_*               egr3_*  |  north, M5
+             |           +--+                 +--+                 +--+                 +--+  |
+   west      | AXI       |D0| crossbar,       |D1| register file,  |D2|                 |D3|  |
+   M4        |           +--+ arbiters, ECC   +--+ error log       +--+                 +--+  |
+             |  stage 0 band         stage 1 band         stage 2 band         stage 3 band   |
    y=117.99  |                                                                                |
              |  +-----------+ 11.988 +-----------+ 11.988 +-----------+ 11.988 +-----------+  |
              |  | slice 0   |        | slice 1   |        | slice 2   |        | slice 3   |  |
@@ -176,28 +194,30 @@ slice 118.044 um wide that is 130.032 um, so the channels are 11.988 um. Four sl
 channels take 508.140 um, and 6.912 um at each end make the die 521.964 um wide. Below the
 slices lie the core margin (1.08 um), ten rows (2.7 um) for the top's input buffers, since every
 switching port needs a buffer of the top level, and the slices' 0.54 um halo. Those 4.32 um, the
-slice's 113.67 um, the north strip's 58.32 um and the core margin of 1.08 um make the die
-177.39 um high. The strips beside and between the slices are soft keep-outs. Left open, the west
+slice's 113.67 um, the north strip's 64.8 um and the core margin of 1.08 um make the die
+183.87 um high. The strips beside and between the slices are soft keep-outs. Left open, the west
 strip filled with register port logic whose wires overflowed on their way up (whelk_atu routing,
 run a).
 
-The north strip is 58.32 um high. Bank b is placed at y = 133.92, flush with the core's north
-edge, at x = 78.624 + 130.032 b, east of slice b's configuration pins and of the 16 um kept for its
-arbiter and ECC check, towards which its pins face. The bank blocks M1 to M4 only, so the
-directory and egress pins under it reach the north strip on M5 and above. The AXI front end and
-the reset synchronizers are held in a band at the west end, which they share with slice 0's stage
-of the configuration bus. Slices 1 to 3 have a band each for their stage, above their
-configuration pins. The register file and the error log are left free. The register file feeds
-all four stages and the four directory tables, and the error log adds up the reports of all four
-stages in one cycle, so both belong between them.
+The north strip is 64.8 um high. Bank b is placed at y = 140.4, flush with the core's north
+edge, over the east end of slice b (x = 108.432 + 130.032 b), with its pins facing west. The
+slice has no pins there, since its egress pins end 25.6 um short of its east edge. The bank
+blocks M1 to M4 only, and wires pass it in the 22.5 um of rows under it or over it on M6. Each
+stage of the configuration bus is held in a band of the rows under the banks, from its slice's
+first configuration pin to 16 um past the last, together with the logic that only its registers
+feed, such as the inverters behind their QN outputs. The AXI front end and the reset
+synchronizers are held in a column 12.96 um wide at the west edge, next to their pins. The
+crossbar, register file and error log each talk to all four stages or banks, so they are left
+free, and they gather in the middle of the strip above the stage bands, where no bank stands.
+The rows under each bank, and 2.16 um beside its pins, are soft keep-outs, so that this cluster
+never stands across a bank.
 
-Each bank blocks the lower metals over 42 of the strip's 58.32 um, so wires that run along the
-strip pass under a bank in 16 um of rows or over it on M6. Held in the west band, the register
-file piled its cells against the band's east edge, and each stage band, which ended short of its
-bank while the bank stood over half of the configuration pins, did the same. Both made walls of
-global-route overflow across the strip (whelk_atu routing, run f). With the banks east of the
-configuration pins and the register file free, the overflow fell from 1,329 tracks to 544, and
-it now sits beside banks 0 and 1. It is not closed.
+The layout tool keeps every cell that is not a member out of a band. Bands of the strip's full
+height left the cluster only the space around the banks, where it stood across bank 1 and
+overflowed in the rows under it, and the inverters and repair buffers of a band lined its edge
+in one column. Together with the read return chains, the layout above took the global-route
+overflow from 867 tracks to 2 and the top's wire from 459 mm to 355 mm (whelk_atu north
+strip). The last two tracks are not closed.
 
 Inside a slice the four leaf banks (16.72 by 42 um each) stand in two columns along the west and
 east edges, at x = 1.296 and 100.224, as close to the core's north edge as the 2.16 um grid
@@ -416,25 +436,35 @@ Minimum delays at the slice boundary
 The minimum side of each boundary group follows from the other side's earliest launch (its
 clock arrival at FF or SS, its clock-to-output and the shortest wire) or, for the slice's outputs,
 from the top's latest capture. Flat timing measures both against the mean clock arrival at each
-slice's own registers, for every slice and boundary group, and the budget is the worst of the
-four slices at FF and SS, less 5 ps for later layout changes, rounded down to 5 ps. The
-derivation is in the run record (boundary minimums). In ps:
+slice's own registers, for every slice and boundary group. The budget of a registered group is
+the worst figure of the four slices at FF and SS over every routed top on record, less 5 ps for
+later layout changes, rounded down to 5 ps. The first derivation rested on one top (boundary
+minimums). The release 1.0 top and the top of run g (whelk_atu north strip) then moved the
+reset input and the configuration outputs beyond their budgets, so both were derived again from
+all three. In ps, each figure the worst of FF and SS:
 
-==========================  ======================  ==========  ==========  ======
-Group                       Other side              Earliest,   Earliest,   Budget
-                                                    FF          SS
-==========================  ======================  ==========  ==========  ======
-dir_rsp_* (in)              response registers,     63.8        148.6       55
+==========================  ======================  ========  =======  =====  ======
+Group                       Other side              Boundary  Release  Run g  Budget
+                                                    run       1.0
+==========================  ======================  ========  =======  =====  ======
+dir_rsp_* (in)              response registers,     63.8      67.2     71.8   55
                             ECC
-cfg_* (in)                  stage registers         15.4        53.7        10
-core_rst_n (in)             stage register          72.8        165.8       65
-scan_in* (in)               chain ends, scan pins   31.7        73.1        0
-ing_*, egr_ready (in)       port and port buffer    0.0         5.4         -10
-dir_req_* (out)             request queues          16.8        31.8        10
-cfg_* (out)                 clock-gated stage       1.0         -2.4        -10
-scan_out* (out)             chain heads, scan pins  36.1        58.2        0
-header outputs              port buffer and port    9.2         8.7         0
-==========================  ======================  ==========  ==========  ======
+cfg_* (in)                  stage registers         15.4      20.0     15.9   10
+core_rst_n (in)             stage register          72.8      88.4     44.6   35
+scan_in* (in)               chain ends, scan pins   31.7      22.0     9.3    0
+ing_* (in)                  port and port buffer    0.0       -14.0    -5.7   -10
+egr_ready (in)              port and port buffer    0.0       -6.8     0.1    -10
+dir_req_* (out)             request queues          16.8      31.3     20.0   10
+cfg_* (out)                 clock-gated stage       -2.4      -21.3    -22.2  -30
+scan_out* (out)             chain heads, scan pins  36.1      24.0     33.2   0
+ing_ready (out)             port buffer and port    8.7       -0.1     4.3    0
+egr_* (out)                 port buffer and port    8.7       -15.8    9.5    0
+==========================  ======================  ========  =======  =====  ======
+
+The slice met the two new budgets without a buffer, because its own hold slack at FF was 64.2
+ps on core_rst_n and 35.1 ps on the configuration outputs before the change. The header groups
+are not derived but set, and the top has to keep them. In release 1.0 it did not on three of
+them, by up to 16 ps, and in run g it does on all four (the whelk_atu north strip record).
 
 For an output the figure is the minimum output delay that the top allows. The same minimums hold
 in shift mode, because scan_clk reaches both sides through the same trees. The scan ports keep
