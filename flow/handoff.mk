@@ -26,6 +26,7 @@ handoff_session = LEVEL=$* KIT_DIR=$(KIT) VIEW_DB=$(SIGNED_OFF)/$*/final.odb VIE
 # Each folder is written afresh. Its GDS copy is checked against the hash
 # that the sign-off run records under the usual name, build/LEVEL/final.gds.
 $(HANDOFF)/%/MANIFEST.tsv: $(SIGNED_OFF)/%/final.odb $(SIGNED_OFF)/%/final.spef $(SIGNED_OFF)/%/final.gds \
+  $(SIGNED_OFF)/%/scan_chains.txt \
   constraints/%.sdc $(HANDOFF_SCRIPTS)
 	rm -rf $(HANDOFF)/$* $(HANDOFF_WORK)/$*
 	mkdir -p $(HANDOFF)/$* $(HANDOFF_WORK)/$*
@@ -38,6 +39,7 @@ $(HANDOFF)/%/MANIFEST.tsv: $(SIGNED_OFF)/%/final.odb $(SIGNED_OFF)/%/final.spef 
 	$(call handoff_session,SS,shift,constraints/$*.sdc,shift)
 	VIEW_DB=$(SIGNED_OFF)/$*/final.odb PIN_ORDER_FILE=$(HANDOFF)/$*/$*_pin_order.tsv \
 	  $(call layout,flow/common/pin_order.tcl,$(HANDOFF_WORK)/$*/pin_order.log)
+	cp $(SIGNED_OFF)/$*/scan_chains.txt $(HANDOFF)/$*/$*_scan_chains.txt
 	cp $(SIGNED_OFF)/$*/final.gds $(HANDOFF)/$*/$*.gds
 	cp $(SIGNED_OFF)/$*/final.spef $(HANDOFF)/$*/$*.spef
 

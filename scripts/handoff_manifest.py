@@ -81,7 +81,7 @@ def view_names(level):
     names += [f"{level}_{corner}.lib" for corner in CORNERS]
     names += [f"{level}_{corner}.insertion" for corner in CORNERS]
     names += [f"{level}.{mode}.sdc" for mode in MODES]
-    return names + [f"{level}_pin_order.tsv", "README.txt"]
+    return names + [f"{level}_pin_order.tsv", f"{level}_scan_chains.txt", "README.txt"]
 
 
 def readme(level):
@@ -101,6 +101,7 @@ def readme(level):
         (f"{level}.func.sdc", "constraints in functional mode"),
         (f"{level}.shift.sdc", "constraints in scan shift"),
         (f"{level}_pin_order.tsv", "signal pins in order along each edge"),
+        (f"{level}_scan_chains.txt", "flops of every scan chain, scan_in to scan_out"),
     ]
     table = "\n".join(f"{name:<25}{content}" for name, content in rows)
     text = README.format(level=level, purpose=PURPOSE[level], table=table)
