@@ -47,6 +47,15 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 `release 1.0`_ (first attempt)      sign-off       +16.9     0         -1.5       544       0      521.96 x 177.39 um, 64.4%
 `release 1.0`_, atu_slice           sign-off       +13.5     0         +9.6       0         0      118.04 x 113.67 um, 54.6%
 `release 1.0`_, whelk_atu           sign-off       +16.9     0         +0.2       544       0      521.96 x 177.39 um, 64.4%
+`whelk_atu north strip`_ (g1)       global route   n/a       n/a       n/a        449       n/a    521.96 x 177.39 um
+`whelk_atu north strip`_ (g5)       global route   +9.2      0         +11.5      840       n/a    521.96 x 177.39 um
+`whelk_atu north strip`_ (g7)       global route   +10.9     0         +0.8       359       n/a    521.96 x 177.39 um
+`whelk_atu north strip`_ (g8)       global route   +2.3      0         +5.7       56        n/a    521.96 x 177.39 um
+`whelk_atu north strip`_ (g15)      global route   +12.7     0         +12.8      48        n/a    521.96 x 177.39 um
+`whelk_atu north strip`_ (g17)      global route   +11.0     0         +11.7      4         n/a    521.96 x 183.87 um
+`whelk_atu north strip`_ (g24)      final          +22.4     0         +11.4      5         0      521.96 x 183.87 um
+`release 1.1`_, atu_slice           sign-off       +12.7     0         +9.4       0         0      118.04 x 113.67 um, 54.6%
+`release 1.1`_, whelk_atu           sign-off       +28.2     0         +10.0      9         0      521.96 x 183.87 um, 62.1%
 ==================================  =============  ========  ========  =========  ========  =====  ===========================
 
 .. _atu_slice first placement: atu_slice_first_placement.rst
@@ -58,3 +67,5 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 .. _whelk_atu routing: whelk_atu_route.rst
 .. _whelk_atu sign-off: whelk_atu_signoff.rst
 .. _release 1.0: release_1_0.rst
+.. _whelk_atu north strip: whelk_atu_north_strip.rst
+.. _release 1.1: release_1_1.rst

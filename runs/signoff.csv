@@ -1,30 +1,30 @@
 name,figure,value
 atu_slice,bench_lookup_latency_cycles,13
 atu_slice,bench_slots_per_port_cycle,1
-atu_slice,cell_area_um2,4202.67
+atu_slice,cell_area_um2,4203.76
 atu_slice,core_area_um2,12922.2
 atu_slice,die_area_um2,13418.1
 atu_slice,excepted_endpoints,0
 atu_slice,exceptions,4
-atu_slice,hold_slack_ns,0.009585
+atu_slice,hold_slack_ns,0.009394
 atu_slice,period_ns,1.111
-atu_slice,power_mw,23.4525
-atu_slice,setup_slack_ns,0.013485
+atu_slice,power_mw,23.4558
+atu_slice,setup_slack_ns,0.012659
 atu_slice,synth_cells,19622
 atu_slice,timed_endpoints,26244
-atu_slice,wire_length_um,196431
+atu_slice,wire_length_um,196870
 whelk_atu,bench_lookup_latency_cycles,13
 whelk_atu,bench_slots_per_port_cycle,1
-whelk_atu,cell_area_um2,1952.47
-whelk_atu,core_area_um2,91085.3
-whelk_atu,die_area_um2,92591.2
+whelk_atu,cell_area_um2,1939.08
+whelk_atu,core_area_um2,94453.6
+whelk_atu,die_area_um2,95973.5
 whelk_atu,excepted_endpoints,8
 whelk_atu,exceptions,7
-whelk_atu,hold_slack_ns,0.000202
+whelk_atu,hold_slack_ns,0.009973
 whelk_atu,max_delays_ns,0.3
 whelk_atu,period_ns,1.111
-whelk_atu,power_mw,116.443
-whelk_atu,setup_slack_ns,0.01689
-whelk_atu,synth_cells,7550
+whelk_atu,power_mw,116.497
+whelk_atu,setup_slack_ns,0.0282
+whelk_atu,synth_cells,7527
 whelk_atu,timed_endpoints,14922
-whelk_atu,wire_length_um,458732
+whelk_atu,wire_length_um,363651

@@ -1,12 +1,12 @@
 whelk_atu north strip (run g)
 =============================
 
-Run g takes the top's global-route overflow down from 867 tracks after the repair on the routes
-(544 after the first route) in release 1.0 to 2. It changes
-the top's RTL, its floorplan and one step of the flow, and leaves the slice as it was. Every try
-below rebuilt the top from synthesis or from its floorplan on the release slice, and each figure
-is that of the global route stage, with overflow against the derated capacity and setup at SS
-and hold at FF on the routes. The picture is the routed top of the last try.
+Run g takes the top's global-route overflow after the repair on the routes from 867 tracks in
+release 1.0 (544 after the first route) down to 2. It changes the top's RTL, its floorplan and
+one step of the flow, and leaves the slice as it was. Every try below rebuilt the top from
+synthesis or from its floorplan on the release slice, and each figure is that of the global
+route stage, with overflow against the derated capacity and setup at SS and hold at FF on the
+routes. The picture is the routed top of release 1.1, which is this floorplan.
 
 .. image:: whelk_atu_routed.png
    :width: 600
@@ -82,11 +82,10 @@ setting moves the figure by a few tracks either way, so we stopped changing sett
 Result
 ------
 
-Run g routes with 355,292 um of wire against 458,745 um in release 1.0, and the detailed route
+Try g24 routes with 355,292 um of wire against 458,745 um in release 1.0, and the detailed route
 ends with no violations. The top holds 13,112 standard cells after routing, 1,067 of them hold
-buffers (1,439 in release 1.0), and the placed cell count of the block is 96,005, within the
-project's tolerance of 97,000 (release 1.0: 95,818, a miss). After the ECO the top reads setup
-+22.4 ps at SS and hold +11.4 ps at FF. Flat timing:
+buffers (1,439 in release 1.0). After the ECO the top reads setup +22.4 ps at SS and hold
++11.4 ps at FF. Flat timing:
 
 =======  ======  ===========  ========
 Mode     Corner  Setup        Hold
@@ -97,8 +96,15 @@ shift    SS      +5,339.2 ps  +29.7 ps
 shift    FF      +5,635.9 ps  +7.6 ps
 =======  ======  ===========  ========
 
-The overflow is not closed. Global route ends with 5 tracks on 4 gcell edges, and after the
-repair with 2 tracks on 2 edges, each one track over the derated capacity and every one with
+Flat timing of g24 put two boundary groups below the slice's minimums, the reset input of
+u_slice0 (44.6 ps at FF against 65) and the configuration outputs (-22.2 ps at SS against -10),
+so both minimums were derived again (design plan, Minimum delays at the slice boundary). With
+the rebuilt slice the same floorplan reads 9 tracks after the first route and 7 after the repair,
+and that build is release 1.1 (`release 1.1 record`_).
+
+The overflow is not closed. Every remaining edge is one track over the derated capacity and has
 free tracks. They sit in a stage band's lowest rows, just above the slice pins, where the stage
-registers, their wires to the pins and the write data broadcast to the other stages meet. The
-item stays in signoff/pending with this figure.
+registers, their wires to the pins and the write data broadcast to the other stages meet, and in
+the rows under bank 1. The item stays in signoff/pending.
+
+.. _release 1.1 record: release_1_1.rst

@@ -302,14 +302,13 @@ the stages and banks that it feeds. The overflow fell to 569 tracks, and to
 0 and 1 and at the west ends of the stage bands. Holding the register file in
 a band of its own (f7) or freeing the stages (f8) made it worse.
 
-The overflow is not closed. The top is routed with it, which breaks our rule
-of starting the detailed route only without overflow, and the item stands in
-signoff/pending. The detailed route has ended clean in every run so far. The
-next step the data points to is fewer wires across the strip: the four
-64-bit read returns of the configuration stages could share one chained bus,
-which changes the top's RTL but not the slice.
+The overflow was not closed in run f. The top was routed with it, which broke our rule of
+starting the detailed route only without overflow, and the item stood in signoff/pending. The
+detailed route ended clean in every run. Run g took the next steps, chained read returns and a
+new floorplan for the north strip (`whelk_atu north strip`_).
 
 .. _boundary minimums: boundary_minimums.rst
+.. _whelk_atu north strip: whelk_atu_north_strip.rst
 .. _atu_slice clock tree: atu_slice_clock_tree.rst
 
 Not checked
