@@ -2,31 +2,31 @@ WHELK-ATU integration notes
 ===========================
 
 WHELK-ATU is the address translation unit of the switch, and one copy serves each four-port
-half. It is delivered as the routed block ``whelk_atu``, 521.964 by 177.39 um, which holds four
+half. It is delivered as the routed block ``whelk_atu``, 521.964 by 183.87 um, which holds four
 copies of the hardened slice ``atu_slice`` (118.044 by 113.67 um). The slices ``u_slice0`` to
 ``u_slice3`` stand in a row along the south edge at x = 6.912 + 130.032 p and y = 4.32 um,
 neither rotated nor mirrored, and the four directory banks stand along the north edge. The ports
 and registers are defined in the WHELK-ATU interface specification, and the floorplan and budgets
 in the WHELK-ATU design plan.
 
-Every figure in these notes comes from the release run, a clean ``make signoff`` from a fresh
-clone of commit 35343e360aeb followed by ``make risk-slack`` and ``make handoff`` in the same
-checkout, and each is marked as such. Both levels end in SIGNOFF PASS there and flat timing
-passes. One of the project's own checks misses, the count of placed cells, and ``make signoff``
-stopped at it before the IR split and SLVT checks, so by our own rule the release is not yet
-signed off (see Open items).
+Every figure in these notes comes from the release run of release 1.1, a clean ``make signoff``
+from a fresh clone of commit eddaa95 with an empty build folder, followed by ``make handoff`` in
+the same checkout after a fast-forward to commit 754e947, which only adds the scan chain files
+to the hand-off. Each figure is marked as such. Both levels end in SIGNOFF PASS, flat timing
+passes, and every project check passes, so ``make signoff`` ends without a failure. One item
+stays open: the top is detailed-routed on 7 tracks of global-route overflow (see Open items).
 
 =======================================  =======================  ==========================
 Release run                              atu_slice                whelk_atu
 =======================================  =======================  ==========================
 Sign-off verdict                         SIGNOFF PASS, 28 checks  SIGNOFF PASS, 29 checks
-Setup at SS, func                        +13.5 ps                 +16.9 ps
-Hold at FF, func                         +9.6 ps                  +0.2 ps
-Flat timing, setup and hold                                       +9.8 ps and +7.6 ps
-Mean clock arrival at SS                 168 ps                   428 ps, own registers
-Clock skew                               16.5 ps                  38.9 ps
+Setup at SS, func                        +12.7 ps                 +28.2 ps
+Hold at FF, func and shift               +9.4 ps                  +10.1 ps and +10.0 ps
+Flat timing, setup and hold                                       +18.4 ps and +9.6 ps
+Mean clock arrival at SS                 168.5 ps                 418.2 ps, own registers
+Clock skew                               15.3 ps                  30.8 ps
 Static IR drop, VDD and VSS              0.24% and 0.22%          1.06% and 1.02%
-Power on the workload at TT              23.45 mW                 116.44 mW with the slices
+Power on the workload at TT              23.46 mW                 116.50 mW with the slices
 DRC and router violations                0 and 0                  0 and 0
 Lookup latency, slots per port cycle     13 and 1.0               13 and 1.0
 =======================================  =======================  ==========================
@@ -53,6 +53,7 @@ LEVEL.pg.v                        The same netlist with supply pins, for LVS
 LEVEL.spef                        Extracted wires. The top's file holds its own wires only.
 LEVEL.func.sdc, LEVEL.shift.sdc   Constraints of each mode
 LEVEL_pin_order.tsv               Signal pins in order along each edge (see Pins)
+LEVEL_scan_chains.txt             Flops of every scan chain in order (see Scan)
 README.txt                        Short notes on the folder
 MANIFEST.tsv                      Commit, sign-off run and SHA-256 of every file
 ================================  ============================================================
@@ -75,17 +76,18 @@ recorded it, and the size and SHA-256 of every file. Before it writes the manife
 handoff`` checks that every view is newer than the database and no other file is in the folder,
 that the GDS copy has the hash that the sign-off run recorded, and that the run's verdict is
 PASS. A folder without a manifest is therefore not a hand-off. In the release run both folders
-got their manifest, with 15 files each, sign-off version 1.6d and verdict PASS. Both name commit
-35343e360aeb with the checkout marked dirty, because the sign-off runs write their figures into
-``runs/signoff.csv`` of the checkout, and that is the only file changed.
+got their manifest, with 16 files each, sign-off version 1.6d and verdict PASS. Both name commit
+754e9471c447 with the checkout marked dirty, because the sign-off runs write their figures into
+``runs/signoff.csv`` of the checkout, and that is the only file changed. The sign-off runs
+themselves ran at commit eddaa95, and the two commits differ only in the hand-off scripts.
 
 The SDC files are written by the layout tool after it has read ``constraints/LEVEL.sdc`` in each
 mode as sign-off reads it, with the clock tree built and the extracted parasitics loaded. The
 committed constraints count each port budget from the mean clock arrival at the registers, with a
 helper that only our sign-off installation has. The written files name instead a register with
 that arrival in ``-reference_pin``, so that any timer can read them. In the release run these are
-``u_match.g_window[0].fields[34]`` in the slice, and ``g_stage[3].u_slice_stage.cfg_wdata[40]``
-(core_clk) and ``u_axi_frontend.s_axil_rdata[16]`` (axi_clk) in the top. Note that the top's files
+``u_config.addr[9]`` in the slice, and ``g_stage[2].u_slice_stage.drop_addr[56]`` (core_clk)
+and ``u_axi_frontend.cmd_wdata[27]`` (axi_clk) in the top. Note that the top's files
 are written as sign-off times the top, with each slice as its timing model. Their reference
 register is therefore one of the top's own, whose arrival is the mean of the top's registers and
 not that of the flat design, which our flat timing uses. Port slacks in a flat run with these
@@ -144,8 +146,8 @@ constraints without driving cells, so the clock pin is driven ideally (release r
 ===========================================  ========  ========  ========
 Insertion file                               SS        TT        FF
 ===========================================  ========  ========  ========
-atu_slice, clock pin to its registers        168.5 ps  125.8 ps  102.0 ps
-whelk_atu, clock pins to its own registers   404.0 ps  304.9 ps  249.3 ps
+atu_slice, clock pin to its registers        168.8 ps  126.0 ps  102.1 ps
+whelk_atu, clock pins to its own registers   397.0 ps  301.3 ps  247.5 ps
 ===========================================  ========  ========  ========
 
 The tree builder takes the slice's insertion from its timing model and aims each slice pin at the
@@ -158,32 +160,32 @@ core_clk registers at SS, on the wires that placement estimates:
 ==========  ==============  ========
 Trimmed     Delay buffers   Gap
 ==========  ==============  ========
-axi_clk     19              -5 ps
-u_slice0    0               +9 ps
-u_slice1    2               +7 ps
-u_slice2    1               +7 ps
-u_slice3    0               +9 ps
+axi_clk     23              0 ps
+u_slice0    2               -1 ps
+u_slice1    2               -5 ps
+u_slice2    2               -2 ps
+u_slice3    1               +4 ps
 ==========  ==============  ========
 
-The ECO stage measured axi_clk again on extracted wires, found it 1 ps late on its chain of
-19 stages of 17.7 ps and removed none. Flat timing, with the netlists and parasitics of the top
+The ECO stage measured axi_clk again on extracted wires, found it 39 ps late on its chain of
+23 stages of 17.3 ps and removed two. Flat timing, with the netlists and parasitics of the top
 and of every slice, then reads these arrivals, late at SS and early at FF (release run):
 
 ===============================  ==========================  ==========================
 Registers                        SS (ps)                     FF (ps)
 ===============================  ==========================  ==========================
-Top's own, core_clk (2,512)      437 to 481, mean 456        225 to 257, mean 235
-u_slice0 (6,202)                 446 to 473, mean 454        228 to 243, mean 233
-u_slice1 (6,202)                 452 to 480, mean 461        233 to 249, mean 238
-u_slice2 (6,202)                 449 to 476, mean 458        237 to 253, mean 242
-u_slice3 (6,202)                 460 to 487, mean 469        250 to 265, mean 255
-Top's own, axi_clk (101)         452 to 458, mean 457        236 to 239, mean 239
+Top's own, core_clk (2,512)      424 to 459, mean 442        224 to 242, mean 232
+u_slice0 (6,202)                 444 to 470, mean 452        233 to 248, mean 238
+u_slice1 (6,202)                 447 to 474, mean 455        235 to 250, mean 240
+u_slice2 (6,202)                 444 to 471, mean 452        231 to 246, mean 236
+u_slice3 (6,202)                 435 to 462, mean 443        231 to 246, mean 236
+Top's own, axi_clk (101)         445 to 448, mean 447        232 to 234, mean 233
 ===============================  ==========================  ==========================
 
-The counts include the SRAM clock pins. Slice 3 gets its clock last, 13 ps after the top's mean
-at SS and 20 ps after it at FF. In shift mode scan_clk reaches the same registers through both
+The counts include the SRAM clock pins. Slice 1 gets its clock last, 13 ps after the top's mean
+at SS and 8 ps after it at FF. In shift mode scan_clk reaches the same registers through both
 clock pins with the same delays. The project's clock tree check reads the slice's own mean
-insertion at 185 ps (147 to 203 ps) at SS with its pin driven as the top drives it, within the
+insertion at 185 ps (147 to 204 ps) at SS with its pin driven as the top drives it, within the
 200 ps that the design plan derives (release run).
 
 Port timing
@@ -213,8 +215,8 @@ driven as the constraints drive every input (release run):
 =========  ========  ========  ========
 Clock      SS        TT        FF
 =========  ========  ========  ========
-core_clk   428 ps    317 ps    256 ps
-axi_clk    426 ps    317 ps    256 ps
+core_clk   418 ps    313 ps    254 ps
+axi_clk    417 ps    309 ps    249 ps
 =========  ========  ========  ========
 
 The scan ports carry no data in functional mode, but the chain heads and the slice scan pins
@@ -231,16 +233,16 @@ ps (release run):
 =================================  =============  =============
 Ports of each slice                Setup, SS      Hold, FF
 =================================  =============  =============
-ing{p}_valid, _hdr, _sideband      9.8 to 13.0    9.3 to 29.7
-ing{p}_ready                       49.1 to 81.0   52.1 to 72.5
-egr{p}_ready                       22.7 to 37.9   16.4 to 41.1
-egr{p}_valid, _hdr, _payload       43.3 to 64.9   57.2 to 73.5
+ing{p}_valid, _hdr, _sideband      18.4 to 23.4   16.4 to 20.1
+ing{p}_ready                       56.9 to 78.9   57.0 to 71.5
+egr{p}_ready                       29.8 to 36.3   28.1 to 32.6
+egr{p}_valid, _hdr, _payload       54.7 to 79.6   58.6 to 74.4
 =================================  =============  =============
 
-The least room is on port 2's ingress inputs for setup and on port 3's for hold. Timed with the
-slices as their timing models, as the top's sign-off does, the header inputs meet setup by
-16.9 ps (ing2_hdr[70]) and hold by only 0.2 ps (ing3_valid), and the header outputs meet setup by
-77.7 ps (egr3_hdr[43]). The recovery check of the core reset synchronizer meets by 238 ps at SS.
+The least room is on the ingress inputs of ports 1 and 3 for setup and of port 1 for hold.
+Timed with the slices as their timing models, as the top's sign-off does, the header inputs meet
+setup by 28.2 ps (ing3_valid) and hold by 10.0 ps in shift mode (ing1_hdr[66]). The recovery
+check of the core reset synchronizer meets by 256 ps at SS.
 
 Slice boundary
 --------------
@@ -257,17 +259,17 @@ for every slice, and the table gives the worst of the four slices at each corner
 Slice ports                                              Edge   Dir  Max    Top's   Min      Measured  Measured
                                                                             share            FF        SS
 =======================================================  =====  ===  =====  ======  =======  ========  ========
-ing_valid, ing_hdr, ing_sideband                         south  in   760    40      -10      -14.0     -3.3
-ing_ready                                                south  out  760    40      0        -0.1      13.2
-egr_ready                                                north  in   800    80      -10      -6.8      9.0
-egr_valid, egr_hdr, egr_payload                          north  out  800    80      0        0.2       -15.8
-dir_rsp_*                                                north  in   861    861     55       67.2      153.4
-cfg_valid, cfg_op, cfg_addr, cfg_wdata, cfg_pause        north  in   861    861     10       20.0      72.9
-core_rst_n                                               north  in   861    861     65       88.4      181.4
-scan_in                                                  north  in   861    861     0        22.0      45.4
-dir_req_*                                                north  out  861    861     10       31.3      43.8
-cfg_done, cfg_rdata, cfg_idle, cfg_err_*, cfg_corrected  north  out  861    861     -10      -9.8      -21.3
-scan_out                                                 north  out  861    861     0        24.0      55.3
+ing_valid, ing_hdr, ing_sideband                         south  in   760    40      -10      -3.6      0.9
+ing_ready                                                south  out  760    40      0        3.7       9.9
+egr_ready                                                north  in   800    80      -10      4.9       14.0
+egr_valid, egr_hdr, egr_payload                          north  out  800    80      0        7.8       8.1
+dir_rsp_*                                                north  in   861    861     55       68.5      165.3
+cfg_valid, cfg_op, cfg_addr, cfg_wdata, cfg_pause        north  in   861    861     10       20.4      50.9
+core_rst_n                                               north  in   861    861     35       62.2      126.8
+scan_in                                                  north  in   861    861     0        12.3      39.5
+dir_req_*                                                north  out  861    861     10       27.3      44.3
+cfg_done, cfg_rdata, cfg_idle, cfg_err_*, cfg_corrected  north  out  861    861     -30      -9.8      -18.8
+scan_out                                                 north  out  861    861     0        37.4      48.1
 =======================================================  =====  ===  =====  ======  =======  ========  ========
 
 Figures are in ps against core_clk, and the 30 ps setup uncertainty comes out of the slice's
@@ -280,12 +282,11 @@ as core_clk, and test_mode and scan_en get a minimum of 0 there.
 The header inputs have a minimum of -10 ps, so the slice itself pads them for an arrival 10 ps ahead
 of its mean, where its own ingress paths have room. The top's part of those paths is the port's
 driver and one port buffer, and after the top's tree stage those nets take hold buffers only where
-the ECO stage finds a miss on extracted wires. A measured figure below its minimum means that the
-top is earlier, or needs the old value longer, than the slice's own sign-off assumed. In the release
-run that holds for four groups: the south header inputs of u_slice3 at FF, the configuration outputs
-of every slice at SS, ing_ready of u_slice0 at FF and the north header outputs of u_slice1 at SS.
-Flat timing still meets hold there in both modes at both corners, so the assembled block is proven,
-but the slice's own run no longer covers these four groups by itself (see Open items).
+the ECO stage finds a miss on extracted wires. A measured figure below its minimum would mean that
+the top is earlier, or needs the old value longer, than the slice's own sign-off assumed. In the
+release run every group meets its minimum, with the reset input and configuration output
+minimums derived again over three routed tops (design plan, Minimum delays at the slice
+boundary). In release 1.0 four groups fell below theirs.
 
 Resets
 ------
@@ -332,11 +333,11 @@ Chains of the block         Level      Clock      Flops each
 
 That makes 27,397 scan flops (4 x 6,198 + 2,605). Every scan flop has only an inverted output,
 so each stage inverts, and the polarity of a bit at scan_out follows from its position in the
-chain. The stitch writes the order of every chain, flop by flop from scan_in to scan_out, into
-``build/LEVEL/scan_chains.txt`` of the run. Each chain there begins with a line such as
-``chain 32 clock core_clk in scan_in[32] out scan_out[32] length 835`` and then names one flop
+chain. The stitch writes the order of every chain, flop by flop from scan_in to scan_out, and the
+hand-off folder holds it as ``LEVEL_scan_chains.txt``. Each chain there begins with a line such
+as ``chain 32 clock core_clk in scan_in[32] out scan_out[32] length 835`` and then names one flop
 instance a line. The slice's file numbers its chains 0 to 7 inside the slice, so chain c of
-``u_slice{p}`` is chain 8p + c of the block. Note that this file is not in the hand-off folder.
+``u_slice{p}`` is chain 8p + c of the block.
 
 The project's scan shift simulation shifted all 36 chains through the routed netlists with the
 length and inversion traced from them, and passed (release run). Capture (test_mode at 1,
@@ -356,20 +357,20 @@ with 2.5 mW for each of the 20 SRAMs. The release run's sign-off measured:
 ===========  ======  ==============================  ==============================
 Level        Budget  VDD                             VSS
 ===========  ======  ==============================  ==============================
-atu_slice    0.5%    0.24% (1.68 mV)                 0.22% (1.54 mV)
-whelk_atu    1.5%    1.06% (7.40 mV, over u_slice0)  1.02% (7.13 mV, over u_slice2)
+atu_slice    0.5%    0.24% (1.67 mV)                 0.22% (1.54 mV)
+whelk_atu    1.5%    1.06% (7.39 mV, over u_slice0)  1.02% (7.12 mV, over u_slice2)
 Sum          2%      1.30%                           1.24%
 ===========  ======  ==============================  ==============================
 
-The IR split check, run on the release build after ``make signoff`` stopped, reads 1.30% in all. The top is judged fed along every M9 strap, as if the whole strap were a
-supply. A bump array feeds the grid only at the bumps, so the drop in the switch will be higher
+The project's IR split check reads 1.30% in all (release run). The top is judged fed along
+every M9 strap, as if the whole strap were a supply. A bump array feeds the grid only at the bumps, so the drop in the switch will be higher
 than these figures. It must be computed again with the switch's bump map, and the block's 2%
 holds only if that run meets it.
 
 Power is measured on the testbench's workload run at TT with the routed netlists (release run).
-Each slice draws 23.45 mW, 20.23 mW of it in its four leaf banks. With each slice counted at
-that figure the block draws 116.44 mW, of which the top's own cells and its four directory banks
-take 22.63 mW and the banks 20.21 mW. The activity comes from a simulation without cell delays,
+Each slice draws 23.46 mW, 20.23 mW of it in its four leaf banks. With each slice counted at
+that figure the block draws 116.50 mW, of which the top's own cells and its four directory banks
+take 22.67 mW and the banks 20.21 mW. The activity comes from a simulation without cell delays,
 so glitch power is left out, and the bank figures rest on the 2.5 mW per macro of the
 specification, so they are estimates.
 
@@ -424,7 +425,7 @@ slice     north  18       dir_req_valid, dir_req_index, dir_rsp_valid,        59
 slice     north  154      egr_ready, egr_valid, egr_payload, egr_hdr          63.084    92.460
 top       south  4 x 146  ing0_* in the slice's order, then ing1_* to ing3_*  32.172    60.012
 top       north  4 x 154  egr0_* in the slice's order, then egr1_* to egr3_*  69.996    99.372
-top       west   195      see below                                           117.996   175.020
+top       west   195      see below                                           117.996   172.524
 ========  =====  =======  ==================================================  ========  ========
 
 Each header pin of the top stands straight in front of its slice pin, at the slice pin's x plus
@@ -436,14 +437,14 @@ follows:
 =========  =========  ===================================================================
 First y    Last y     Pins
 =========  =========  ===================================================================
-117.996    130.284    scan_en, then scan_in[31:0] and scan_out[31:0], each by its index
+117.996    131.052    scan_en, then scan_in[31:0] and scan_out[35:0], each by its index
                       read as text (0, 10 to 19, 1, 20 and so on)
-130.476    152.748    The AXI4-Lite pins except address bits 1 and 0, mixed with
-                      test_mode (132.972), core_rst_n (134.316), axi_rst_n (134.700),
-                      irq, err_uncorrectable, axi_clk (140.844) and err_log_valid
-152.940    153.708    scan_out[32] to [35], then core_clk
-171.180    175.020    scan_in[35], [34], [33] and [32], s_axil_awaddr[1:0],
-                      s_axil_araddr[1:0]
+131.244    153.516    test_mode, then the AXI4-Lite pins except address bits 1 and 0,
+                      mixed with irq (141.612), err_uncorrectable (141.996),
+                      err_log_valid (143.724), axi_rst_n (144.684), core_rst_n
+                      (144.876) and axi_clk (145.068)
+170.988    172.524    core_clk, scan_in[35], [33] and [32], s_axil_awaddr[1:0],
+                      s_axil_araddr[1:0], scan_in[34]
 =========  =========  ===================================================================
 
 Sign-off state
@@ -451,7 +452,7 @@ Sign-off state
 
 In the release run the slice gives SIGNOFF PASS with 28 checks passed, and the top SIGNOFF PASS
 with 29, on the slice's run of the same GDS. The project's own checks follow the two sign-off
-runs in ``make signoff``, which stops at the first that fails.
+runs in ``make signoff``, which stops at the first that fails, and all of them passed.
 
 ==================================================================  ==================  ==================
 Item (release run)                                                  atu_slice           whelk_atu
@@ -459,69 +460,56 @@ Item (release run)                                                  atu_slice   
 Testbench on RTL and netlists, coverage and mutants                 Passed              Passed
 Equivalence of each netlist with the RTL                            Passed              Passed
 Clock-domain crossings                                              Passed              Passed
-Setup and hold in func and shift at SS and FF, extracted, 5% OCV    Passed, +13.5 and   Passed, +16.9 and
-                                                                    +9.6 ps             +0.2 ps
-Port budgets and skew at the port registers                         Passed, 8.1 ps      Passed, 14.9 ps
+Setup and hold in func and shift at SS and FF, extracted, 5% OCV    Passed, +12.7 and   Passed, +28.2 and
+                                                                    +9.4 ps             +10.0 ps
+Port budgets and skew at the port registers                         Passed, 7.7 ps      Passed, 13.2 ps
 Slew, capacitance and fanout                                        Passed              Passed
 Placement and routing                                               Passed              Passed
 Antennas                                                            Not checked         Not checked
 Power grid and static IR drop                                       Passed, 0.24%       Passed, 1.06%
 DRC and LVS                                                         Passed              Passed
-Flat timing in func and shift at SS and FF                          With the top        Passed, +9.8 and
-                                                                                        +7.6 ps
+Flat timing in func and shift at SS and FF                          With the top        Passed, +18.4 and
+                                                                                        +9.6 ps
 Scan shift through every chain                                      Passed              Passed
 Four-state simulation after reset, RTL and netlist                  Passed              Passed
 Slice insertion within 200 ps                                       Passed, 185 ps      Not applicable
-Placed cells against 97,000                                         20,835 each         Failed, 95,818
+Placed cells against 97,000                                         20,835 each         Passed, 96,365
                                                                                         for the block
-IR split between the levels, SLVT cells                             Passed, after run   Passed, after run
+IR split between the levels, SLVT cells                             Passed              Passed
 Latency (cycles) and slots per port and cycle                       13 and 1.0          13 and 1.0
 ==================================================================  ==================  ==================
 
 The slice's utilization after routing is 54.6% in its sign-off. Equivalence and the RTL check
 compare the functional mode only (scan_en and test_mode at 0), and the scan outputs are left
 out. LVS traces the metal and vias of the GDS to the cells' pins, since the kit has no LVS deck,
-and extracts no devices. The DRC deck ran on a sample of windows (36 of 144 in the slice and 191
-of 954 in the top), and 19,767 and 136,387 markers lie in rules that stock blocks break too,
+and extracts no devices. The DRC deck ran on a sample of windows (36 of 144 in the slice and 202
+of 1,007 in the top), and 19,909 and 129,577 markers lie in rules that stock blocks break too,
 which are not judged.
 
 Open items
 ----------
 
-*Placed cells.* The cell count check reads 95,818 placed cells (4 x 20,835 in the slices and
-12,478 in the top), 1,182 short of 97,000 against a tolerance of 1,100, and fails. ``make
-signoff`` stopped there, so the IR split (1.30%), the SLVT check of every netlist, DEF and GDS
-(none found) and ``make risk-slack`` were run afterwards on the same build.
-
-*Global-route overflow at the top.* signoff/pending lists 544 tracks of overflow on 464 gcell
-edges against the derated capacity, in the north strip beside directory banks 0 and 1 and at the
-configuration stage bands. The release run's global route ends with the same 544 tracks on 464
-edges, and with 867 tracks on 811 edges after the repair's incremental route. Every one of those
-edges still has free tracks, the tightest area, at (208.6, 152.8) um, needs 118% of what
-detailed routing can fill, and 0.4% of the die is above 100%. The detailed route ended with no
-violations.
-
-*Boundary minimums.* Four groups of slice ports measure below the minimum that the slice was
-signed off with (see Slice boundary), by up to 11.3 ps on the configuration outputs at SS and
-15.8 ps on the north header outputs of u_slice1 at SS. Flat timing covers them in this layout,
-and the budgets must be derived again before the slice or the top is changed.
+*Global-route overflow at the top.* signoff/pending lists the overflow. The release run's global
+route ends with 9 tracks on 9 gcell edges, and with 7 tracks on 7 edges after the repair's
+incremental route, each one track over the derated capacity and every one with free tracks.
+They lie in the lowest rows of the stage bands and in the rows under bank 1. The tightest area,
+at (108.3, 142.5) um, needs 106% of what detailed routing can fill, and no part of the die is
+above 100%. The detailed route ended with no violations. Release 1.0 had 867 tracks after the
+repair, and the chained read returns and the new floorplan of the north strip took it down
+(design plan, Floorplan).
 
 *Thin margins.* The release run leaves little room in these places:
 
 =============================================  ========  ===================================
 Path                                           Slack     Where measured
 =============================================  ========  ===================================
-ing3_valid to u_slice3, hold at FF             +0.2 ps   top's sign-off, slices as models
-ing3 header inputs, hold at FF                 +9.3 ps   flat timing
-ing2 header inputs, setup at SS                +9.8 ps   flat timing
-Worst hold of the block at FF                  +7.6 ps   flat timing
-cfg_valid to a write data clock gate of        +13.1 ps  slice's risk table, setup at SS
+u_slice0 egress store, scan link, hold at FF   +9.6 ps   flat timing and the slice alone
+ing1_hdr[66] to u_slice1, hold at FF, shift    +10.0 ps  top's sign-off, slices as models
+cfg_valid to the write data's clock gate of    +12.7 ps  slice's sign-off, setup at SS
 u_config
-Window compare, setup at SS                    +20.9 ps  slice's risk table
-Slice clock pin, minimum period at SS          +13.1 ps  top's sign-off (1,097.9 ps in the
-                                                         slice's timing model)
+Directory response into u_context, setup       +19.2 ps  slice's risk table
+ing3 header inputs, setup at SS                +18.4 ps  flat timing
 =============================================  ========  ===================================
 
-The top's own finish stage reads hold at FF 3.6 ps short on the port 3 header inputs, where
-sign-off reads +0.2 ps and flat timing +9.3 ps, so the margin there depends on the extraction and
-the timer.
+The top's own finish stage reads hold at FF +3.6 ps, where sign-off reads +10.0 ps and flat
+timing +9.6 ps, so the figures depend on the extraction and the timer by a few ps.

@@ -505,49 +505,49 @@ and adds delay buffers for less. The check reads the slice with a BUFx8 on its p
 about 16 ps. The budget is 200 ps in the check's terms, which leaves the top about 15 ps. A longer
 slice tree also costs the boundary paths their derated share, 5% of the clock path that they do
 not share on each side, or about 1 ps for each 10 ps of insertion. The arrivals on extracted
-wires after the ECO, as flat timing reads them (release run), are:
+wires after the ECO, as flat timing reads them (release 1.1), are:
 
 =================================  ==============  ==============
 Registers                          SS, late (ps)   FF, early (ps)
 =================================  ==============  ==============
-top, core_clk (2,512)              437 - 481, 456  225 - 257, 235
-top, axi_clk (101)                 452 - 458, 457  236 - 239, 239
-u_slice0 (6,202)                   446 - 473, 454  228 - 243, 233
-u_slice1                           452 - 480, 461  233 - 249, 238
-u_slice2                           449 - 476, 458  237 - 253, 242
-u_slice3                           460 - 487, 469  250 - 265, 255
+top, core_clk (2,512)              424 - 459, 442  224 - 242, 232
+top, axi_clk (101)                 445 - 448, 447  232 - 234, 233
+u_slice0 (6,202)                   444 - 470, 452  233 - 248, 238
+u_slice1                           447 - 474, 455  235 - 250, 240
+u_slice2                           444 - 471, 452  231 - 246, 236
+u_slice3                           435 - 462, 443  231 - 246, 236
 =================================  ==============  ==============
 
-The second figure of each cell is the mean. The slice's views give a mean insertion of 168.5 ps at
-SS and 102.0 ps at FF, and the trims added no more than two delay buffers at any slice pin.
+The second figure of each cell is the mean. The slice's views give a mean insertion of 168.8 ps at
+SS and 102.1 ps at FF, and the trims added no more than two delay buffers at any slice pin.
 
 The register counts include the four SRAM clock pins of each level. Of the clock trees the ECO
 changes only the axi_clk delay chain, so the core_clk arrivals are the same before and after it.
 
 Flat timing, with the top's and every slice's netlist and parasitics against the top's
-constraints, meets every header group and every mode and corner (release run):
+constraints, meets every header group and every mode and corner (release 1.1):
 
 =====  ======  ============  ==========
 Mode   Corner  Setup         Hold
 =====  ======  ============  ==========
-func   SS      +9.8 ps       +29.7 ps
-func   FF      +171.7 ps     +7.6 ps
-shift  SS      +5,299.2 ps   +29.7 ps
-shift  FF      +5,587.1 ps   +7.6 ps
+func   SS      +18.4 ps      +30.2 ps
+func   FF      +178.5 ps     +9.6 ps
+shift  SS      +5,324.0 ps   +30.2 ps
+shift  FF      +5,643.5 ps   +9.6 ps
 =====  ======  ============  ==========
 
 ==============================  ==========================
 Header group                    Worst of four ports, SS
 ==============================  ==========================
-ingress inputs                  +9.8 ps
-ingress ready                   +49.1 ps
-egress ready                    +22.7 ps
-egress outputs                  +43.3 ps
+ingress inputs                  +18.4 ps
+ingress ready                   +56.9 ps
+egress ready                    +29.8 ps
+egress outputs                  +54.7 ps
 ==============================  ==========================
 
 The egress registers therefore stay in the slice, and the spare pipeline stage is kept. The
 ingress inputs have the least room, because flat timing counts their budget from the mean of
-every register, the slices' included, and the top's share runs 5 ps over its 40 ps.
+every register, the slices' included.
 
 Directory round trip
 ~~~~~~~~~~~~~~~~~~~~
@@ -582,33 +582,35 @@ Margins of the known risks
 corner a session and the extracted parasitics, and fails on a risk whose registers it cannot
 find. The slice is timed alone against its own budgets, and the top flat with every slice's
 netlist and parasitics, which is what counts across the boundary. Figures marked with an
-asterisk start or end at an SRAM and rest on its typical view (release run):
+asterisk start or end at an SRAM and rest on its typical view (release 1.1):
 
 =======================  ==========  ==========  ==========================================
 atu_slice, alone         Setup, SS   Hold, FF    Worst setup path
 =======================  ==========  ==========  ==========================================
-window compare           +20.9       +35.1       u_splitter.match_granule to u_match.select_hit
-priority select          +143.3      +36.8       u_match.select_hit to u_select.dir_req_index
-split loop               +159.4      +61.2       u_splitter.in_hdr to the skid register's gate
-directory response       +21.9       +61.1       dir_rsp_valid to u_context.response_error
-leaf ECC                 +58.8 *     +227.1 *    leaf bank read data to u_leaf.stage9_parity
-configuration write      +13.2       +14.4       cfg_valid to the write data's clock gate
-whole level              +13.1       +9.9
+window compare           +30.5       +35.0       u_splitter.match_granule to u_match.select_hit
+priority select          +150.2      +36.8       u_match.select_hit to u_select.dir_req_index
+split loop               +138.8      +61.8       u_splitter.in_hdr to the skid register's gate
+directory response       +19.2       +63.7       dir_rsp_valid to u_context.response_block
+leaf ECC                 +72.4 *     +223.6 *    leaf bank read data to u_leaf.stage9_parity
+configuration write      +14.2       +12.7       cfg_valid to the write data's clock gate
+whole level              +13.8       +9.6
 =======================  ==========  ==========  ==========================================
 
 =======================  ==========  ==========  ==========================================
 whelk_atu, flat          Setup, SS   Hold, FF    Worst setup path
 =======================  ==========  ==========  ==========================================
-crossbar request         +96.3 *     +95.4 *     slice request index to a bank's address
-crossbar queue           +145.2      +76.6       slice request index to a request queue entry
-directory response       +97.3       +111.7      bank holding register to a slice's response
-configuration bus        +555.7      +21.7       stage write data to the slice's u_config
-register port            +372.7      +18.2       u_regfile state to u_axi_frontend
-whole level              +10.5       +7.6        ing2_hdr[70] to u_slice2's input register
+crossbar request         +150.4 *    +76.0 *     slice request index to a bank's address
+crossbar queue           +96.9       +68.9       slice request index to a request queue entry
+directory response       +63.2       +98.1       bank holding register to a slice's response
+configuration bus        +656.8      +30.6       stage address to the slice's u_config
+return chains            +298.1      +48.5       stage result register to u_regfile.core_rdata
+register port            +345.1      +13.6       u_axi_frontend command to u_regfile
+whole level              +18.0       +9.6        ing3_valid to u_slice3's skid register gate
 =======================  ==========  ==========  ==========================================
 
-The window compare and the configuration write run closest among the named risks of the slice, and the header
-inputs closest in the block.
+The configuration write and the directory response run closest among the named risks of the
+slice, and the header inputs closest in the block. The return chains keep 298 ps, so their
+combinational run across half the strip costs no margin that matters.
 
 Register port
 ~~~~~~~~~~~~~
@@ -620,7 +622,11 @@ register file get one core period each. A small axi_clk tree against a large cor
 cost hold buffers on every crossing, so the top's tree brings both clocks to the same insertion
 at the west end. The axi_clk tree of 101 registers at the west pins ends far ahead of core_clk, so
 its root gets a chain of BUFx12f delay buffers, and the ECO stage measures the gap again on
-extracted wires and takes buffers off the chain where axi_clk came out late. In the release run the chain has 19 buffers, and after extraction axi_clk came out 1 ps late, so the ECO took none off. The axi_clk registers then see the clock at 452 to 458 ps at SS, against 437 to 481 ps for core_clk, and the paths between the two clocks meet setup and hold in flat timing. Over its own registers the top reads 428 ps of mean latency and 38.9 ps of skew at SS (release run).
+extracted wires and takes buffers off the chain where axi_clk came out late. In release 1.1 the
+chain has 23 buffers, and after extraction axi_clk came out 39 ps late, so the ECO took two
+off. The axi_clk registers then see the clock at 445 to 448 ps at SS, against 424 to 459 ps for
+core_clk, and the paths between the two clocks meet setup and hold in flat timing. Over its own
+registers the top reads 418 ps of mean latency and 30.8 ps of skew at SS (release 1.1).
 
 In shift mode every port has 4,000 ps of input and output delay against scan_clk. The tester holds
 both resets released through shift, so the constraints hold core_rst_n and axi_rst_n at 1 in that
