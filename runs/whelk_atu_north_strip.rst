@@ -102,6 +102,11 @@ so both minimums were derived again (design plan, Minimum delays at the slice bo
 the rebuilt slice the same floorplan reads 9 tracks after the first route and 7 after the repair,
 and that build is release 1.1 (`release 1.1 record`_).
 
+Two more tries ran on the release 1.1 build. One site of padding beside every cell of the top
+read 6 tracks after the first route and 4 after the repair, with hold at FF down to +0.1 ps on
+the routes, and routability-driven placement changed nothing (9 and 7), because its estimate
+sees no congestion at this level.
+
 The overflow is not closed. Every remaining edge is one track over the derated capacity and has
 free tracks. They sit in a stage band's lowest rows, just above the slice pins, where the stage
 registers, their wires to the pins and the write data broadcast to the other stages meet, and in
