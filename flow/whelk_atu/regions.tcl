@@ -1,11 +1,12 @@
 # Placement regions in the north strip
 # Each slice stage is held in a band of the rows under the banks, from its
-# slice's first configuration pin to 16 um past the last. The AXI front end
-# and the reset synchronizers are held in a column at the west edge, next to
-# their pins, above slice 0's band. The registers are held together with the
-# logic that only they feed, and the rest follows. The register file, the
-# error log and the crossbar stay free, because each of them talks to all four
-# stages or banks.
+# slice's first configuration pin to 16 um past the last: its command
+# registers in the upper rows, its other registers in the lower ones. The
+# AXI front end and the reset synchronizers are held in a column at the west
+# edge, next to their pins, above slice 0's band. The registers are held
+# together with the logic that only they feed, and the rest follows. The
+# register file, the error log and the crossbar stay free, because each of
+# them talks to all four stages or banks, but out of the band rows.
 #
 # The placer keeps every cell that is not a member out of a band. Bands of the
 # strip's full height left the crossbar, register file and error log only the
@@ -25,6 +26,7 @@ proc add_band {name left bottom right top prefixes} {
   odb::dbBox_create $region $left $bottom $right $top
   set group [odb::dbGroup_create $region $name]
   foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
     foreach prefix $prefixes {
       if {[string equal -length [string length $prefix] $prefix [$inst getName]]} {
         $group addInst $inst
@@ -74,29 +76,89 @@ set configuration_left [tcl::mathfunc::min {*}[lmap box $configuration_boxes {$b
 set configuration_right [tcl::mathfunc::max {*}[lmap box $configuration_boxes {$box xMax}]]
 
 # Stage bands
+# Every register of a stage stood in the band's lowest rows, next to the
+# slice's pins, so that the write data broadcast to the four stages and the
+# two return chains ran in the same few rows above the slices, and those rows
+# overflowed. The command registers now take the band's upper rows, and the
+# broadcast runs there; their wires to the slice's pins run down on M5.
+set command_floor [expr {$strip_bottom + round($command_band_floor * $unit)}]
+set band_edges {}
 set slice 0
 foreach name $slices {
   set left [expr {[[[$block findInst $name] getBBox] xMin] + $configuration_left}]
   set right [expr {[[[$block findInst $name] getBBox] xMin] + $configuration_right + round($stage_band_reach * $unit)}]
-  add_band slice_stage$slice $left $strip_bottom $right $band_top [list "g_stage\\\[$slice\\\]."]
+  set stage "g_stage\\\[$slice\\\]."
+  add_band slice_command$slice $left $command_floor $right $band_top \
+    [lmap register {cfg_wdata cfg_addr cfg_op} {string cat $stage u_slice_stage. $register "\\\["}]
+  add_band slice_stage$slice $left $strip_bottom $right $command_floor [list $stage]
+  lappend band_edges $left $right
   incr slice
+}
+
+# The band rows between the bands
+# The crossbar, register file and error log gathered in the band rows between
+# stage 1's band and bank 1, across the buses between the stages, and
+# overflowed there. Those rows now hold no cells.
+foreach {left right} [concat [list [$core xMin]] $band_edges [list [$core xMax]]] {
+  if {$right > $left} {
+    [odb::dbBlockage_create $block $left $strip_bottom $right $band_top] setSoft
+  }
 }
 
 # Register port column
 add_band register_port [$core xMin] $band_top [expr {[$core xMin] + round($port_band_width * $unit)}] [$core yMax] \
   {u_axi_frontend. u_core_reset_sync. u_axi_reset_sync.}
 
-# Keep-outs under the banks and along their pins
+# Keep-outs under the banks and along their edges
 # Wires that pass a bank have only the rows under it and M6 over it, so the
 # rows under a bank, and 4 um to either side, hold no cells. A cluster of
-# logic that straddled a bank overflowed there. The keep-outs are soft,
-# because the rows beside a bank end in its tap cells.
+# logic that straddled a bank overflowed there. Beside a bank the pin edge
+# and the back edge keep 2.16 um free: cells that stood against bank 1's
+# back sent their wires through the gcells that the bank half covers. The
+# keep-outs are soft, because the rows beside a bank end in its tap cells.
 set bank_margin [expr {round(4.0 * $unit)}]
 foreach name $banks {
   set box [[$block findInst $name] getBBox]
   [odb::dbBlockage_create $block [expr {[$box xMin] - $bank_margin}] $strip_bottom [expr {[$box xMax] + $bank_margin}] \
     [$box yMin]] setSoft
   [odb::dbBlockage_create $block [expr {[$box xMin] - round($bank_pin_clearance * $unit)}] [$box yMin] [$box xMin] [$box yMax]] setSoft
+  [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + round($bank_pin_clearance * $unit)}] \
+    [$box yMax]] setSoft
+}
+
+# No rows under the banks
+# The rows under a bank hold no cells, yet their rails, and the vias from the
+# rails up to each M5 strap, took M2 and M4 tracks there, where every wire
+# that passes the bank runs: the overflow stood in the columns of those vias.
+# The rows are cut there, and leave a routing channel.
+foreach name $banks {
+  set box [[$block findInst $name] getBBox]
+  set west_end [expr {[$box xMin] - $bank_margin}]
+  set east_end [expr {[$box xMax] + $bank_margin}]
+  set cut 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $strip_bottom || [$row_box yMax] > [$box yMin] ||
+        [$row_box xMax] <= $west_end || [$row_box xMin] >= $east_end} continue
+    set site [$row getSite]
+    set row_name [$row getName]
+    set orientation [$row getOrient]
+    set spacing [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set row_end [$row_box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($west_end - $origin_x) / $spacing}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${row_name}_w $site $origin_x $origin_y $orientation HORIZONTAL $west_sites $spacing
+    }
+    set east_x [expr {$origin_x + (($east_end - $origin_x + $spacing - 1) / $spacing) * $spacing}]
+    set east_sites [expr {($row_end - $east_x) / $spacing}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${row_name}_e $site $east_x $origin_y $orientation HORIZONTAL $east_sites $spacing
+    }
+    incr cut
+  }
+  puts "rows cut under $name: $cut"
 }
 
 # Keep-outs beside the slices

@@ -37,12 +37,20 @@ set die_height [format %.3f [expr {$slice_y + $slice_height + $north_strip + $co
 
 set macro_master fakeram_256x64
 set macro_halo 0.54
-# Free sites beside each bank's pin edge, where its 140 pin wires arrive on M4
+# Free sites beside each bank's pin edge, where its 140 pin wires arrive on M4,
+# and as many beside its back edge, whose gcells the bank half covers
 set bank_pin_clearance 2.16
+# Bank b's pins face the register file, crossbar and error log, which gather
+# between banks 0 and 1: bank 0 is mirrored, so its pins face east.
+set bank_orientations {MY R0 R0 R0}
 # Placement bands: each stage reaches 16 um past the last configuration pin,
 # over the slice's reset, scan and directory pins, and the AXI front end has
-# a column at the west edge.
+# a column at the west edge. The command registers (op, address, write data)
+# take the rows from 10.8 um above the band's floor, the other registers the
+# rows below, so that the write data broadcast and the return chains run in
+# rows of their own.
 set stage_band_reach 16.0
+set command_band_floor 10.8
 set port_band_width 12.96
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
