@@ -9,7 +9,36 @@ load_corners $out/8_cts.odb
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $out/9_global_route.congestion.rpt -verbose
+
+# Overflow, counted from the congestion report: the tracks by which the gcell
+# edges listed there exceed their derated capacity. The router writes the
+# report only where some edge is over, so an earlier run's report goes first.
+set congestion_report $out/9_global_route.congestion.rpt
+proc overflow_tracks {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set edges [regexp -all -line {^violation type:} $text]
+  set tracks 0
+  set counted 0
+  foreach {- over} [regexp -all -inline -line {congestion:([0-9]+)} $text] {
+    incr tracks $over
+    incr counted
+  }
+  if {[string trim $text] eq ""} {
+    return 0
+  }
+  if {$edges == 0 || $counted != $edges} {
+    error "congestion report $report: $edges entries, $counted with an overflow figure"
+  }
+  return $tracks
+}
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
+set first_overflow [overflow_tracks $congestion_report]
 estimate_parasitics -global_routing
 report_corners "after global route"
 
@@ -22,7 +51,10 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 legalize
+file delete -force $congestion_report
 global_route -end_incremental
+set repair_overflow [overflow_tracks $congestion_report]
+puts "global route overflow: $first_overflow tracks after the first route, $repair_overflow after the repair"
 global_connect
 check_placement -verbose
 estimate_parasitics -global_routing
@@ -37,3 +69,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 save_stage 9_global_route
+
+# Detailed routing starts only from a global route with no overflow.
+stop_on $repair_overflow "tracks of global-route overflow after the repair"
