@@ -56,6 +56,15 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 `whelk_atu north strip`_ (g24)      final          +22.4     0         +11.4      5         0      521.96 x 183.87 um
 `release 1.1`_, atu_slice           sign-off       +12.7     0         +9.4       0         0      118.04 x 113.67 um, 54.6%
 `release 1.1`_, whelk_atu           sign-off       +28.2     0         +10.0      9         0      521.96 x 183.87 um, 62.1%
+`whelk_atu band rows`_ (h1)         global route   +21.0     0         +9.0       8         n/a    521.96 x 183.87 um
+`whelk_atu band rows`_ (h2)         global route   +22.1     0         +3.1       6         n/a    521.96 x 183.87 um
+`whelk_atu band rows`_ (h3)         global route   +29.9     0         -0.1       22        n/a    521.96 x 183.87 um
+`whelk_atu band rows`_ (h5)         global route   +25.8     0         -0.1       3         n/a    521.96 x 183.87 um
+`whelk_atu band rows`_ (h7)         global route   +13.2     0         +0.9       2         n/a    521.96 x 183.87 um
+`whelk_atu band rows`_ (h10)        global route   +27.7     0         +9.8       1         n/a    521.96 x 183.87 um
+`whelk_atu band rows`_ (h11)        global route   +27.1     0         +0.1       0         n/a    521.96 x 183.87 um
+`release 1.2`_, atu_slice           sign-off       +12.7     0         +9.4       0         0      118.04 x 113.67 um, 54.6%
+`release 1.2`_, whelk_atu           sign-off       +24.8     0         +9.2       0         0      521.96 x 183.87 um, 62.1%
 ==================================  =============  ========  ========  =========  ========  =====  ===========================
 
 .. _atu_slice first placement: atu_slice_first_placement.rst
@@ -69,3 +78,5 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 .. _release 1.0: release_1_0.rst
 .. _whelk_atu north strip: whelk_atu_north_strip.rst
 .. _release 1.1: release_1_1.rst
+.. _whelk_atu band rows: whelk_atu_band_rows.rst
+.. _release 1.2: release_1_2.rst

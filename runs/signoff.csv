@@ -15,16 +15,16 @@ atu_slice,timed_endpoints,26244
 atu_slice,wire_length_um,196870
 whelk_atu,bench_lookup_latency_cycles,13
 whelk_atu,bench_slots_per_port_cycle,1
-whelk_atu,cell_area_um2,1939.08
+whelk_atu,cell_area_um2,1941.65
 whelk_atu,core_area_um2,94453.6
 whelk_atu,die_area_um2,95973.5
 whelk_atu,excepted_endpoints,8
 whelk_atu,exceptions,7
-whelk_atu,hold_slack_ns,0.009973
+whelk_atu,hold_slack_ns,0.009238
 whelk_atu,max_delays_ns,0.3
 whelk_atu,period_ns,1.111
-whelk_atu,power_mw,116.497
-whelk_atu,setup_slack_ns,0.0282
+whelk_atu,power_mw,116.423
+whelk_atu,setup_slack_ns,0.024844
 whelk_atu,synth_cells,7527
 whelk_atu,timed_endpoints,14922
-whelk_atu,wire_length_um,363651
+whelk_atu,wire_length_um,367660

@@ -112,4 +112,7 @@ free tracks. They sit in a stage band's lowest rows, just above the slice pins, 
 registers, their wires to the pins and the write data broadcast to the other stages meet, and in
 the rows under bank 1. The item stays in signoff/pending.
 
+Run h later found the causes of the last tracks and closed them (`whelk_atu band rows`_).
+
 .. _release 1.1 record: release_1_1.rst
+.. _whelk_atu band rows: whelk_atu_band_rows.rst
