@@ -174,9 +174,11 @@ north edge. Sketch of the top (not to scale, in um)::
    y=183.87  +--------------------------------------------------------------------------------+
              |         egr0_*               egr1_*               egr2_*               egr3_*  |  north, M5
              |           +--+                 +--+                 +--+                 +--+  |
-   west      | AXI       |D0| crossbar,       |D1| register file,  |D2|                 |D3|  |
-   M4        |           +--+ arbiters, ECC   +--+ error log       +--+                 +--+  |
+   west      | AXI       |D0>  register file, <D1|                 <D2|                 <D3|  |
+   M4        |           +--+ error log,      +--+                 +--+                 +--+  |
+             |                crossbar, the banks' logic                                      |
              |  stage 0 band         stage 1 band         stage 2 band         stage 3 band   |
+             |  in each band the command registers above, the others below                    |
    y=117.99  |                                                                                |
              |  +-----------+ 11.988 +-----------+ 11.988 +-----------+ 11.988 +-----------+  |
              |  | slice 0   |        | slice 1   |        | slice 2   |        | slice 3   |  |
@@ -200,24 +202,40 @@ strip filled with register port logic whose wires overflowed on their way up (wh
 run a).
 
 The north strip is 64.8 um high. Bank b is placed at y = 140.4, flush with the core's north
-edge, over the east end of slice b (x = 108.432 + 130.032 b), with its pins facing west. The
-slice has no pins there, since its egress pins end 25.6 um short of its east edge. The bank
-blocks M1 to M4 only, and wires pass it in the 22.5 um of rows under it or over it on M6. Each
-stage of the configuration bus is held in a band of the rows under the banks, from its slice's
-first configuration pin to 16 um past the last, together with the logic that only its registers
-feed, such as the inverters behind their QN outputs. The AXI front end and the reset
+edge, over the east end of slice b (x = 108.432 + 130.032 b). The slice has no pins there,
+since its egress pins end 25.6 um short of its east edge. Each bank's pins face the register
+file, crossbar and error log, which gather between banks 0 and 1: banks 1 to 3 face west, and
+bank 0 is mirrored about the vertical axis and faces east. The bank blocks M1 to M4 only, and
+wires pass it in the 22.5 um under it or over it on M6. Each stage of the configuration bus is
+held in a band of the rows under the banks, from its slice's first configuration pin to 16 um
+past the last, together with the logic that only its registers feed, such as the inverters
+behind their QN outputs. Inside the band the command registers (op, address and write data)
+take the rows from 10.8 um above the band's floor and the other registers the rows below, so
+that the write data broadcast to the four stages and the two return chains run in rows of their
+own; the command registers' wires drop to the slice's pins on M5. The AXI front end and the reset
 synchronizers are held in a column 12.96 um wide at the west edge, next to their pins. The
 crossbar, register file and error log each talk to all four stages or banks, so they are left
-free, and they gather in the middle of the strip above the stage bands, where no bank stands.
-The rows under each bank, and 2.16 um beside its pins, are soft keep-outs, so that this cluster
-never stands across a bank.
+free above the band rows. Each bank's own logic (read data registers, ECC check, arbiter) is
+left free too and gathers beside the crossbar, whose requests and responses it serves: held in a
+column beside its bank it crossed the banks with its data after the registers in place of before
+them, and the overflow after the first route rose from 8 and 6 tracks to 22 and 21 (whelk_atu band
+rows, tries h3 and h4). The band rows outside the bands hold no cells, and neither do the rows
+under each bank and 4 um to either side, where the rows are cut, so that no rail and no rail via
+up to the M5 straps takes tracks from the wires that pass the bank. Beside each bank 2.16 um
+stay free on both sides.
 
 The layout tool keeps every cell that is not a member out of a band. Bands of the strip's full
 height left the cluster only the space around the banks, where it stood across bank 1 and
 overflowed in the rows under it, and the inverters and repair buffers of a band lined its edge
 in one column. Together with the read return chains, the layout above took the global-route
-overflow from 867 tracks to 2 and the top's wire from 459 mm to 355 mm (whelk_atu north
-strip). The last two tracks are not closed.
+overflow from 867 tracks to 7 (whelk_atu north strip). The last seven lay where every register
+of a stage sat at the band's floor with the broadcast and the chains in the same rows, where the
+cluster sat in the band rows west of bank 1, in the columns of the rail vias under the banks, and
+where bank 0's read data crossed the bank to registers east of it; the split bands, the free
+band rows, the cut rows and bank 0's mirroring took it to 0 (whelk_atu band rows). The margin
+is thin: with the command rows from 11.88 um in place of 10.8 um three gcells that a bank half
+covers read one track over, so the global route stage stops the flow whenever any overflow is
+left after its repair.
 
 Inside a slice the four leaf banks (16.72 by 42 um each) stand in two columns along the west and
 east edges, at x = 1.296 and 100.224, as close to the core's north edge as the 2.16 um grid
@@ -443,28 +461,36 @@ minimums). The release 1.0 top and the top of run g (whelk_atu north strip) then
 reset input and the configuration outputs beyond their budgets, so both were derived again from
 all three. In ps, each figure the worst of FF and SS:
 
-==========================  ======================  ========  =======  =====  ======
-Group                       Other side              Boundary  Release  Run g  Budget
-                                                    run       1.0
-==========================  ======================  ========  =======  =====  ======
-dir_rsp_* (in)              response registers,     63.8      67.2     71.8   55
+==========================  ======================  ========  =======  =====  ======  =======
+Group                       Other side              Boundary  Release  Run g  Budget  Release
+                                                    run       1.0                     1.2
+==========================  ======================  ========  =======  =====  ======  =======
+dir_rsp_* (in)              response registers,     63.8      67.2     71.8   55      63.4
                             ECC
-cfg_* (in)                  stage registers         15.4      20.0     15.9   10
-core_rst_n (in)             stage register          72.8      88.4     44.6   35
-scan_in* (in)               chain ends, scan pins   31.7      22.0     9.3    0
-ing_* (in)                  port and port buffer    0.0       -14.0    -5.7   -10
-egr_ready (in)              port and port buffer    0.0       -6.8     0.1    -10
-dir_req_* (out)             request queues          16.8      31.3     20.0   10
-cfg_* (out)                 clock-gated stage       -2.4      -21.3    -22.2  -30
-scan_out* (out)             chain heads, scan pins  36.1      24.0     33.2   0
-ing_ready (out)             port buffer and port    8.7       -0.1     4.3    0
-egr_* (out)                 port buffer and port    8.7       -15.8    9.5    0
-==========================  ======================  ========  =======  =====  ======
+cfg_* (in)                  stage registers         15.4      20.0     15.9   10      16.6
+core_rst_n (in)             stage register          72.8      88.4     44.6   35      71.5
+scan_in* (in)               chain ends, scan pins   31.7      22.0     9.3    0       11.6
+ing_* (in)                  port and port buffer    0.0       -14.0    -5.7   -10     -0.6
+egr_ready (in)              port and port buffer    0.0       -6.8     0.1    -10     3.0
+dir_req_* (out)             request queues          16.8      31.3     20.0   10      22.6
+cfg_* (out)                 clock-gated stage       -2.4      -21.3    -22.2  -30     -31.5
+scan_out* (out)             chain heads, scan pins  36.1      24.0     33.2   0       39.7
+ing_ready (out)             port buffer and port    8.7       -0.1     4.3    0       2.3
+egr_* (out)                 port buffer and port    8.7       -15.8    9.5    0       -3.5
+==========================  ======================  ========  =======  =====  ======  =======
 
 The slice met the two new budgets without a buffer, because its own hold slack at FF was 64.2
 ps on core_rst_n and 35.1 ps on the configuration outputs before the change. The header groups
 are not derived but set, and the top has to keep them. In release 1.0 it did not on three of
 them, by up to 16 ps, and in run g it does on all four (the whelk_atu north strip record).
+
+Release 1.2 keeps every budget but two, both on slice 1 at SS: the configuration outputs read -31.5
+ps against -30 and the egress outputs -3.5 ps against 0, because the top's tree stage left slice
+1's registers 8 ps ahead of the top's (see Clock insertion at the header ports). At FF the same
+groups read -15.2 and +3.0 ps. Flat timing meets hold on every such path in both modes and corners,
+so no path fails, but the slice was signed off against minimums that the top does not keep there.
+The configuration budget is left for the next derivation, and the egress budget asks the top for a
+finer last trim step.
 
 For an output the figure is the minimum output delay that the top allows. The same minimums hold
 in shift mode, because scan_clk reaches both sides through the same trees. The scan ports keep
@@ -505,44 +531,48 @@ and adds delay buffers for less. The check reads the slice with a BUFx8 on its p
 about 16 ps. The budget is 200 ps in the check's terms, which leaves the top about 15 ps. A longer
 slice tree also costs the boundary paths their derated share, 5% of the clock path that they do
 not share on each side, or about 1 ps for each 10 ps of insertion. The arrivals on extracted
-wires after the ECO, as flat timing reads them (release 1.1), are:
+wires after the ECO, as flat timing reads them (release 1.2), are:
 
 =================================  ==============  ==============
 Registers                          SS, late (ps)   FF, early (ps)
 =================================  ==============  ==============
-top, core_clk (2,512)              424 - 459, 442  224 - 242, 232
-top, axi_clk (101)                 445 - 448, 447  232 - 234, 233
-u_slice0 (6,202)                   444 - 470, 452  233 - 248, 238
-u_slice1                           447 - 474, 455  235 - 250, 240
-u_slice2                           444 - 471, 452  231 - 246, 236
-u_slice3                           435 - 462, 443  231 - 246, 236
+top, core_clk (2,512)              404 - 445, 424  211 - 233, 224
+top, axi_clk (101)                 426 - 428, 427  221 - 223, 222
+u_slice0 (6,202)                   432 - 458, 440  228 - 243, 233
+u_slice1                           418 - 444, 426  220 - 235, 225
+u_slice2                           429 - 455, 437  225 - 241, 230
+u_slice3                           428 - 455, 436  229 - 244, 234
 =================================  ==============  ==============
 
 The second figure of each cell is the mean. The slice's views give a mean insertion of 168.8 ps at
-SS and 102.1 ps at FF, and the trims added no more than two delay buffers at any slice pin.
+SS and 102.1 ps at FF, and the trims added no more than two delay buffers at any slice pin. A
+trim buffer is worth about 17 ps and the trim stops within half of one, so a slice can end up to
+about 9 ps either side of the top's registers: in release 1.2 slice 1 ends 8 ps ahead of them at
+the tree stage, where in release 1.1 it came last. That shift put two of slice 1's boundary
+groups outside their minimums at SS (see below).
 
 The register counts include the four SRAM clock pins of each level. Of the clock trees the ECO
 changes only the axi_clk delay chain, so the core_clk arrivals are the same before and after it.
 
 Flat timing, with the top's and every slice's netlist and parasitics against the top's
-constraints, meets every header group and every mode and corner (release 1.1):
+constraints, meets every header group and every mode and corner (release 1.2):
 
 =====  ======  ============  ==========
 Mode   Corner  Setup         Hold
 =====  ======  ============  ==========
-func   SS      +18.4 ps      +30.2 ps
-func   FF      +178.5 ps     +9.6 ps
-shift  SS      +5,324.0 ps   +30.2 ps
-shift  FF      +5,643.5 ps   +9.6 ps
+func   SS      +13.8 ps      +30.2 ps
+func   FF      +175.2 ps     +9.6 ps
+shift  SS      +5,327.0 ps   +30.2 ps
+shift  FF      +5,641.8 ps   +9.6 ps
 =====  ======  ============  ==========
 
 ==============================  ==========================
 Header group                    Worst of four ports, SS
 ==============================  ==========================
-ingress inputs                  +18.4 ps
-ingress ready                   +56.9 ps
-egress ready                    +29.8 ps
-egress outputs                  +54.7 ps
+ingress inputs                  +13.8 ps
+ingress ready                   +56.7 ps
+egress ready                    +28.4 ps
+egress outputs                  +54.8 ps
 ==============================  ==========================
 
 The egress registers therefore stay in the slice, and the spare pipeline stage is kept. The
@@ -562,11 +592,17 @@ Stage  Path                                Budget within 1,081 ps
 4      Slice request flop, crossbar wire,  250 ps in the slice, then up to 375 um of
        arbiter and address mux, bank       buffered wire and the arbiter, with 50 ps of
                                            SRAM setup (estimate)
-5      Bank read to the holding register   240 ps clock-to-output (estimate), under 20 um
-                                           of wire and the flop's setup
+5      Bank read to the holding register   240 ps clock-to-output (estimate), the buffered
+                                           wire to the holding register and its setup
 6      Holding register, SEC-DED over 26   ECC, field select and up to 375 um of wire in
        bits, return to the slice           the top's 861 ps, 250 ps in the slice
 =====  ==================================  =============================================
+
+The plan first put each holding register within 20 um of its bank. The layout leaves the banks'
+logic free (see Floorplan), and it gathers beside the crossbar, so in release 1.2 the read data
+wires run on average 18 to 98 um from bank pin to holding register, 131 um at most where the
+wire is unbuffered, and further with a repeater. The bank read has no row of its own in the risk
+tables below; flat timing times it with every other path of the level.
 
 The leaf path in the slice is shorter. Stage 7 runs from the response register to a leaf bank
 within the slice, and stage 8 is an SRAM read (240 ps, estimate) and a syndrome over 52 bits.
@@ -582,7 +618,7 @@ Margins of the known risks
 corner a session and the extracted parasitics, and fails on a risk whose registers it cannot
 find. The slice is timed alone against its own budgets, and the top flat with every slice's
 netlist and parasitics, which is what counts across the boundary. Figures marked with an
-asterisk start or end at an SRAM and rest on its typical view (release 1.1):
+asterisk start or end at an SRAM and rest on its typical view (release 1.2):
 
 =======================  ==========  ==========  ==========================================
 atu_slice, alone         Setup, SS   Hold, FF    Worst setup path
@@ -599,18 +635,19 @@ whole level              +13.8       +9.6
 =======================  ==========  ==========  ==========================================
 whelk_atu, flat          Setup, SS   Hold, FF    Worst setup path
 =======================  ==========  ==========  ==========================================
-crossbar request         +150.4 *    +76.0 *     slice request index to a bank's address
-crossbar queue           +96.9       +68.9       slice request index to a request queue entry
-directory response       +63.2       +98.1       bank holding register to a slice's response
-configuration bus        +656.8      +30.6       stage address to the slice's u_config
-return chains            +298.1      +48.5       stage result register to u_regfile.core_rdata
-register port            +345.1      +13.6       u_axi_frontend command to u_regfile
-whole level              +18.0       +9.6        ing3_valid to u_slice3's skid register gate
+crossbar request         +205.5 *    +81.9 *     slice request index to a bank's address
+crossbar queue           +175.7      +66.1       slice request index to a request queue entry
+directory response       +84.2       +92.4       bank holding register to a slice's response
+configuration bus        +648.3      +30.2       stage address to the slice's u_config
+return chains            +264.4      +62.3       bank holding register to u_regfile.core_rdata
+register port            +291.9      +18.0       u_axi_frontend command to u_regfile
+whole level              +13.5       +9.6        ing3_valid to u_slice3's skid register gate
 =======================  ==========  ==========  ==========================================
 
 The configuration write and the directory response run closest among the named risks of the
-slice, and the header inputs closest in the block. The return chains keep 298 ps, so their
-combinational run across half the strip costs no margin that matters.
+slice, and the header inputs closest in the block. The return chains keep 264 ps, so their
+combinational run across half the strip costs no margin that matters. The slice's figures are
+those of release 1.1, since its layout did not change.
 
 Register port
 ~~~~~~~~~~~~~
@@ -622,11 +659,11 @@ register file get one core period each. A small axi_clk tree against a large cor
 cost hold buffers on every crossing, so the top's tree brings both clocks to the same insertion
 at the west end. The axi_clk tree of 101 registers at the west pins ends far ahead of core_clk, so
 its root gets a chain of BUFx12f delay buffers, and the ECO stage measures the gap again on
-extracted wires and takes buffers off the chain where axi_clk came out late. In release 1.1 the
-chain has 23 buffers, and after extraction axi_clk came out 39 ps late, so the ECO took two
-off. The axi_clk registers then see the clock at 445 to 448 ps at SS, against 424 to 459 ps for
+extracted wires and takes buffers off the chain where axi_clk came out late. In release 1.2 the
+chain has 22 buffers, and after extraction axi_clk came out 39 ps late, so the ECO took two
+off. The axi_clk registers then see the clock at 426 to 428 ps at SS, against 404 to 445 ps for
 core_clk, and the paths between the two clocks meet setup and hold in flat timing. Over its own
-registers the top reads 418 ps of mean latency and 30.8 ps of skew at SS (release 1.1).
+registers the top reads 404 ps of mean latency and 35.8 ps of skew at SS (release 1.2).
 
 In shift mode every port has 4,000 ps of input and output delay against scan_clk. The tester holds
 both resets released through shift, so the constraints hold core_rst_n and axi_rst_n at 1 in that
