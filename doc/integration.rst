@@ -5,28 +5,29 @@ WHELK-ATU is the address translation unit of the switch, and one copy serves eac
 half. It is delivered as the routed block ``whelk_atu``, 521.964 by 183.87 um, which holds four
 copies of the hardened slice ``atu_slice`` (118.044 by 113.67 um). The slices ``u_slice0`` to
 ``u_slice3`` stand in a row along the south edge at x = 6.912 + 130.032 p and y = 4.32 um,
-neither rotated nor mirrored, and the four directory banks stand along the north edge. The ports
-and registers are defined in the WHELK-ATU interface specification, and the floorplan and budgets
-in the WHELK-ATU design plan.
+neither rotated nor mirrored, and the four directory banks stand along the north edge. Banks 1
+to 3 are placed as drawn (R0) with their pins facing west, and bank 0 is mirrored (MY) so that
+its pins face east. The ports and registers are defined in the WHELK-ATU interface
+specification, and the floorplan and budgets in the WHELK-ATU design plan.
 
-Every figure in these notes comes from the release run of release 1.1, a clean ``make signoff``
-from a fresh clone of commit eddaa95 with an empty build folder, followed by ``make handoff`` in
-the same checkout after a fast-forward to commit 754e947, which only adds the scan chain files
-to the hand-off. Each figure is marked as such. Both levels end in SIGNOFF PASS, flat timing
-passes, and every project check passes, so ``make signoff`` ends without a failure. One item
-stays open: the top is detailed-routed on 7 tracks of global-route overflow (see Open items).
+Every figure in these notes comes from the release run of release 1.2, a clean ``make signoff``
+from a fresh clone of commit 555229f with an empty build folder, followed by ``make handoff`` in
+the same checkout at the same commit. Each figure is marked as such. Both levels end in SIGNOFF
+PASS, flat timing passes, and every project check passes, so ``make signoff`` ends without a
+failure. The top's global route now ends without overflow. Two output groups of one slice fall
+below their minimum delay at SS (see Slice boundary and Open items).
 
 =======================================  =======================  ==========================
 Release run                              atu_slice                whelk_atu
 =======================================  =======================  ==========================
 Sign-off verdict                         SIGNOFF PASS, 28 checks  SIGNOFF PASS, 29 checks
-Setup at SS, func                        +12.7 ps                 +28.2 ps
-Hold at FF, func and shift               +9.4 ps                  +10.1 ps and +10.0 ps
-Flat timing, setup and hold                                       +18.4 ps and +9.6 ps
-Mean clock arrival at SS                 168.5 ps                 418.2 ps, own registers
-Clock skew                               15.3 ps                  30.8 ps
+Setup at SS, func                        +12.7 ps                 +24.8 ps
+Hold at FF, func and shift               +9.4 ps                  +9.7 ps and +9.2 ps
+Flat timing, setup and hold                                       +13.8 ps and +9.6 ps
+Mean clock arrival at SS                 168.5 ps                 404.5 ps, own registers
+Clock skew                               15.3 ps                  35.8 ps
 Static IR drop, VDD and VSS              0.24% and 0.22%          1.06% and 1.02%
-Power on the workload at TT              23.46 mW                 116.50 mW with the slices
+Power on the workload at TT              23.46 mW                 116.42 mW with the slices
 DRC and router violations                0 and 0                  0 and 0
 Lookup latency, slots per port cycle     13 and 1.0               13 and 1.0
 =======================================  =======================  ==========================
@@ -77,17 +78,17 @@ handoff`` checks that every view is newer than the database and no other file is
 that the GDS copy has the hash that the sign-off run recorded, and that the run's verdict is
 PASS. A folder without a manifest is therefore not a hand-off. In the release run both folders
 got their manifest, with 16 files each, sign-off version 1.6d and verdict PASS. Both name commit
-754e9471c447 with the checkout marked dirty, because the sign-off runs write their figures into
-``runs/signoff.csv`` of the checkout, and that is the only file changed. The sign-off runs
-themselves ran at commit eddaa95, and the two commits differ only in the hand-off scripts.
+555229f23811 with the checkout marked dirty, because the sign-off runs write their figures into
+``runs/signoff.csv`` of the checkout, and that is the only file changed. The sign-off runs ran in
+the same checkout at the same commit.
 
 The SDC files are written by the layout tool after it has read ``constraints/LEVEL.sdc`` in each
 mode as sign-off reads it, with the clock tree built and the extracted parasitics loaded. The
 committed constraints count each port budget from the mean clock arrival at the registers, with a
 helper that only our sign-off installation has. The written files name instead a register with
 that arrival in ``-reference_pin``, so that any timer can read them. In the release run these are
-``u_config.addr[9]`` in the slice, and ``g_stage[2].u_slice_stage.drop_addr[56]`` (core_clk)
-and ``u_axi_frontend.cmd_wdata[27]`` (axi_clk) in the top. Note that the top's files
+``u_config.addr[9]`` in the slice, and ``u_regfile.core_rdata[18]`` (core_clk) and
+``u_axi_frontend.s_axil_rdata[17]`` (axi_clk) in the top. Note that the top's files
 are written as sign-off times the top, with each slice as its timing model. Their reference
 register is therefore one of the top's own, whose arrival is the mean of the top's registers and
 not that of the flat design, which our flat timing uses. Port slacks in a flat run with these
@@ -147,7 +148,7 @@ constraints without driving cells, so the clock pin is driven ideally (release r
 Insertion file                               SS        TT        FF
 ===========================================  ========  ========  ========
 atu_slice, clock pin to its registers        168.8 ps  126.0 ps  102.1 ps
-whelk_atu, clock pins to its own registers   397.0 ps  301.3 ps  247.5 ps
+whelk_atu, clock pins to its own registers   384.1 ps  291.7 ps  239.7 ps
 ===========================================  ========  ========  ========
 
 The tree builder takes the slice's insertion from its timing model and aims each slice pin at the
@@ -160,33 +161,33 @@ core_clk registers at SS, on the wires that placement estimates:
 ==========  ==============  ========
 Trimmed     Delay buffers   Gap
 ==========  ==============  ========
-axi_clk     23              0 ps
-u_slice0    2               -1 ps
-u_slice1    2               -5 ps
-u_slice2    2               -2 ps
-u_slice3    1               +4 ps
+axi_clk     22              +5 ps
+u_slice0    1               -6 ps
+u_slice1    1               +8 ps
+u_slice2    2               -4 ps
+u_slice3    1               -9 ps
 ==========  ==============  ========
 
 The ECO stage measured axi_clk again on extracted wires, found it 39 ps late on its chain of
-23 stages of 17.3 ps and removed two. Flat timing, with the netlists and parasitics of the top
+22 stages of 17.5 ps and removed two. Flat timing, with the netlists and parasitics of the top
 and of every slice, then reads these arrivals, late at SS and early at FF (release run):
 
 ===============================  ==========================  ==========================
 Registers                        SS (ps)                     FF (ps)
 ===============================  ==========================  ==========================
-Top's own, core_clk (2,512)      424 to 459, mean 442        224 to 242, mean 232
-u_slice0 (6,202)                 444 to 470, mean 452        233 to 248, mean 238
-u_slice1 (6,202)                 447 to 474, mean 455        235 to 250, mean 240
-u_slice2 (6,202)                 444 to 471, mean 452        231 to 246, mean 236
-u_slice3 (6,202)                 435 to 462, mean 443        231 to 246, mean 236
-Top's own, axi_clk (101)         445 to 448, mean 447        232 to 234, mean 233
+Top's own, core_clk (2,512)      404 to 445, mean 424        211 to 233, mean 224
+u_slice0 (6,202)                 432 to 458, mean 440        228 to 243, mean 233
+u_slice1 (6,202)                 418 to 444, mean 426        220 to 235, mean 225
+u_slice2 (6,202)                 429 to 455, mean 437        225 to 241, mean 230
+u_slice3 (6,202)                 428 to 455, mean 436        229 to 244, mean 234
+Top's own, axi_clk (101)         426 to 428, mean 427        221 to 223, mean 222
 ===============================  ==========================  ==========================
 
-The counts include the SRAM clock pins. Slice 1 gets its clock last, 13 ps after the top's mean
-at SS and 8 ps after it at FF. In shift mode scan_clk reaches the same registers through both
-clock pins with the same delays. The project's clock tree check reads the slice's own mean
-insertion at 185 ps (147 to 204 ps) at SS with its pin driven as the top drives it, within the
-200 ps that the design plan derives (release run).
+The counts include the SRAM clock pins. Slice 0 gets its clock last at SS, 16 ps after the top's
+mean, and slice 3 at FF, 10 ps after it. In shift mode scan_clk reaches the same registers
+through both clock pins with the same delays. The project's clock tree check reads the slice's
+own mean insertion at 185 ps (147 to 204 ps) at SS with its pin driven as the top drives it,
+within the 200 ps that the design plan derives (release run).
 
 Port timing
 -----------
@@ -215,8 +216,8 @@ driven as the constraints drive every input (release run):
 =========  ========  ========  ========
 Clock      SS        TT        FF
 =========  ========  ========  ========
-core_clk   418 ps    313 ps    254 ps
-axi_clk    417 ps    309 ps    249 ps
+core_clk   404 ps    304 ps    247 ps
+axi_clk    398 ps    295 ps    237 ps
 =========  ========  ========  ========
 
 The scan ports carry no data in functional mode, but the chain heads and the slice scan pins
@@ -233,16 +234,16 @@ ps (release run):
 =================================  =============  =============
 Ports of each slice                Setup, SS      Hold, FF
 =================================  =============  =============
-ing{p}_valid, _hdr, _sideband      18.4 to 23.4   16.4 to 20.1
-ing{p}_ready                       56.9 to 78.9   57.0 to 71.5
-egr{p}_ready                       29.8 to 36.3   28.1 to 32.6
-egr{p}_valid, _hdr, _payload       54.7 to 79.6   58.6 to 74.4
+ing{p}_valid, _hdr, _sideband      13.8 to 16.9   20.9 to 25.4
+ing{p}_ready                       56.7 to 78.5   56.3 to 75.8
+egr{p}_ready                       28.4 to 38.9   27.0 to 31.5
+egr{p}_valid, _hdr, _payload       54.8 to 87.3   60.2 to 76.0
 =================================  =============  =============
 
-The least room is on the ingress inputs of ports 1 and 3 for setup and of port 1 for hold.
-Timed with the slices as their timing models, as the top's sign-off does, the header inputs meet
-setup by 28.2 ps (ing3_valid) and hold by 10.0 ps in shift mode (ing1_hdr[66]). The recovery
-check of the core reset synchronizer meets by 256 ps at SS.
+The least room is on the ingress inputs of port 3, for setup and for hold. Timed with the slices
+as their timing models, as the top's sign-off does, the header inputs meet setup by 24.8 ps
+(ing2_hdr[62]) and hold by 9.2 ps in shift mode (ing3_valid). The recovery check of the core
+reset synchronizer meets by 269 ps at SS.
 
 Slice boundary
 --------------
@@ -255,22 +256,22 @@ the top still needs its old value, both against the mean arrival at the slice's 
 The derivation is in the design plan (Timing budgets). Flat timing measures the same two figures
 for every slice, and the table gives the worst of the four slices at each corner (release run):
 
-=======================================================  =====  ===  =====  ======  =======  ========  ========
-Slice ports                                              Edge   Dir  Max    Top's   Min      Measured  Measured
-                                                                            share            FF        SS
-=======================================================  =====  ===  =====  ======  =======  ========  ========
-ing_valid, ing_hdr, ing_sideband                         south  in   760    40      -10      -3.6      0.9
-ing_ready                                                south  out  760    40      0        3.7       9.9
-egr_ready                                                north  in   800    80      -10      4.9       14.0
-egr_valid, egr_hdr, egr_payload                          north  out  800    80      0        7.8       8.1
-dir_rsp_*                                                north  in   861    861     55       68.5      165.3
-cfg_valid, cfg_op, cfg_addr, cfg_wdata, cfg_pause        north  in   861    861     10       20.4      50.9
-core_rst_n                                               north  in   861    861     35       62.2      126.8
-scan_in                                                  north  in   861    861     0        12.3      39.5
-dir_req_*                                                north  out  861    861     10       27.3      44.3
-cfg_done, cfg_rdata, cfg_idle, cfg_err_*, cfg_corrected  north  out  861    861     -30      -9.8      -18.8
-scan_out                                                 north  out  861    861     0        37.4      48.1
-=======================================================  =====  ===  =====  ======  =======  ========  ========
+===========================================  =====  ===  =====  ======  =======  ========  ========
+Slice ports                                  Edge   Dir  Max    Top's   Min      Measured  Measured
+                                                                share            FF        SS
+===========================================  =====  ===  =====  ======  =======  ========  ========
+ing_valid, _hdr, _sideband                   south  in   760    40      -10      -0.6      9.2
+ing_ready                                    south  out  760    40      0        2.3       2.4
+egr_ready                                    north  in   800    80      -10      3.0       13.0
+egr_valid, _hdr, _payload                    north  out  800    80      0        3.0       -3.5
+dir_rsp_*                                    north  in   861    861     55       63.4      139.4
+cfg_valid, _op, _addr, _wdata, _pause        north  in   861    861     10       16.6      54.5
+core_rst_n                                   north  in   861    861     35       71.5      173.3
+scan_in                                      north  in   861    861     0        11.6      34.3
+dir_req_*                                    north  out  861    861     10       22.6      32.3
+cfg_done, _rdata, _idle, _err_*, _corrected  north  out  861    861     -30      -15.2     -31.5
+scan_out                                     north  out  861    861     0        39.7      54.3
+===========================================  =====  ===  =====  ======  =======  ========  ========
 
 Figures are in ps against core_clk, and the 30 ps setup uncertainty comes out of the slice's
 part. On the registered ports the slice keeps 250 ps and the top gets 861 ps for its crossbar,
@@ -284,9 +285,12 @@ of its mean, where its own ingress paths have room. The top's part of those path
 driver and one port buffer, and after the top's tree stage those nets take hold buffers only where
 the ECO stage finds a miss on extracted wires. A measured figure below its minimum would mean that
 the top is earlier, or needs the old value longer, than the slice's own sign-off assumed. In the
-release run every group meets its minimum, with the reset input and configuration output
-minimums derived again over three routed tops (design plan, Minimum delays at the slice
-boundary). In release 1.0 four groups fell below theirs.
+release run every group meets its minimum at FF. At SS two output groups of u_slice1 fall below
+theirs, the egress outputs by 3.5 ps and the configuration outputs by 1.5 ps. The configuration
+output minimum had been derived again over three routed tops, together with that of the reset
+input (design plan, Minimum delays at the slice boundary). Flat timing, which times these paths
+through the slice's own netlist, still meets hold on them. In release 1.0 four groups fell below
+theirs.
 
 Resets
 ------
@@ -363,14 +367,14 @@ Sum          2%      1.30%                           1.24%
 ===========  ======  ==============================  ==============================
 
 The project's IR split check reads 1.30% in all (release run). The top is judged fed along
-every M9 strap, as if the whole strap were a supply. A bump array feeds the grid only at the bumps, so the drop in the switch will be higher
-than these figures. It must be computed again with the switch's bump map, and the block's 2%
-holds only if that run meets it.
+every M9 strap, as if the whole strap were a supply. A bump array feeds the grid only at the
+bumps, so the drop in the switch will be higher than these figures. It must be computed again
+with the switch's bump map, and the block's 2% holds only if that run meets it.
 
 Power is measured on the testbench's workload run at TT with the routed netlists (release run).
 Each slice draws 23.46 mW, 20.23 mW of it in its four leaf banks. With each slice counted at
-that figure the block draws 116.50 mW, of which the top's own cells and its four directory banks
-take 22.67 mW and the banks 20.21 mW. The activity comes from a simulation without cell delays,
+that figure the block draws 116.42 mW, of which the top's own cells and its four directory banks
+take 22.60 mW and the banks 20.21 mW. The activity comes from a simulation without cell delays,
 so glitch power is left out, and the bank figures rest on the 2.5 mW per macro of the
 specification, so they are estimates.
 
@@ -440,9 +444,9 @@ First y    Last y     Pins
 117.996    131.052    scan_en, then scan_in[31:0] and scan_out[35:0], each by its index
                       read as text (0, 10 to 19, 1, 20 and so on)
 131.244    153.516    test_mode, then the AXI4-Lite pins except address bits 1 and 0,
-                      mixed with irq (141.612), err_uncorrectable (141.996),
-                      err_log_valid (143.724), axi_rst_n (144.684), core_rst_n
-                      (144.876) and axi_clk (145.068)
+                      mixed with err_uncorrectable (139.884), irq (140.844),
+                      err_log_valid (141.036), core_rst_n (146.028), axi_rst_n
+                      (146.412) and axi_clk (149.292)
 170.988    172.524    core_clk, scan_in[35], [33] and [32], s_axil_awaddr[1:0],
                       s_axil_araddr[1:0], scan_in[34]
 =========  =========  ===================================================================
@@ -454,62 +458,70 @@ In the release run the slice gives SIGNOFF PASS with 28 checks passed, and the t
 with 29, on the slice's run of the same GDS. The project's own checks follow the two sign-off
 runs in ``make signoff``, which stops at the first that fails, and all of them passed.
 
-==================================================================  ==================  ==================
-Item (release run)                                                  atu_slice           whelk_atu
-==================================================================  ==================  ==================
-Testbench on RTL and netlists, coverage and mutants                 Passed              Passed
-Equivalence of each netlist with the RTL                            Passed              Passed
-Clock-domain crossings                                              Passed              Passed
-Setup and hold in func and shift at SS and FF, extracted, 5% OCV    Passed, +12.7 and   Passed, +28.2 and
-                                                                    +9.4 ps             +10.0 ps
-Port budgets and skew at the port registers                         Passed, 7.7 ps      Passed, 13.2 ps
-Slew, capacitance and fanout                                        Passed              Passed
-Placement and routing                                               Passed              Passed
-Antennas                                                            Not checked         Not checked
-Power grid and static IR drop                                       Passed, 0.24%       Passed, 1.06%
-DRC and LVS                                                         Passed              Passed
-Flat timing in func and shift at SS and FF                          With the top        Passed, +18.4 and
-                                                                                        +9.6 ps
-Scan shift through every chain                                      Passed              Passed
-Four-state simulation after reset, RTL and netlist                  Passed              Passed
-Slice insertion within 200 ps                                       Passed, 185 ps      Not applicable
-Placed cells against 97,000                                         20,835 each         Passed, 96,365
-                                                                                        for the block
-IR split between the levels, SLVT cells                             Passed              Passed
-Latency (cycles) and slots per port and cycle                       13 and 1.0          13 and 1.0
-==================================================================  ==================  ==================
+==================================================================  ===============  ===============
+Item (release run)                                                  atu_slice        whelk_atu
+==================================================================  ===============  ===============
+Testbench on RTL and netlists, coverage and mutants                 Passed           Passed
+Equivalence of each netlist with the RTL                            Passed           Passed
+Clock-domain crossings                                              Passed           Passed
+Setup and hold in func and shift at SS and FF, extracted, 5% OCV    Passed, +12.7    Passed, +24.8
+                                                                    and +9.4 ps      and +9.2 ps
+Port budgets and skew at the port registers                         Passed, 7.7 ps   Passed, 16.5 ps
+Slew, capacitance and fanout                                        Passed           Passed
+Placement and routing                                               Passed           Passed
+Antennas                                                            Not checked      Not checked
+Power grid and static IR drop                                       Passed, 0.24%    Passed, 1.06%
+DRC and LVS                                                         Passed           Passed
+Flat timing in func and shift at SS and FF                          With the top     Passed, +13.8
+                                                                                     and +9.6 ps
+Scan shift through every chain                                      Passed           Passed
+Four-state simulation after reset, RTL and netlist                  Passed           Passed
+Slice insertion within 200 ps                                       Passed, 185 ps   Not applicable
+Placed cells against 97,000                                         20,835 each      Passed, 95,993
+                                                                                     for the block
+IR split between the levels, SLVT cells                             Passed           Passed
+Latency (cycles) and slots per port and cycle                       13 and 1.0       13 and 1.0
+==================================================================  ===============  ===============
 
 The slice's utilization after routing is 54.6% in its sign-off. Equivalence and the RTL check
 compare the functional mode only (scan_en and test_mode at 0), and the scan outputs are left
 out. LVS traces the metal and vias of the GDS to the cells' pins, since the kit has no LVS deck,
 and extracts no devices. The DRC deck ran on a sample of windows (36 of 144 in the slice and 202
-of 1,007 in the top), and 19,909 and 129,577 markers lie in rules that stock blocks break too,
+of 1,007 in the top), and 19,909 and 125,224 markers lie in rules that stock blocks break too,
 which are not judged.
 
 Open items
 ----------
 
-*Global-route overflow at the top.* signoff/pending lists the overflow. The release run's global
-route ends with 9 tracks on 9 gcell edges, and with 7 tracks on 7 edges after the repair's
-incremental route, each one track over the derated capacity and every one with free tracks.
-They lie in the lowest rows of the stage bands and in the rows under bank 1. The tightest area,
-at (108.3, 142.5) um, needs 106% of what detailed routing can fill, and no part of the die is
-above 100%. The detailed route ended with no violations. Release 1.0 had 867 tracks after the
-repair, and the chained read returns and the new floorplan of the north strip took it down
-(design plan, Floorplan).
+*Global-route overflow at the top (closed).* The release run's global route ends with no overflow,
+0 tracks after the first route and 0 after the repair's incremental route, where release 1.1 had 9
+and 7. The command registers in the upper rows of each stage band, band rows free of other cells,
+cut rows under the banks and the mirrored bank 0 took it there (design plan, Floorplan). The global
+route stage now stops the flow if any overflow is left after its repair, so that a later change
+cannot reach detailed routing with overflow unseen. The margin is thin. With the command rows from
+11.88 um in place of 10.8 um, the stage read 3 tracks after the repair, on gcells that banks 0 and
+1 half cover. In the release run the tightest area, at (238.3, 143.6) um on bank 1's west edge,
+needs 107% of what detailed routing can fill, and 0.2% of the die is above 100%. The detailed route
+ended with no violations.
+
+*Slice boundary minimums at SS.* The egress and configuration outputs of u_slice1 fall below
+their minimums at SS (see Slice boundary). Flat timing meets hold on those paths, but the top
+needs their old value longer than the slice's own sign-off assumed. The configuration output
+minimum is to be derived again, and the egress minimum needs a finer last trim of the slice clock
+pins (design plan, Minimum delays at the slice boundary).
 
 *Thin margins.* The release run leaves little room in these places:
 
 =============================================  ========  ===================================
 Path                                           Slack     Where measured
 =============================================  ========  ===================================
-u_slice0 egress store, scan link, hold at FF   +9.6 ps   flat timing and the slice alone
-ing1_hdr[66] to u_slice1, hold at FF, shift    +10.0 ps  top's sign-off, slices as models
+u_slice3 egress store, scan link, hold at FF   +9.6 ps   flat timing and the slice alone
+ing3_valid to u_slice3, hold at FF, shift      +9.2 ps   top's sign-off, slices as models
 cfg_valid to the write data's clock gate of    +12.7 ps  slice's sign-off, setup at SS
 u_config
 Directory response into u_context, setup       +19.2 ps  slice's risk table
-ing3 header inputs, setup at SS                +18.4 ps  flat timing
+ing3 header inputs, setup at SS                +13.8 ps  flat timing
 =============================================  ========  ===================================
 
-The top's own finish stage reads hold at FF +3.6 ps, where sign-off reads +10.0 ps and flat
+The top's own finish stage reads hold at FF +11.1 ps, where sign-off reads +9.2 ps and flat
 timing +9.6 ps, so the figures depend on the extraction and the timer by a few ps.

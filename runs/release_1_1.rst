@@ -50,7 +50,9 @@ The slice's worst setup path runs from cfg_valid into the enable of a copy of th
 clock gate in u_config (+12.7 ps), and its worst hold path is a scan link in the egress queue
 (+9.4 ps). The top's worst setup path is ing3_valid into u_slice3 (+28.2 ps), and its worst hold
 paths are ing1_hdr[66] into u_slice1 in shift mode (+10.0 ps) and a scan link in slice 3's stage
-in functional mode (+10.1 ps). The flow's own finish stage reads the top's hold at FF as +3.6 ps.
+in functional mode (+10.1 ps). The flow's own finish stage reads the top's hold at FF as +10.2 ps
+(an earlier version of this record gave +3.6 ps, which is the functional ECO stage's reading
+before its repair).
 
 Project checks
 --------------
