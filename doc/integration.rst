@@ -507,8 +507,9 @@ ended with no violations.
 *Slice boundary minimums at SS.* The egress and configuration outputs of u_slice1 fall below
 their minimums at SS (see Slice boundary). Flat timing meets hold on those paths, but the top
 needs their old value longer than the slice's own sign-off assumed. The configuration output
-minimum is to be derived again, and the egress minimum needs a finer last trim of the slice clock
-pins (design plan, Minimum delays at the slice boundary).
+minimum is to be derived again, and the egress minimum needs the slice clock trims judged again
+on extracted wires, where slice 1 comes 10 to 14 ps ahead of the other slices (design plan,
+Minimum delays at the slice boundary).
 
 *Thin margins.* The release run leaves little room in these places:
 

@@ -485,12 +485,13 @@ are not derived but set, and the top has to keep them. In release 1.0 it did not
 them, by up to 16 ps, and in run g it does on all four (the whelk_atu north strip record).
 
 Release 1.2 keeps every budget but two, both on slice 1 at SS: the configuration outputs read -31.5
-ps against -30 and the egress outputs -3.5 ps against 0, because the top's tree stage left slice
-1's registers 8 ps ahead of the top's (see Clock insertion at the header ports). At FF the same
-groups read -15.2 and +3.0 ps. Flat timing meets hold on every such path in both modes and corners,
-so no path fails, but the slice was signed off against minimums that the top does not keep there.
-The configuration budget is left for the next derivation, and the egress budget asks the top for a
-finer last trim step.
+ps against -30 and the egress outputs -3.5 ps against 0. On the extracted wires slice 1's registers
+see the clock 10 to 14 ps ahead of the other slices' and about 8 ps ahead of the mean of all
+registers (see Clock insertion at the header ports). At FF the same groups read -15.2 and +3.0 ps.
+Flat timing meets hold on every such path in both modes and corners, so no path fails, but the
+slice was signed off against minimums that the top does not keep there. The configuration budget is
+left for the next derivation, and the egress budget asks the top to judge the slices' trims again
+on extracted wires.
 
 For an output the figure is the minimum output delay that the top allows. The same minimums hold
 in shift mode, because scan_clk reaches both sides through the same trees. The scan ports keep
@@ -545,11 +546,13 @@ u_slice3                           428 - 455, 436  229 - 244, 234
 =================================  ==============  ==============
 
 The second figure of each cell is the mean. The slice's views give a mean insertion of 168.8 ps at
-SS and 102.1 ps at FF, and the trims added no more than two delay buffers at any slice pin. A
-trim buffer is worth about 17 ps and the trim stops within half of one, so a slice can end up to
-about 9 ps either side of the top's registers: in release 1.2 slice 1 ends 8 ps ahead of them at
-the tree stage, where in release 1.1 it came last. That shift put two of slice 1's boundary
-groups outside their minimums at SS (see below).
+SS and 102.1 ps at FF, and the trims added no more than two delay buffers at any slice pin. A trim
+buffer is worth about 17 ps and the trim stops within half of one, on the wires that placement
+estimates. On the extracted wires the slices then spread further: in release 1.2 the tree stage
+read slice 1 8 ps ahead of the top's registers and slice 0 6 ps behind, and flat timing reads slice
+1 2 ps and slice 0 16 ps behind them, so slice 1 comes 10 to 14 ps ahead of the other slices, where
+in release 1.1 it came last. That put two of slice 1's boundary groups outside their minimums at SS
+(see Minimum delays at the slice boundary).
 
 The register counts include the four SRAM clock pins of each level. Of the clock trees the ECO
 changes only the axi_clk delay chain, so the core_clk arrivals are the same before and after it.

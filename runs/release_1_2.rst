@@ -89,14 +89,18 @@ added fewer buffers on the new floorplan. The block is 1,007 under 97,000 agains
 *Two boundary groups of slice 1.* Flat timing measures the minimum side of every slice boundary
 group against the slice's budgets (design plan, Minimum delays at the slice boundary). At SS two
 groups of u_slice1 fall outside them: the configuration outputs at -31.5 ps against -30 and the
-egress outputs at -3.5 ps against 0. Both come from the clock: the tree stage trims each slice pin
-with delay buffers of about 17 ps, until the gap is under half a buffer, and it left u_slice1's
-registers 8 ps ahead of the top's mean at SS, where in release 1.1 the slice came last. The
-budgets allow 5 ps for such changes. Flat timing, which times these paths with both sides'
+egress outputs at -3.5 ps against 0. Both come from the clock. On the extracted wires u_slice1's
+registers see the clock at a mean of 426 ps at SS, 10 to 14 ps ahead of the other slices (436 to
+440 ps) and about 8 ps ahead of the mean of all registers, from which flat timing counts the port
+budgets; in release 1.1 the slice came last. The tree stage trims each slice pin with delay
+buffers of about 17 ps until the gap is under half a buffer, and it judges the gap on estimated
+wires: there it read slice 1 8 ps ahead of the top's registers and slice 0 6 ps behind, where
+the extracted wires put slice 1 2 ps behind and slice 0 16 ps behind. The budgets allow 5 ps
+for such changes. Flat timing, which times these paths with both sides'
 layouts, meets hold in every mode and corner (+30.2 ps at SS, +9.6 ps at FF), and the same
 groups read -15.2 ps and +3.0 ps at FF, so no path fails. The budget of the configuration
-outputs needs deriving again, and the egress budget, which the top must keep, needs a finer last
-trim step.
+outputs needs deriving again, and the egress budget, which the top must keep, needs the slices'
+trims judged again on the extracted wires, as the ECO stage already does for axi_clk.
 
 *Global-route margin.* With the command rows starting at 11.88 um in place of 10.8 um, the same
 flow left 3 tracks after the repair (the whelk_atu band rows record), so a small change to the

@@ -107,8 +107,8 @@ Placed cells, top               13,025         12,653
 
 The new floorplan costs 3.4 ps of the top's setup and 4.6 ps of flat setup, on the header
 inputs, and 0.4 to 0.8 ps of hold, and it takes 167 hold buffers and 372 cells out of the top.
-The tree stage left slice 1's registers 8 ps ahead of the top's, so two of slice 1's boundary
-groups fall outside their budgets at SS (the release 1.2 record).
+Slice 1's registers now see the clock 10 to 14 ps ahead of the other slices', so two of slice
+1's boundary groups fall outside their budgets at SS (the release 1.2 record).
 
 .. image:: whelk_atu_routed.png
    :width: 600
