@@ -303,30 +303,38 @@ and when a write and a read are both waiting, the write goes first.
 Global registers
 ~~~~~~~~~~~~~~~~
 
-========  ==============  ====  ===============================================================
-Address   Name            Acc   Fields
-========  ==============  ====  ===============================================================
-0x0000    ID              RO    0x4154_5501.
-0x0004    CTRL            RW    [3:0] PAUSE, one bit per slice. Reset 0.
-0x0008    STATUS          RO    [3:0] IDLE, one bit per slice.
-0x000C    CONFIG_INFO     RO    [7:0] NUM_WINDOWS, [11:8] number of slices (4).
-0x0010    IRQ_STATUS      W1C   [0] ERROR_LOGGED, [1] UNCORRECTABLE, [2] CORRECTED.
-0x0014    IRQ_ENABLE      RW    [2:0], one bit per IRQ_STATUS bit. Reset 0.
-0x0018    ERR_INFO        RO    [0] VALID, [3:1] CLASS, [5:4] SLICE, [15:8] MORE. A write of any
-                                value clears the log.
-0x001C    ERR_ADDR_LO     RO    Host byte address [31:0] of the logged piece.
-0x0020    ERR_ADDR_HI     RO    Host byte address [63:32] of the logged piece.
-0x0024    INJECT_CTRL     RW    [0] ARMED. Cleared by the table commit that uses it.
-0x0028    INJECT_LO       RW    Bits [31:0] of the injection mask.
-0x002C    INJECT_HI       RW    Bits [63:32] of the injection mask.
-0x0030    CNT_PIECES      RC    Pieces that left any egress port. A write clears it.
-0x0034    CNT_DROPS       RC    Pieces that left with DROP = 1. A write clears it.
-0x0038    CNT_CORRECTED   RC    Corrected single-bit errors, directory and leaf. A write
-                                clears it.
-========  ==============  ====  ===============================================================
+========  ================  ====  ===============================================================
+Address   Name              Acc   Fields
+========  ================  ====  ===============================================================
+0x0000    ID                RO    0x4154_5501.
+0x0004    CTRL              RW    [3:0] PAUSE, one bit per slice. Reset 0.
+0x0008    STATUS            RO    [3:0] IDLE, one bit per slice.
+0x000C    CONFIG_INFO       RO    [7:0] NUM_WINDOWS, [11:8] number of slices (4).
+0x0010    IRQ_STATUS        W1C   [0] ERROR_LOGGED, [1] UNCORRECTABLE, [2] CORRECTED.
+0x0014    IRQ_ENABLE        RW    [2:0], one bit per IRQ_STATUS bit. Reset 0.
+0x0018    ERR_INFO          RO    [0] VALID, [3:1] CLASS, [5:4] SLICE, [15:8] MORE. A write of any
+                                  value clears the log.
+0x001C    ERR_ADDR_LO       RO    Host byte address [31:0] of the logged piece.
+0x0020    ERR_ADDR_HI       RO    Host byte address [63:32] of the logged piece.
+0x0024    INJECT_CTRL       RW    [0] ARMED. Cleared by the table commit that uses it.
+0x0028    INJECT_LO         RW    Bits [31:0] of the injection mask.
+0x002C    INJECT_HI         RW    Bits [63:32] of the injection mask.
+0x0030    CNT_PIECES        RC    Pieces that left any egress port. A write clears it.
+0x0034    CNT_DROPS         RC    Pieces that left with DROP = 1. A write clears it.
+0x0038    CNT_CORRECTED     RC    Corrected single-bit errors, directory and leaf. A write
+                                  clears it.
+0x0040    CNT_DROPS_PORT0   RC    Pieces that left egress port 0 with DROP = 1. A write clears
+                                  it. From release 1.3.
+0x0044    CNT_DROPS_PORT1   RC    As CNT_DROPS_PORT0, for egress port 1. From release 1.3.
+0x0048    CNT_DROPS_PORT2   RC    As CNT_DROPS_PORT0, for egress port 2. From release 1.3.
+0x004C    CNT_DROPS_PORT3   RC    As CNT_DROPS_PORT0, for egress port 3. From release 1.3.
+========  ================  ====  ===============================================================
 
 The counters are 32 bits and wrap. Several events in one cycle each count. Events in the cycle in
 which a counter is cleared are lost. A report in the cycle in which the log is cleared is kept.
+CNT_DROPS counts the drops of all four ports and CNT_DROPS_PORTp those of port p alone, so a drop
+counts once in each, and a write to one of them clears that one alone. Before release 1.3 the
+addresses 0x0040 to 0x004C were unlisted and answered SLVERR; 0x003C and 0x0050 stay unlisted.
 
 Windows
 ~~~~~~~
