@@ -144,6 +144,7 @@ clean-slice:
 # Top level
 include flow/whelk_atu/top.mk
 include flow/handoff.mk
+include flow/whelk_atu/eco.mk
 
 # Every level to GDS and its sign-off run, then the project's own checks.
 # Each sign-off target fails unless its run ends in SIGNOFF PASS. Where the
