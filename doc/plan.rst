@@ -672,3 +672,76 @@ In shift mode every port has 4,000 ps of input and output delay against scan_clk
 both resets released through shift, so the constraints hold core_rst_n and axi_rst_n at 1 in that
 mode. Left free, their ports took hold padding for shift that broke their functional 300 ps
 bound.
+
+Release 1.3: per-port drop counters
+-----------------------------------
+
+Release 1.3 adds CNT_DROPS_PORT0 to CNT_DROPS_PORT3 (see the interface specification, Register
+map). The block was already handed off, so the change is made as a functional ECO on the routed
+top that the release 1.2 sign-off judged. The slices are untouched, and no cell of the release
+moves or goes. The released RTL, testbench, constraints and flow stay as they are, and the patch
+in eco/ is applied to a copy.
+
+Logic
+~~~~~
+
+A new module, atu_drop_count, sits beside the error log and holds the four 32-bit counters.
+Counter p counts drop_out[p], the drop event that the stage register of slice p already sends to
+CNT_DROPS, and a write to its address clears it. A plain 32-bit incrementer is a carry chain of
+about 30 gates, and in the first try it missed 900 MHz by 722 ps at SS. Each counter therefore
+keeps one flag a nibble that says the nibble is all ones. The carry into a nibble is the drop
+ANDed with the flags below it, all from flops, so a drop passes one AND gate and a 4-bit
+increment. The flags cost 32 flops.
+
+The register file decodes 0x0040 to 0x004C, returns the selected counter in the cycle that loads
+its read data, no longer answers SLVERR there, and strobes the clear from a registered write
+enable, as for the other counters. On the layout, only two of its registers change behaviour:
+the read data and the error flag. For the new addresses the released logic gives 0 and 1 in the
+loading cycle, so an AO21 on each data bit ORs in the counter, and an AND2 clears the error
+unless the write's strobes are short.
+
+Estimate
+~~~~~~~~
+
+The estimate comes from the resynthesized patched RTL and the patch of the read path. It was
+written before the release run, which gives the measured figures.
+
+======================================  =========  ===================================================
+Item                                    Cells      Source
+======================================  =========  ===================================================
+Counter and write-enable flops          160        128 count bits, 32 nibble flags
+Their input logic                       613        cones copied from the resynthesized netlist
+Read path                               147        four AO22/NOR2/AO21 cells a bit, decode
+Repair buffers                          about 260  hold on the new scan links and counter inputs
+Cells added                             about 1,180
+Nets rerouted                           about 1,350 one a new cell, and about 170 changed nets (clock
+                                                   leaves, scan enable, spliced data inputs, chains)
+======================================  =========  ===================================================
+
+The ECO's own sign-off holds cells_added to at most 2,360 and nets_rerouted to at most 2,700,
+twice these estimates, and cells_moved to 0.
+
+Method
+~~~~~~
+
+The ECO stage reads the release's routed database and first judges the slice clock trims again
+on extracted wires (see the next section). A script compares the resynthesized netlist with the
+release's and copies the fan-in cone of every register that the release lacks, joining the cones
+to the release's registers by name. The new cells start at the mean of the pins that they share
+a net with and are legalized on free sites with every release cell locked. Each new flop joins
+the nearest leaf of the core_clk tree that takes no more than six extra loads, and the new flops
+go into the top's three core_clk chains, one group a chain, spliced in ahead of the nearest chain
+flop. The chains grow from about 835 to about 890 flops. The new and changed nets are routed
+incrementally. Timing repair then runs on extracted wires, in functional mode and then in scan
+shift, and may touch only the new cells and the nets that the ECO made or changed, so every
+other path keeps the timing that the release 1.2 sign-off judged.
+
+Slice clock trims
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 left two boundary groups of u_slice1 outside the slice's minimums at SS, because the
+tree stage trims the slice clock pins in whole BUFx12f stages (about 17.5 ps) judged on estimated
+wires. The ECO stage measures every boundary group of every slice on the extracted wires, as flat
+timing reports them, and where a slice comes within 2 ps of a minimum it tries smaller sizes and
+the other threshold voltage on that slice's own trim buffers, never a larger cell, so that the
+buffer stays where it stands. The choice with the largest smallest margin over both corners wins.

@@ -12,21 +12,27 @@ HANDOFF_SCRIPTS := flow/common/handoff.tcl flow/common/views.tcl flow/common/pin
 
 handoff: $(HANDOFF)/atu_slice/MANIFEST.tsv $(HANDOFF)/whelk_atu/MANIFEST.tsv
 
+# Build folder of each level's signed-off layout. The top of release 1.3 is
+# the ECO's.
+handoff_source_atu_slice := atu_slice
+handoff_source_whelk_atu := whelk_atu_eco
+
 # Sign-off run of each level, and the slice models that the top was signed off with
 $(HANDOFF)/atu_slice/MANIFEST.tsv: $(SIGNED_OFF)/so_slice/report.json
-$(HANDOFF)/whelk_atu/MANIFEST.tsv: $(SIGNED_OFF)/so_top/report.json \
+$(HANDOFF)/whelk_atu/MANIFEST.tsv: $(SIGNED_OFF)/so_eco/report.json \
   $(addprefix $(SIGNED_OFF)/atu_slice/views/,atu_slice_SS.lib atu_slice_TT.lib atu_slice_FF.lib)
 
 # $(call handoff_session,CORNER,MODE,SDC,LOG), in the recipe of a level
 # A session without a mode writes the abstract and timing model of its corner.
-handoff_session = LEVEL=$* KIT_DIR=$(KIT) VIEW_DB=$(SIGNED_OFF)/$*/final.odb VIEW_SPEF=$(SIGNED_OFF)/$*/final.spef \
+handoff_session = LEVEL=$* KIT_DIR=$(KIT) VIEW_DB=$(SIGNED_OFF)/$(handoff_source_$*)/final.odb \
+  VIEW_SPEF=$(SIGNED_OFF)/$(handoff_source_$*)/final.spef \
   VIEW_DIR=$(HANDOFF)/$* CORNER=$(1) MODE=$(2) VIEW_SDC=$(3) BLOCK_LIBS="$(filter %_$(1).lib,$^)" \
   $(call layout,flow/common/handoff.tcl,$(HANDOFF_WORK)/$*/$(4).log)
 
 # Each folder is written afresh. Its GDS copy is checked against the hash
 # that the sign-off run records under the usual name, build/LEVEL/final.gds.
-$(HANDOFF)/%/MANIFEST.tsv: $(SIGNED_OFF)/%/final.odb $(SIGNED_OFF)/%/final.spef $(SIGNED_OFF)/%/final.gds \
-  $(SIGNED_OFF)/%/scan_chains.txt \
+.SECONDEXPANSION:
+$(HANDOFF)/%/MANIFEST.tsv: $(addprefix $(SIGNED_OFF)/$$(handoff_source_$$*)/,final.odb final.spef final.gds scan_chains.txt) \
   constraints/%.sdc $(HANDOFF_SCRIPTS)
 	rm -rf $(HANDOFF)/$* $(HANDOFF_WORK)/$*
 	mkdir -p $(HANDOFF)/$* $(HANDOFF_WORK)/$*
@@ -37,10 +43,11 @@ $(HANDOFF)/%/MANIFEST.tsv: $(SIGNED_OFF)/%/final.odb $(SIGNED_OFF)/%/final.spef 
 	$(call handoff_session,FF,,$(HANDOFF_WORK)/$*/views.sdc,FF)
 	$(call handoff_session,SS,func,constraints/$*.sdc,func)
 	$(call handoff_session,SS,shift,constraints/$*.sdc,shift)
-	VIEW_DB=$(SIGNED_OFF)/$*/final.odb PIN_ORDER_FILE=$(HANDOFF)/$*/$*_pin_order.tsv \
+	VIEW_DB=$(SIGNED_OFF)/$(handoff_source_$*)/final.odb PIN_ORDER_FILE=$(HANDOFF)/$*/$*_pin_order.tsv \
 	  $(call layout,flow/common/pin_order.tcl,$(HANDOFF_WORK)/$*/pin_order.log)
-	cp $(SIGNED_OFF)/$*/scan_chains.txt $(HANDOFF)/$*/$*_scan_chains.txt
-	cp $(SIGNED_OFF)/$*/final.gds $(HANDOFF)/$*/$*.gds
-	cp $(SIGNED_OFF)/$*/final.spef $(HANDOFF)/$*/$*.spef
+	cp $(SIGNED_OFF)/$(handoff_source_$*)/scan_chains.txt $(HANDOFF)/$*/$*_scan_chains.txt
+	cp $(SIGNED_OFF)/$(handoff_source_$*)/final.gds $(HANDOFF)/$*/$*.gds
+	cp $(SIGNED_OFF)/$(handoff_source_$*)/final.spef $(HANDOFF)/$*/$*.spef
 
-	scripts/handoff_manifest.py $(HANDOFF)/$* $(SIGNED_OFF)/$*/final.odb $(filter %/report.json,$^) build/$*/final.gds
+	scripts/handoff_manifest.py $(HANDOFF)/$* $(SIGNED_OFF)/$(handoff_source_$*)/final.odb $(filter %/report.json,$^) \
+	  build/$(handoff_source_$*)/final.gds

@@ -27,6 +27,7 @@ def main():
     parser.add_argument("target", type=int)
     parser.add_argument("tolerance", type=int)
     parser.add_argument("placed", nargs="+", help="PLACED.def:COPIES")
+    parser.add_argument("--added", help="list of the logic cells that an ECO added, one a line")
     args = parser.parse_args()
     target, tolerance = args.target, args.tolerance
     total = 0
@@ -36,6 +37,12 @@ def main():
         design, cells = count(path)
         total += int(copies) * cells
         parts.append(f"{copies} x {cells:,} {design}" if copies != "1" else f"{cells:,} {design}")
+    if args.added:
+        added = [line for line in open(args.added).read().split("\n") if line.strip()]
+        if not added:
+            raise ValueError(f"{args.added} lists no cells")
+        total += len(added)
+        parts.append(f"{len(added):,} added by the ECO")
     verdict = "PASS" if abs(total - target) <= tolerance else "FAIL"
     print(f"cell-count: {verdict} {total:,} placed cells ({' + '.join(parts)}), "
           f"{total - target:+,} against {target:,} (tolerance {tolerance:,})")

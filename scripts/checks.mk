@@ -4,7 +4,7 @@
 
 CHECKS := build/checks
 CHECK_SLICE := build/atu_slice
-CHECK_TOP := build/whelk_atu
+CHECK_TOP ?= build/whelk_atu
 CHECK_KIT := build/kit
 # Netlists and DEFs are those of placement until routed databases exist.
 CHECK_STAGE ?= 7_place
@@ -64,6 +64,7 @@ define reset_known
 	@$(8) scripts/verdict.sh reset-known $(2)/sim.log
 endef
 
+CHECK_RTL_FILES ?= $(RTL_FILES)
 SLICE_CONTROLS := ing_ready egr_valid dir_req_valid cfg_done cfg_idle cfg_err_valid cfg_corrected
 TOP_CONTROLS := ing*_ready egr*_valid s_axil_*ready s_axil_*valid irq err_*
 
@@ -75,7 +76,7 @@ check-reset-slice: $(CHECKS)/cells/cells_L.v
 
 check-reset-top: $(CHECKS)/cells/cells_L.v
 	$(call reset_known,whelk_atu,$(CHECKS)/reset_top_rtl,$(CHECK_TOP)/1_synth.v,rtl,\
-	  $(RTL_FILES) model/fakeram_256x64.sv,$(TOP_CONTROLS),--divided axi_clk)
+	  $(CHECK_RTL_FILES) model/fakeram_256x64.sv,$(TOP_CONTROLS),--divided axi_clk)
 	$(call reset_known,whelk_atu,$(CHECKS)/reset_top_netlist,$(CHECK_TOP)/$(CHECK_STAGE).v,netlist,\
 	  $(CHECK_TOP)/$(CHECK_STAGE).v $(CHECK_SLICE)/$(CHECK_STAGE).v model/fakeram_256x64.sv,$(TOP_CONTROLS),--divided axi_clk)
 
@@ -87,8 +88,13 @@ check-reset-top: $(CHECKS)/cells/cells_L.v
 CELL_TARGET := 97000
 CELL_TOLERANCE := 1100
 
+# A functional ECO adds its logic cells, listed by its logic stage, to the
+# placement of the top it starts from.
+CELL_PLACED ?= $(CHECK_SLICE)/7_place.def:4 $(CHECK_TOP)/7_place.def:1
+CELL_ADDED ?=
+
 check-cells:
-	scripts/cell_count.py $(CELL_TARGET) $(CELL_TOLERANCE) $(CHECK_SLICE)/7_place.def:4 $(CHECK_TOP)/7_place.def:1
+	scripts/cell_count.py $(CELL_TARGET) $(CELL_TOLERANCE) $(CELL_PLACED) $(if $(CELL_ADDED),--added $(CELL_ADDED))
 
 # Clock tree
 # The slice's mean insertion at SS is held to 200 ps, as the plan derives it
@@ -124,7 +130,7 @@ check-slvt-levels:
 
 # IR drop of both levels
 IR_LIMIT := 2
-IR_REPORTS := build/so_slice/report.json build/so_top/report.json
+IR_REPORTS ?= build/so_slice/report.json build/so_top/report.json
 
 check-ir:
 	scripts/ir_split.py $(IR_LIMIT) $(IR_REPORTS)
@@ -134,8 +140,9 @@ check-ir:
 # top is read with the slices by their timing model and flat, and the flat
 # figures are the ones that count across the slice boundary.
 RISK_THREADS := 4
+RISK_TOP_NETLIST ?= build/whelk_atu/final.v
 RISK_DIR := $(CHECKS)/risk_slack
-risk_env = KIT_DIR=$(CHECK_KIT) LEVEL=$(1) VIEW=$(2) CORNER=$(3) NETLIST=$(4) SPEF=build/$(1)/final.spef \
+risk_env = KIT_DIR=$(CHECK_KIT) LEVEL=$(1) VIEW=$(2) CORNER=$(3) NETLIST=$(4) SPEF=$(dir $(4))final.spef \
   SDC_FILE=constraints/$(1).sdc \
   BLOCK_LIB=$(CHECK_TOP)/slice_views/atu_slice_$(3).lib BLOCK_MASTER=atu_slice \
   BLOCK_NETLIST=$(CHECK_SLICE)/final.v BLOCK_SPEF=$(CHECK_SLICE)/final.spef
@@ -155,10 +162,10 @@ risk-slack:
 	@rm -f $(CHECKS)/risk_slack_atu_slice.txt $(CHECKS)/risk_slack_whelk_atu.txt
 	@$(call risk_slack,atu_slice,own,SS)
 	@$(call risk_slack,atu_slice,own,FF)
-	@$(call risk_slack,whelk_atu,flat,SS)
-	@$(call risk_slack,whelk_atu,flat,FF)
-	@$(call risk_slack,whelk_atu,model,SS)
-	@$(call risk_slack,whelk_atu,model,FF)
+	@$(call risk_slack,whelk_atu,flat,SS,$(RISK_TOP_NETLIST))
+	@$(call risk_slack,whelk_atu,flat,FF,$(RISK_TOP_NETLIST))
+	@$(call risk_slack,whelk_atu,model,SS,$(RISK_TOP_NETLIST))
+	@$(call risk_slack,whelk_atu,model,FF,$(RISK_TOP_NETLIST))
 	@$(call join_tables,atu_slice_own_SS atu_slice_own_FF,$(CHECKS)/risk_slack_atu_slice.txt)
 	@$(call join_tables,whelk_atu_flat_SS whelk_atu_flat_FF whelk_atu_model_SS whelk_atu_model_FF,\
 	  $(CHECKS)/risk_slack_whelk_atu.txt)

@@ -75,17 +75,22 @@ eco-top: $(TOP)/11_eco.odb
 # GDS is then read over it.
 SLICE_GDS ?= build/atu_slice/final.gds
 
-$(TOP)/final.gds: $(TOP)/final.odb $(SLICE_VIEWS)/atu_slice.lef $(SLICE_GDS) flow/common/stream.py \
-  flow/whelk_atu/merge.py build/kit.stamp
-	klayout -zz -r flow/common/stream.py -rd def_file=$(TOP)/final.def -rd gds_file=$(TOP)/unmerged.gds \
+# $(call top_gds,LEVEL_DIR)
+define top_gds
+	klayout -zz -r flow/common/stream.py -rd def_file=$(1)/final.def -rd gds_file=$(1)/unmerged.gds \
 	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  -rd lef_files="$(KIT)/lef/tech.lef $(KIT)/lef/cells_R.lef $(KIT)/lef/cells_L.lef $(KIT)/lef/fakeram_256x64.lef \
 	    $(SLICE_VIEWS)/atu_slice.lef" \
 	  -rd gds_files="$(KIT)/gds/cells_R.gds $(KIT)/gds/cells_L.gds" \
-	  -rd allow_empty="fakeram_.*|atu_slice" > $(TOP)/stream.log 2>&1 || { tail -n 20 $(TOP)/stream.log; exit 1; }
-	klayout -zz -r flow/whelk_atu/merge.py -rd top_gds=$(TOP)/unmerged.gds -rd block_gds=$(SLICE_GDS) \
-	  -rd block=atu_slice -rd gds_file=$@ >> $(TOP)/stream.log 2>&1 || { tail -n 20 $(TOP)/stream.log; exit 1; }
-	tail -n 2 $(TOP)/stream.log
+	  -rd allow_empty="fakeram_.*|atu_slice" > $(1)/stream.log 2>&1 || { tail -n 20 $(1)/stream.log; exit 1; }
+	klayout -zz -r flow/whelk_atu/merge.py -rd top_gds=$(1)/unmerged.gds -rd block_gds=$(SLICE_GDS) \
+	  -rd block=atu_slice -rd gds_file=$(1)/final.gds >> $(1)/stream.log 2>&1 || { tail -n 20 $(1)/stream.log; exit 1; }
+	tail -n 2 $(1)/stream.log
+endef
+
+$(TOP)/final.gds: $(TOP)/final.odb $(SLICE_VIEWS)/atu_slice.lef $(SLICE_GDS) flow/common/stream.py \
+  flow/whelk_atu/merge.py build/kit.stamp
+	$(call top_gds,$(TOP))
 
 $(TOP)/final.png: $(TOP)/final.odb flow/whelk_atu/picture.tcl
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) SLICE_LEF=$(SLICE_VIEWS)/atu_slice.lef DEF_FILE=$(TOP)/final.def ROUTED=1 \
@@ -98,8 +103,9 @@ finish-top: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
 # one session a mode and corner.
 SLICE_FINAL ?= build/atu_slice
 FLAT_RUNS := func:SS func:FF shift:SS shift:FF
-flat_env = KIT_DIR=$(KIT) TOP=whelk_atu BLOCK_MASTER=atu_slice TOP_NETLIST=$(TOP)/final.v \
-  TOP_SPEF=$(TOP)/final.spef BLOCK_NETLIST=$(SLICE_FINAL)/final.v BLOCK_SPEF=$(SLICE_FINAL)/final.spef
+FLAT_LEVEL = $(TOP)
+flat_env = KIT_DIR=$(KIT) TOP=whelk_atu BLOCK_MASTER=atu_slice TOP_NETLIST=$(FLAT_LEVEL)/final.v \
+  TOP_SPEF=$(FLAT_LEVEL)/final.spef BLOCK_NETLIST=$(SLICE_FINAL)/final.v BLOCK_SPEF=$(SLICE_FINAL)/final.spef
 
 # $(call flat_timing,MODE,CORNER,SDC,OUT_DIR)
 # A run whose log shows an unmatched constraint or an error fails too.
