@@ -36,9 +36,6 @@ record_signatures
 remove_fillers
 global_route -start_incremental
 
-# Slice clock trims
-source flow/$level/eco/slice_trim.tcl
-
 # New registers and their cones
 source $::env(ECO_CONES)
 
@@ -259,38 +256,62 @@ source flow/$level/eco/legalize.tcl
 legalize_new_cells
 
 # Clock
-# Each new flop joins the nearest leaf of the core_clk tree that still has
-# room, so that no leaf takes more than a few extra loads.
-set leaves {}
+# The new flops hang on leaf buffers of their own, each a copy of the nearest
+# leaf buffer of core_clk and fed from the same net, so that they see the
+# clock as that leaf's registers do. On the leaves themselves, a few flops
+# and their wires came 10 to 27 ps late into the registers already there,
+# among them the stage registers that take the slices' outputs.
+set leaf_buffers {}
 foreach net [$block getNets] {
   if {![string match clknet_leaf_*_core_clk [$net getName]]} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend leaves [list $net $x $y]
+      lappend leaf_buffers [$iterm getInst]
     }
   }
 }
-set added [dict create]
+set clocked {}
 foreach {name pin} $eco_clock_pins {
-  set inst [find_inst $name]
-  lassign [$inst getLocation] x y
-  set best ""
+  lappend clocked [find_inst $name]
+}
+set clocked [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $clocked]
+set count [expr {([llength $clocked] + $eco_leaf_loads - 1) / $eco_leaf_loads}]
+set total [llength $clocked]
+for {set part 0} {$part < $count} {incr part} {
+  set group [lrange $clocked [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+  set sum_x 0
+  set sum_y 0
+  foreach flop $group {
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $group]}]
+  set centre_y [expr {$sum_y / [llength $group]}]
+  set model ""
   set best_distance Inf
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set key [$net getName]
-    if {[dict exists $added $key] && [dict get $added $key] >= $eco_leaf_extra_loads} continue
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set model $buffer
       set best_distance $distance
     }
   }
-  [$inst findITerm $pin] connect $best
-  dict incr added [$best getName]
+  set buffer [odb::dbInst_create $block [$model getMaster] clkbuf_eco_leaf_${part}_core_clk]
+  set leaf_net [odb::dbNet_create $block clknet_eco_leaf_${part}_core_clk]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$model findITerm A] getNet]
+  [$buffer findITerm Y] connect $leaf_net
+  foreach flop $group {
+    [$flop findITerm CLK] connect $leaf_net
+  }
+  $buffer setLocation $centre_x $centre_y
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  puts "eco: [llength $group] new flops on a leaf beside [$model getName]"
 }
-puts "eco: [expr {[llength $eco_clock_pins] / 2}] new flops on [dict size $added] leaves of core_clk"
+legalize_new_cells
 
 # Scan
 source flow/$level/eco/scan.tcl

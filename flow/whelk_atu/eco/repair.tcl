@@ -34,6 +34,11 @@ record_signatures
 remove_fillers
 global_route -start_incremental
 
+# Slice clock trims, judged with the new logic's clock loads in place
+if {$mode eq "func"} {
+  source flow/$level/eco/slice_trim.tcl
+}
+
 # Scope of the repair
 # Only the new cells and the nets that the logic stage made or changed may
 # be touched, so that every path of the release keeps the timing that its

@@ -6,7 +6,8 @@
 set eco_placement_fanout 40
 
 # Clock
-set eco_leaf_extra_loads 6
+# flops a new leaf buffer, as on the tree's own leaves
+set eco_leaf_loads 20
 
 # Scan
 set eco_chain_limit 1000
