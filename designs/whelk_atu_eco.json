@@ -72,6 +72,7 @@
    "+test=conflicts",
    "+test=errors",
    "+test=registers",
+   "+test=drop_ports",
    "+test=core_reset",
    "+test=axi_reset",
    "+test=pause",
