@@ -88,6 +88,24 @@ diff -ruN a/model/atu_model_pkg.sv b/model/atu_model_pkg.sv
        corrected_low += 32'(corrected_min);
        corrected_high += 32'(corrected_max);
        if (corrected_max > 0) begin
+diff -ruN a/tb/README.rst b/tb/README.rst
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -103,6 +103,14 @@
+        offered together (the write goes first), and a second command held off while BREADY or
+        RREADY is low, two window commits included.
+      - 10
++   * - drop_ports
++     - The per-port drop counters of release 1.3, with no window enabled so that every memory
++       request drops: every port at once and each port alone against CNT_DROPS, a clear of each
++       counter in mid-traffic (the count must lie between the drops after the write's response
++       and those after its transfer, and the neighbouring port's count is kept), SLVERR at
++       0x003C and 0x0050, short strobes on each counter (SLVERR, no clear), and each reset alone
++       in mid-traffic with an access to a counter in the first cycle after it ends.
++     - 3
+    * - core_reset
+      - Six core resets at different phases under traffic with valid held on every port, each
+        while a leaf read or a window commit is in progress. Checks that no ingress transfer
 diff -ruN a/tb/whelk_atu_tb.sv b/tb/whelk_atu_tb.sv
 --- a/tb/whelk_atu_tb.sv
 +++ b/tb/whelk_atu_tb.sv
