@@ -71,8 +71,7 @@
    "+test=commits",
    "+test=conflicts",
    "+test=errors",
-   "+test=registers",
-   "+test=drop_ports",
+   "+test=registers +also=drop_ports",
    "+test=core_reset",
    "+test=axi_reset",
    "+test=pause",

@@ -91,16 +91,18 @@ diff -ruN a/model/atu_model_pkg.sv b/model/atu_model_pkg.sv
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -103,6 +103,14 @@
+@@ -103,6 +103,16 @@
         offered together (the write goes first), and a second command held off while BREADY or
         RREADY is low, two window commits included.
       - 10
 +   * - drop_ports
-+     - The per-port drop counters of release 1.3, with no window enabled so that every memory
-+       request drops: every port at once and each port alone against CNT_DROPS, a clear of each
++     - Runs after registers in the same run (+also=drop_ports), after a core reset, since the
++       list of runs is full. The per-port drop counters of release 1.3, with no window enabled
++       so that every memory request drops: every port at once and each port alone against CNT_DROPS, a clear of each
 +       counter in mid-traffic (the count must lie between the drops after the write's response
 +       and those after its transfer, and the neighbouring port's count is kept), SLVERR at
-+       0x003C and 0x0050, short strobes on each counter (SLVERR, no clear), and each reset alone
++       0x003C and 0x0050, short strobes on each counter (SLVERR, no clear), 4,200 drops on every port so that
++       the count passes 0x1000, and each reset alone
 +       in mid-traffic with an access to a counter in the first cycle after it ends.
 +     - 3
     * - core_reset
@@ -109,7 +111,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/whelk_atu_tb.sv b/tb/whelk_atu_tb.sv
 --- a/tb/whelk_atu_tb.sv
 +++ b/tb/whelk_atu_tb.sv
-@@ -2187,6 +2187,117 @@
+@@ -2187,6 +2187,122 @@
      end
    endtask
  
@@ -197,6 +199,11 @@ diff -ruN a/tb/whelk_atu_tb.sv b/tb/whelk_atu_tb.sv
 +    end
 +    check_drop_counters();
 +
++    // Past 0x1000 on every port, so that the carry crosses three nibbles
++    for (int p = 0; p < 4; p++) send_drops(p, 4200);
++    wait_quiet();
++    check_drop_counters();
++
 +    // Each reset alone in mid-traffic, and an access in the first cycle after
 +    // it to the counter of the one port without traffic, whose value is known
 +    for (int p = 0; p < 3; p++) send_drops(p, 120);
@@ -227,7 +234,7 @@ diff -ruN a/tb/whelk_atu_tb.sv b/tb/whelk_atu_tb.sv
    // Register port reset alone, with lookups going on
  
    task automatic run_axi_reset();
-@@ -2431,6 +2542,7 @@
+@@ -2431,6 +2547,7 @@
        "conflicts": run_conflicts();
        "errors": run_errors();
        "registers": run_registers();
@@ -235,3 +242,25 @@ diff -ruN a/tb/whelk_atu_tb.sv b/tb/whelk_atu_tb.sv
        "core_reset": run_core_reset();
        "axi_reset": run_axi_reset();
        "pause": run_pause();
+@@ -2438,6 +2555,21 @@
+       default: fail("unknown test");
+     endcase
+ 
++    // A second test after a core reset, where the run list has no room for
++    // a run of its own
++    if ($test$plusargs("also=drop_ports")) begin
++      wait_quiet();
++      check_rest(1'b1);
++      cycles(4);
++      #(period_ns * 0.3);
++      core_reset_fall();
++      cycles(8);
++      #(period_ns * 0.6);
++      core_reset_rise();
++      cycles(8);
++      run_drop_ports();
++    end
++
+     wait_quiet();
+     check_rest(1'b0);
+     $display("checked %0d pieces of %0d requests and %0d register commands in %0d cycles",
