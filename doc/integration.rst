@@ -451,6 +451,28 @@ First y    Last y     Pins
                       s_axil_araddr[1:0], scan_in[34]
 =========  =========  ===================================================================
 
+Registers
+---------
+
+The register map is the interface specification's (Register map). Release 1.3 adds four
+read-clear counters; no other register changed its address, reset value or meaning.
+
+========  ================  ====  ===========================================================
+Address   Name              Acc   Counts
+========  ================  ====  ===========================================================
+0x0040    CNT_DROPS_PORT0   RC    Pieces that left egress port 0 with DROP = 1
+0x0044    CNT_DROPS_PORT1   RC    The same for egress port 1
+0x0048    CNT_DROPS_PORT2   RC    The same for egress port 2
+0x004C    CNT_DROPS_PORT3   RC    The same for egress port 3
+========  ================  ====  ===========================================================
+
+Each counter is 32 bits wide, wraps, and is cleared by any write with all four strobes. A drop
+in the clearing cycle is lost for the counter being cleared alone. CNT_DROPS still counts the
+drops of every port, so it equals the sum of the four between clears. Firmware that read
+0x0040 to 0x004C before release 1.3 got SLVERR, and now gets OKAY. 0x003C and 0x0050 stay
+unlisted and answer SLVERR. A read returns the count of the cycle in which the register file
+executes the command, about six core cycles after the AR transfer.
+
 Sign-off state
 --------------
 
