@@ -65,6 +65,11 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 `whelk_atu band rows`_ (h11)        global route   +27.1     0         +0.1       0         n/a    521.96 x 183.87 um
 `release 1.2`_, atu_slice           sign-off       +12.7     0         +9.4       0         0      118.04 x 113.67 um, 54.6%
 `release 1.2`_, whelk_atu           sign-off       +24.8     0         +9.2       0         0      521.96 x 183.87 um, 62.1%
+`whelk_atu functional ECO`_ (b)     final          +15.5     0         n/a        n/a       0      521.96 x 183.87 um
+`whelk_atu functional ECO`_ (d)     final          +4.5      0         n/a        n/a       0      521.96 x 183.87 um
+`whelk_atu functional ECO`_ (f)     final          +14.1     0         +11.7      n/a       0      521.96 x 183.87 um
+`release 1.3`_, atu_slice           sign-off       +12.7     0         +9.4       0         0      118.04 x 113.67 um, 54.6%
+`release 1.3`_, whelk_atu_eco       sign-off       +21.5     0         +11.0      n/a       0      521.96 x 183.87 um
 ==================================  =============  ========  ========  =========  ========  =====  ===========================
 
 .. _atu_slice first placement: atu_slice_first_placement.rst
@@ -80,3 +85,5 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 .. _release 1.1: release_1_1.rst
 .. _whelk_atu band rows: whelk_atu_band_rows.rst
 .. _release 1.2: release_1_2.rst
+.. _whelk_atu functional ECO: whelk_atu_eco.rst
+.. _release 1.3: release_1_3.rst

@@ -15,8 +15,8 @@ Tries
 Try    Change                                                 Top setup    Flat setup   u_slice1 boundary groups
                                                               SS (ps)      / hold (ps)  against their minimums
 =====  =====================================================  ===========  ===========  ============================
-a      counters as written, repair on every cell              -722, -249   not run      not run
-                                                              after repair
+a      counters as written, repair on every cell (the         -722 (-249   not run      not run
+       second figure after the repair)                        repaired)
 b      counters with nibble flags, repair on every cell       +15.5        +17.9 / 9.6  header_north_out -17.4 (0),
        (footprint-matched swaps), trims judged in the logic                             configuration_out -36.6 (-30)
        stage (u_slice1 BUFx12f to BUFx6f)
@@ -29,8 +29,8 @@ f      trims judged in the repair stage, with the ECO's       +14.1        +9.5 
        RVT)
 =====  =====================================================  ===========  ===========  ============================
 
-Top setup is the finish stage's own figure at SS. The boundary column gives the group of
-u_slice1 nearest its minimum in flat timing at SS.
+Top setup is the finish stage's own figure at SS. The boundary column gives the groups of
+u_slice1 nearest their minimums in flat timing at SS.
 
 Causes and fixes
 ----------------
