@@ -17,6 +17,14 @@ PASS, flat timing passes, and every project check passes, so ``make signoff`` en
 failure. The top's global route now ends without overflow. Two output groups of one slice fall
 below their minimum delay at SS (see Slice boundary and Open items).
 
+Release 1.3 adds four per-port drop counters to the top as a functional ECO on the routed
+release 1.2 top (see Registers). Its release run, a clean ``make signoff`` from a fresh clone of
+commit a8e0c5d, gives SIGNOFF PASS for the slice and for the ECO top, and the hand-off under
+the name whelk_atu now holds the ECO top's views. The Registers section and the open items give
+release 1.3's state. The other figures in these notes are still release 1.2's; release 1.3's own
+are in its run record, among them top setup +21.5 ps, top hold +11.0 ps, flat setup +9.5 ps and
+flat hold +7.8 ps.
+
 =======================================  =======================  ==========================
 Release run                              atu_slice                whelk_atu
 =======================================  =======================  ==========================
@@ -526,12 +534,21 @@ cannot reach detailed routing with overflow unseen. The margin is thin. With the
 needs 107% of what detailed routing can fill, and 0.2% of the die is above 100%. The detailed route
 ended with no violations.
 
-*Slice boundary minimums at SS.* The egress and configuration outputs of u_slice1 fall below
-their minimums at SS (see Slice boundary). Flat timing meets hold on those paths, but the top
-needs their old value longer than the slice's own sign-off assumed. The configuration output
-minimum is to be derived again, and the egress minimum needs the slice clock trims judged again
-on extracted wires, where slice 1 comes 10 to 14 ps ahead of the other slices (design plan,
-Minimum delays at the slice boundary).
+*Slice boundary minimums (closed in release 1.3).* In release 1.2 the egress and configuration
+outputs of u_slice1 fell below their minimums at SS. The release 1.3 ECO judges the slice clock
+trims again on its extracted wires and swapped u_slice1's trim buffer from BUFx12f to BUFx8
+(RVT). In the release 1.3 run every boundary group of every slice meets its minimum at SS and
+FF, the nearest by +4.5 ps (u_slice1's directory inputs at FF) and +6.7 ps (its egress outputs
+at SS). The flat timing report covers the functional mode only.
+
+*Release 1.3 margins.* Flat setup fell from +13.8 to +9.5 ps and flat shift hold at FF from
++9.6 to +7.8 ps. The sign-off's clock skew figure for the top rose from 35.8 to 98.0 ps, with
+the new leaf buffers and the slice trim as the two clock changes; which one moved it was not
+measured.
+
+*Clearing cycle.* A drop in the clearing cycle of a per-port counter cannot be told at the ports
+from one just before it, so the testbench accepts a count within the range that the write's
+transfer and response bound.
 
 *Thin margins.* The release run leaves little room in these places:
 
