@@ -121,7 +121,7 @@ signoff-quick-%:
 
 # Continuous integration
 # Every check runs, each prints one line, and any failure fails the run.
-CI_CHECKS := signoff-quick-atu_slice signoff-quick-whelk_atu signoff-quick-whelk_atu_eco check-slvt-case check-log-case place-slice \
+CI_CHECKS := signoff-quick-atu_slice signoff-quick-whelk_atu check-slvt-case check-log-case place-slice \
   check-floorplan check-slvt equivalence-slice signoff-early-slice signoff-early-top
 
 ci:
@@ -144,19 +144,16 @@ clean-slice:
 # Top level
 include flow/whelk_atu/top.mk
 include flow/handoff.mk
-include flow/whelk_atu/eco.mk
 
-# Every level to GDS, the released top, the functional ECO of release 1.3 on
-# it, the sign-off runs of the slice and the ECO top, then the project's own
-# checks on them. Each sign-off target fails unless its run ends in SIGNOFF
-# PASS. Where the slice's run leaves a timing or electrical miss, make
-# eco-slice mends it on the routed database, and the slice is signed off
-# again before the top. make signoff-top signs off the released top alone.
+# Every level to GDS, the sign-off runs of both levels, then the project's
+# own checks on them. Each sign-off target fails unless its run ends in
+# SIGNOFF PASS. Where the slice's run leaves a timing or electrical miss,
+# make eco-slice mends it on the routed database, and the slice is signed off
+# again before the top. Release 1.3, the functional ECO on release 1.2's top,
+# is built from its own release commit (README, Releases).
 signoff:
 	$(MAKE) signoff-slice
-	$(MAKE) finish-top
-	$(MAKE) signoff-eco
-	$(MAKE) eco-flat-timing
-	$(MAKE) checks-eco
-	$(MAKE) risk-slack-eco
+	$(MAKE) signoff-top
+	$(MAKE) flat-timing checks CHECK_STAGE=final CLOCK_STAGE=final
+	$(MAKE) risk-slack
 .PHONY: signoff

@@ -8,6 +8,7 @@
   "rtl/atu_dir_bank.sv",
   "rtl/atu_dir_crossbar.sv",
   "rtl/atu_dir_queue.sv",
+  "rtl/atu_drop_count.sv",
   "rtl/atu_egress.sv",
   "rtl/atu_error_log.sv",
   "rtl/atu_leaf.sv",
@@ -70,7 +71,7 @@
    "+test=commits",
    "+test=conflicts",
    "+test=errors",
-   "+test=registers",
+   "+test=registers +also=drop_ports",
    "+test=core_reset",
    "+test=axi_reset",
    "+test=pause",

@@ -12,14 +12,13 @@ HANDOFF_SCRIPTS := flow/common/handoff.tcl flow/common/views.tcl flow/common/pin
 
 handoff: $(HANDOFF)/atu_slice/MANIFEST.tsv $(HANDOFF)/whelk_atu/MANIFEST.tsv
 
-# Build folder of each level's signed-off layout. The top of release 1.3 is
-# the ECO's.
+# Build folder of each level's signed-off layout
 handoff_source_atu_slice := atu_slice
-handoff_source_whelk_atu := whelk_atu_eco
+handoff_source_whelk_atu := whelk_atu
 
 # Sign-off run of each level, and the slice models that the top was signed off with
 $(HANDOFF)/atu_slice/MANIFEST.tsv: $(SIGNED_OFF)/so_slice/report.json
-$(HANDOFF)/whelk_atu/MANIFEST.tsv: $(SIGNED_OFF)/so_eco/report.json \
+$(HANDOFF)/whelk_atu/MANIFEST.tsv: $(SIGNED_OFF)/so_top/report.json \
   $(addprefix $(SIGNED_OFF)/atu_slice/views/,atu_slice_SS.lib atu_slice_TT.lib atu_slice_FF.lib)
 
 # $(call handoff_session,CORNER,MODE,SDC,LOG), in the recipe of a level

@@ -27,6 +27,7 @@ package atu_model_pkg;
   localparam bit [15:0] REG_CNT_PIECES = 16'h0030;
   localparam bit [15:0] REG_CNT_DROPS = 16'h0034;
   localparam bit [15:0] REG_CNT_CORRECTED = 16'h0038;
+  localparam bit [15:0] REG_CNT_DROPS_PORT0 = 16'h0040;
 
   localparam bit [31:0] ID_VALUE = 32'h4154_5501;
 
@@ -529,6 +530,7 @@ package atu_model_pkg;
     bit [15:0] a;
     a = {address[15:2], 2'b00};
     if (a <= REG_CNT_CORRECTED) return 1'b1;
+    if (a >= REG_CNT_DROPS_PORT0 && a <= REG_CNT_DROPS_PORT0 + 16'hC) return 1'b1;
     if (a >= 16'h1000 && a < 16'h2000) begin
       return int'(a[9:5]) < WINDOWS && a[4:0] <= WIN_CONFIG;
     end
@@ -574,6 +576,9 @@ package atu_model_pkg;
 
     bit [31:0] count_pieces;
     bit [31:0] count_drops;
+    bit [31:0] count_drops_port [SLICES];
+    // A clear taken during drops leaves the count open until the bench settles it.
+    bit        drops_port_open [SLICES];
     bit [31:0] corrected_low;
     bit [31:0] corrected_high;
 
@@ -616,6 +621,10 @@ package atu_model_pkg;
       table_stage = '0;
       count_pieces = '0;
       count_drops = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        count_drops_port[s] = '0;
+        drops_port_open[s] = 1'b0;
+      end
       corrected_low = '0;
       corrected_high = '0;
       clear_log();
@@ -669,7 +678,9 @@ package atu_model_pkg;
             corrected_low = '0;
             corrected_high = '0;
           end
-          default: ;
+          default: begin
+            if (a >= REG_CNT_DROPS_PORT0) count_drops_port[a[3:2]] = '0;
+          end
         endcase
         return RESP_OKAY;
       end
@@ -764,7 +775,14 @@ package atu_model_pkg;
             data = corrected_low;
             if (corrected_low != corrected_high) mask = '0;
           end
-          default: mask = '0;
+          default: begin
+            if (a >= REG_CNT_DROPS_PORT0) begin
+              data = count_drops_port[a[3:2]];
+              if (drops_port_open[a[3:2]]) mask = '0;
+            end else begin
+              mask = '0;
+            end
+          end
         endcase
         return RESP_OKAY;
       end
@@ -802,12 +820,21 @@ package atu_model_pkg;
       return RESP_OKAY;
     endfunction
 
+    // A count read while it was open, once the bench has found it in range
+    function void settle_drops_port(int port, bit [31:0] value);
+      count_drops_port[port] = value;
+      drops_port_open[port] = 1'b0;
+    endfunction
+
     // Side effects of a piece that left egress. Each argument set holds what
     // the results that matched the piece give.
     function void piece_left(int slice, bit drop, bit memory, bit [7:0] classes, int corrected_min,
                              int corrected_max, bit [63:0] err_addr);
       count_pieces++;
-      if (drop) count_drops++;
+      if (drop) begin
+        count_drops++;
+        count_drops_port[slice]++;
+      end
       corrected_low += 32'(corrected_min);
       corrected_high += 32'(corrected_max);
       if (corrected_max > 0) begin

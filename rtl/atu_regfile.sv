@@ -50,6 +50,7 @@ module atu_regfile
   output logic                        write_cnt_pieces,
   output logic                        write_cnt_drops,
   output logic                        write_cnt_corrected,
+  output logic [3:0]                  write_cnt_drops_port,
   output logic [2:0]                  write_data,
   input  logic [2:0]                  irq_status,
   input  logic [2:0]                  irq_enable,
@@ -57,7 +58,8 @@ module atu_regfile
   input  logic [63:0]                 err_addr,
   input  logic [31:0]                 cnt_pieces,
   input  logic [31:0]                 cnt_drops,
-  input  logic [31:0]                 cnt_corrected
+  input  logic [31:0]                 cnt_corrected,
+  input  logic [3:0][31:0]            cnt_drops_port
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4154_5501;
@@ -114,6 +116,7 @@ module atu_regfile
   logic        is_window;
   logic        is_dir;
   logic        is_leaf;
+  logic        is_drop_port;
   logic        bad_access;
   logic [3:0]  global_index;
   logic [1:0]  window_slice;
@@ -184,7 +187,9 @@ module atu_regfile
   assign is_window = op_addr[15:12] == 4'h1 && window_index < 5'(NUM_WINDOWS) && window_reg <= WIN_CONFIG;
   assign is_dir = op_addr[15:13] == 3'b001;
   assign is_leaf = op_addr[15];
-  assign bad_access = !(is_global || is_window || is_dir || is_leaf) || (op_write && !op_strobe_full);
+  // CNT_DROPS_PORT0 to CNT_DROPS_PORT3, 0x0040 to 0x004C (release 1.3)
+  assign is_drop_port = op_addr[15:4] == 12'h004;
+  assign bad_access = !(is_global || is_drop_port || is_window || is_dir || is_leaf) || (op_write && !op_strobe_full);
 
   assign global_write = execute && !bad_access && is_global && op_write;
   assign load_base_lo = execute && !bad_access && is_window && op_write && window_reg == WIN_BASE_LO;
@@ -346,6 +351,7 @@ module atu_regfile
       write_cnt_pieces <= 1'b0;
       write_cnt_drops <= 1'b0;
       write_cnt_corrected <= 1'b0;
+      write_cnt_drops_port <= 4'd0;
     end else begin
       write_irq_status <= global_write && global_index == REG_IRQ_STATUS;
       write_irq_enable <= global_write && global_index == REG_IRQ_ENABLE;
@@ -353,6 +359,9 @@ module atu_regfile
       write_cnt_pieces <= global_write && global_index == REG_CNT_PIECES;
       write_cnt_drops <= global_write && global_index == REG_CNT_DROPS;
       write_cnt_corrected <= global_write && global_index == REG_CNT_CORRECTED;
+      for (int p = 0; p < 4; p++) begin
+        write_cnt_drops_port[p] <= execute && !bad_access && is_drop_port && op_write && op_addr[3:2] == 2'(p);
+      end
     end
   end
 
@@ -362,7 +371,8 @@ module atu_regfile
   always_ff @(posedge clk) begin
     if (execute) begin
       core_error <= bad_access;
-      core_rdata <= (is_global && !bad_access) ? global_rdata : 32'd0;
+      core_rdata <= (is_global && !bad_access) ? global_rdata
+                    : (is_drop_port && !bad_access) ? cnt_drops_port[op_addr[3:2]] : 32'd0;
     end else if (state == WAIT_SLICE && cfg_done[target]) begin
       core_rdata <= read_high ? cfg_rdata[63:32] : cfg_rdata[31:0];
     end else if (state == WAIT_BANK && table_done[target]) begin

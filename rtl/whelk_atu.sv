@@ -158,6 +158,7 @@ module whelk_atu
   logic                             write_cnt_pieces;
   logic                             write_cnt_drops;
   logic                             write_cnt_corrected;
+  logic [3:0]                       write_cnt_drops_port;
   logic [2:0]                       write_data;
   logic [2:0]                       irq_status;
   logic [2:0]                       irq_enable;
@@ -166,6 +167,7 @@ module whelk_atu
   logic [31:0]                      cnt_pieces;
   logic [31:0]                      cnt_drops;
   logic [31:0]                      cnt_corrected;
+  logic [3:0][31:0]                 cnt_drops_port;
   logic                             irq_level;
   logic                             log_valid;
   logic                             uncorrectable;
@@ -568,6 +570,7 @@ module whelk_atu
     .write_cnt_pieces(write_cnt_pieces),
     .write_cnt_drops(write_cnt_drops),
     .write_cnt_corrected(write_cnt_corrected),
+    .write_cnt_drops_port(write_cnt_drops_port),
     .write_data(write_data),
     .irq_status(irq_status),
     .irq_enable(irq_enable),
@@ -575,7 +578,8 @@ module whelk_atu
     .err_addr(err_addr),
     .cnt_pieces(cnt_pieces),
     .cnt_drops(cnt_drops),
-    .cnt_corrected(cnt_corrected)
+    .cnt_corrected(cnt_corrected),
+    .cnt_drops_port(cnt_drops_port)
   );
 
   // error log and counters
@@ -607,6 +611,15 @@ module whelk_atu
     .irq_level(irq_level),
     .log_valid(log_valid),
     .uncorrectable(uncorrectable)
+  );
+
+  // drop counters of each egress port (release 1.3)
+  atu_drop_count u_drop_count (
+    .clk(core_clk),
+    .rst(core_reset),
+    .drop_out(drop_out),
+    .write_clear(write_cnt_drops_port),
+    .count(cnt_drops_port)
   );
 
 endmodule

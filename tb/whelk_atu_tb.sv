@@ -2187,6 +2187,122 @@ module whelk_atu_tb;
     end
   endtask
 
+  // Per-port drop counters
+  // With no window enabled every memory request is dropped, so each port's
+  // drops follow the requests sent to it.
+
+  function automatic bit [15:0] drops_port(int p);
+    return REG_CNT_DROPS_PORT0 + 16'(4 * p);
+  endfunction
+
+  task automatic check_drop_counters();
+    rd_check(REG_CNT_DROPS);
+    for (int p = 0; p < 4; p++) rd_check(drops_port(p));
+    axi_sync();
+  endtask
+
+  function automatic void send_drops(int p, int count);
+    for (int i = 0; i < count; i++) send(p, memory_hdr(KIND_MRD, 1'b0, {32'd0, rnd() & 32'hFFFF_FFFC}, 1), 16'h0, 0);
+  endfunction
+
+  task automatic run_drop_ports();
+    bit [31:0] held [4];
+    bit [31:0] value;
+    bit [31:0] lost;
+    logic [31:0] data;
+    logic [1:0] resp;
+    int other;
+    bit [15:0] unlisted_neighbour [2];
+    unlisted_neighbour = '{16'h003C, 16'h0050};
+    for (int p = 0; p < 4; p++) ready_percent[p] = 90;
+    check_drop_counters();
+
+    // every port at once, then each alone
+    for (int p = 0; p < 4; p++) send_drops(p, 40);
+    wait_quiet();
+    check_drop_counters();
+    for (int p = 0; p < 4; p++) begin
+      if (model.count_drops_port[p] < 40) fail($sformatf("port %0d dropped %0d of 40 pieces", p, model.count_drops_port[p]));
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) held[q] = model.count_drops_port[q];
+      send_drops(p, 10 + 5 * p);
+      wait_quiet();
+      check_drop_counters();
+      for (int q = 0; q < 4; q++) begin
+        if (q != p && model.count_drops_port[q] != held[q]) fail($sformatf("port %0d counted drops of port %0d", q, p));
+      end
+    end
+    axi_sync();
+
+    // A clear in mid-traffic loses the drops between the write's transfer and
+    // its clearing cycle, and no more than those before its response. The
+    // neighbouring port keeps every drop, the clearing cycle's too.
+    for (int p = 0; p < 4; p++) begin
+      other = (p + 1) % 4;
+      send_drops(p, 150);
+      send_drops(other, 150);
+      cycles(rnd_range(40, 160));
+      model.drops_port_open[p] = 1'b1;
+      axi_write(drops_port(p), rnd(), 4'hF, resp);
+      if (resp !== RESP_OKAY) fail($sformatf("clear of CNT_DROPS_PORT%0d answered %b", p, resp));
+      lost = model.count_drops_port[p];
+      wait_quiet();
+      rd(drops_port(p), value);
+      if (value > model.count_drops_port[p] || value + lost < model.count_drops_port[p]) begin
+        fail($sformatf("CNT_DROPS_PORT%0d reads %0d after a clear in traffic, expected %0d less at most %0d",
+                       p, value, model.count_drops_port[p], lost));
+      end
+      model.settle_drops_port(p, value);
+      check_drop_counters();
+    end
+    axi_sync();
+
+    // unlisted neighbours and short strobes
+    foreach (unlisted_neighbour[i]) begin
+      axi_read(unlisted_neighbour[i], data, resp);
+      if (resp !== RESP_SLVERR) fail($sformatf("read %h answered %b, not SLVERR", unlisted_neighbour[i], resp));
+      axi_write(unlisted_neighbour[i], rnd(), 4'hF, resp);
+      if (resp !== RESP_SLVERR) fail($sformatf("write %h answered %b, not SLVERR", unlisted_neighbour[i], resp));
+    end
+    for (int p = 0; p < 4; p++) begin
+      axi_write(drops_port(p), 32'd0, 4'h3 << (p % 3), resp);
+      if (resp !== RESP_SLVERR) fail($sformatf("short write to CNT_DROPS_PORT%0d answered %b, not SLVERR", p, resp));
+    end
+    check_drop_counters();
+
+    // Past 0x1000 on every port, so that the carry crosses three nibbles
+    for (int p = 0; p < 4; p++) send_drops(p, 4200);
+    wait_quiet();
+    check_drop_counters();
+
+    // Each reset alone in mid-traffic, and an access in the first cycle after
+    // it to the counter of the one port without traffic, whose value is known
+    for (int p = 0; p < 3; p++) send_drops(p, 120);
+    cycles(rnd_range(60, 120));
+    #(period_ns * 0.3);
+    core_reset_fall();
+    cycles(rnd_range(4, 12));
+    #(period_ns * 0.6);
+    core_reset_rise();
+    rd_check(drops_port(3));
+    wait_quiet();
+    check_drop_counters();
+    for (int p = 0; p < 3; p++) send_drops(p, 40);
+    wait_quiet();
+    for (int p = 1; p < 4; p++) send_drops(p, 120);
+    cycles(rnd_range(60, 120));
+    #(period_ns * 0.5);
+    axi_reset_fall();
+    cycles(rnd_range(6, 16));
+    #(period_ns * 0.25);
+    axi_reset_rise();
+    rd_check(drops_port(0));
+    wait_quiet();
+    check_drop_counters();
+    for (int p = 0; p < 4; p++) ready_percent[p] = 100;
+  endtask
+
   // Register port reset alone, with lookups going on
 
   task automatic run_axi_reset();
@@ -2431,12 +2547,28 @@ module whelk_atu_tb;
       "conflicts": run_conflicts();
       "errors": run_errors();
       "registers": run_registers();
+      "drop_ports": run_drop_ports();
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
       "pause": run_pause();
       "random": run_random();
       default: fail("unknown test");
     endcase
+
+    // A second test after a core reset, where the run list has no room for
+    // a run of its own
+    if ($test$plusargs("also=drop_ports")) begin
+      wait_quiet();
+      check_rest(1'b1);
+      cycles(4);
+      #(period_ns * 0.3);
+      core_reset_fall();
+      cycles(8);
+      #(period_ns * 0.6);
+      core_reset_rise();
+      cycles(8);
+      run_drop_ports();
+    end
 
     wait_quiet();
     check_rest(1'b0);
