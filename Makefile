@@ -11,7 +11,7 @@ include tools/tools.mk
 
 KIT := build/kit
 RTL_FILES := rtl/atu_pkg.sv $(filter-out rtl/atu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-LAYOUT_STAGES := 2_floorplan 3_pdn 4_scan_swap 5_global_place 6_scan_stitch 7_place
+LAYOUT_STAGES := 2_floorplan 3_pdn 4_scan_swap 4_1_spares 5_global_place 6_scan_stitch 7_place
 SLICE := build/atu_slice
 TOP := build/whelk_atu
 
@@ -63,7 +63,9 @@ build/%/3_pdn.inputs: build/%/2_floorplan.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common/pdn.tcl $(call stage_inputs,$*)
 build/%/4_scan_swap.inputs: build/%/3_pdn.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common/scan_swap.tcl $(call stage_inputs,$*)
-build/%/5_global_place.inputs: build/%/4_scan_swap.odb FORCE
+build/%/4_1_spares.inputs: build/%/4_scan_swap.odb FORCE
+	@scripts/stamp.sh $@ $< flow/common/spares.tcl $(call stage_inputs,$*)
+build/%/5_global_place.inputs: build/%/4_1_spares.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common/global_place.tcl $(call stage_inputs,$*)
 build/%/6_scan_stitch.inputs: build/%/5_global_place.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common/scan_stitch.tcl $(call stage_inputs,$*)
@@ -76,6 +78,8 @@ build/%/3_pdn.odb: build/%/3_pdn.inputs
 	$(call layout_env,$*) $(call layout,flow/common/pdn.tcl,build/$*/3_pdn.log)
 build/%/4_scan_swap.odb: build/%/4_scan_swap.inputs
 	$(call layout_env,$*) $(call layout,flow/common/scan_swap.tcl,build/$*/4_scan_swap.log)
+build/%/4_1_spares.odb: build/%/4_1_spares.inputs
+	$(call layout_env,$*) $(call layout,flow/common/spares.tcl,build/$*/4_1_spares.log)
 build/%/5_global_place.odb: build/%/5_global_place.inputs
 	$(call layout_env,$*) $(call layout,flow/common/global_place.tcl,build/$*/5_global_place.log)
 build/%/6_scan_stitch.odb: build/%/6_scan_stitch.inputs
@@ -121,7 +125,7 @@ signoff-quick-%:
 
 # Continuous integration
 # Every check runs, each prints one line, and any failure fails the run.
-CI_CHECKS := signoff-quick-atu_slice signoff-quick-whelk_atu check-slvt-case check-log-case place-slice \
+CI_CHECKS := signoff-quick-atu_slice signoff-quick-whelk_atu check-slvt-case check-log-case place-slice check-spares-case \
   check-floorplan check-slvt equivalence-slice signoff-early-slice signoff-early-top
 
 ci:

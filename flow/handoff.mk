@@ -6,7 +6,8 @@
 SIGNED_OFF := $(CURDIR)/build
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
-HANDOFF_SCRIPTS := flow/common/handoff.tcl flow/common/views.tcl flow/common/pin_order.tcl scripts/handoff_manifest.py
+HANDOFF_SCRIPTS := flow/common/handoff.tcl flow/common/views.tcl flow/common/pin_order.tcl scripts/handoff_manifest.py \
+  scripts/spare_report.py
 
 .PHONY: handoff
 
@@ -45,6 +46,8 @@ $(HANDOFF)/%/MANIFEST.tsv: $(addprefix $(SIGNED_OFF)/$$(handoff_source_$$*)/,fin
 	VIEW_DB=$(SIGNED_OFF)/$(handoff_source_$*)/final.odb PIN_ORDER_FILE=$(HANDOFF)/$*/$*_pin_order.tsv \
 	  $(call layout,flow/common/pin_order.tcl,$(HANDOFF_WORK)/$*/pin_order.log)
 	cp $(SIGNED_OFF)/$(handoff_source_$*)/scan_chains.txt $(HANDOFF)/$*/$*_scan_chains.txt
+	scripts/spare_report.py $(SIGNED_OFF)/$(handoff_source_$*)/final.def $(HANDOFF)/$*/$*_spares.tsv \
+	  $(KIT)/lef/cells_R.lef $(KIT)/lef/cells_L.lef > $(HANDOFF_WORK)/$*/spares.log
 	cp $(SIGNED_OFF)/$(handoff_source_$*)/final.gds $(HANDOFF)/$*/$*.gds
 	cp $(SIGNED_OFF)/$(handoff_source_$*)/final.spef $(HANDOFF)/$*/$*.spef
 

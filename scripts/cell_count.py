@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Count the placed standard cells of the block, each slice as often as it is placed."""
+"""Count the placed standard cells of the block, each slice as often as it is placed.
+
+Spare cells (instances named spare_*, from the layout's spare stage) are
+counted apart from the function's cells. The function's count is held to the
+estimate and its tolerance; the count with the spares is given against the
+same estimate, for the record, since the estimate is the function's.
+"""
 import argparse
 import re
 import sys
@@ -16,10 +22,14 @@ def count(path):
         raise ValueError(f"no COMPONENTS in {path}")
     design = re.search(r"^DESIGN\s+(\S+)", text, re.MULTILINE).group(1)
     cells = 0
-    for master in re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(1), re.MULTILINE):
+    spares = 0
+    for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.MULTILINE):
         if STANDARD.search(master) and not LEFT_OUT.search(master):
-            cells += 1
-    return design, cells
+            if name.startswith("spare_"):
+                spares += 1
+            else:
+                cells += 1
+    return design, cells, spares
 
 
 def main():
@@ -31,21 +41,27 @@ def main():
     args = parser.parse_args()
     target, tolerance = args.target, args.tolerance
     total = 0
+    spare_total = 0
     parts = []
+    spare_parts = []
     for entry in args.placed:
         path, _, copies = entry.rpartition(":")
-        design, cells = count(path)
+        design, cells, spares = count(path)
         total += int(copies) * cells
+        spare_total += int(copies) * spares
         parts.append(f"{copies} x {cells:,} {design}" if copies != "1" else f"{cells:,} {design}")
+        spare_parts.append(f"{copies} x {spares:,} {design}" if copies != "1" else f"{spares:,} {design}")
     if args.added:
         added = [line for line in open(args.added).read().split("\n") if line.strip()]
         if not added:
             raise ValueError(f"{args.added} lists no cells")
         total += len(added)
         parts.append(f"{len(added):,} added by the ECO")
+    with_spares = total + spare_total
     verdict = "PASS" if abs(total - target) <= tolerance else "FAIL"
-    print(f"cell-count: {verdict} {total:,} placed cells ({' + '.join(parts)}), "
-          f"{total - target:+,} against {target:,} (tolerance {tolerance:,})")
+    print(f"cell-count: {verdict} {total:,} placed function cells ({' + '.join(parts)}), "
+          f"{total - target:+,} against {target:,} (tolerance {tolerance:,}); with {spare_total:,} spare cells "
+          f"({' + '.join(spare_parts)}) {with_spares:,}, {with_spares - target:+,} against {target:,}, not judged")
     return 0 if verdict == "PASS" else 1
 
 

@@ -13,11 +13,11 @@ CLOCK_STAGE ?= 8_cts
 .PHONY: checks checks-slice checks-top check-cases \
   check-scan-slice check-scan-top check-reset-slice check-reset-top check-cells check-clock-slice \
   check-clock-top check-ir check-slvt-levels check-scan-case check-scan-trace-case check-reset-case check-cells-case \
-  check-clock-case check-ir-case risk-slack check-risk-slack-case
+  check-clock-case check-ir-case risk-slack check-risk-slack-case check-spares check-spares-case
 
 checks: checks-slice checks-top
 checks-slice: check-scan-slice check-reset-slice check-clock-slice
-checks-top: check-scan-top check-reset-top check-clock-top check-cells check-ir check-slvt-levels
+checks-top: check-scan-top check-reset-top check-clock-top check-cells check-ir check-slvt-levels check-spares
 
 # Cell models
 # The kit models RVT cells only. The LVT cells behave the same, so we
@@ -95,6 +95,25 @@ CELL_ADDED ?=
 
 check-cells:
 	scripts/cell_count.py $(CELL_TARGET) $(CELL_TOLERANCE) $(CELL_PLACED) $(if $(CELL_ADDED),--added $(CELL_ADDED))
+
+# Spare cells
+# Each level's spares fixed, tied and open, every function present, with the
+# list and the largest distance from a function cell to the nearest spare of
+# each function. The case has a spare whose output drives logic.
+SPARE_LEFS = $(CHECK_KIT)/lef/cells_R.lef $(CHECK_KIT)/lef/cells_L.lef
+
+check-spares:
+	@mkdir -p $(CHECKS)/spares
+	@status=0; for level in $(CHECK_SLICE) $(CHECK_TOP); do \
+	  name=$$(basename $$level); \
+	  scripts/spare_report.py $$level/$(CHECK_STAGE).def $(CHECKS)/spares/$${name}_spares.tsv $(SPARE_LEFS) \
+	    > $(CHECKS)/spares/$$name.txt || status=1; \
+	  cat $(CHECKS)/spares/$$name.txt; \
+	done; exit $$status
+
+check-spares-case:
+	@mkdir -p $(CHECKS)/spares
+	! scripts/spare_report.py tests/cases/spare_output_used.def $(CHECKS)/spares/case.tsv $(SPARE_LEFS)
 
 # Clock tree
 # The slice's mean insertion at SS is held to 200 ps, as the plan derives it
@@ -186,7 +205,8 @@ check-risk-slack-case:
 # Bad cases
 # Each check must be seen to fail on its own bad input, so each target here
 # passes only when the check fails.
-check-cases: check-scan-case check-scan-trace-case check-reset-case check-cells-case check-clock-case check-ir-case
+check-cases: check-scan-case check-scan-trace-case check-reset-case check-cells-case check-clock-case check-ir-case \
+  check-spares-case
 
 check-scan-case: $(CHECKS)/cells/cells_L.v
 	$(call scan_shift,scan_case,$(CHECKS)/scan_case,tests/cases/scan_se_tied.v:tests/cases/scan_se_tied_chains.txt,\

@@ -46,10 +46,23 @@ foreach entry [expr {[info exists ::env(BLOCK_RESULTS)] ? $::env(BLOCK_RESULTS) 
 }
 
 # Arrivals at every register clock pin
+# A spare flop (flow/common/spares.tcl) has its clock pin tied to its
+# cluster's tie-low net on purpose; any other register without a clock fails.
+proc spare_flop_pin {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  expr {[regexp {^spare_[0-9]+_flop_[0-9]+/CLK$} [get_full_name $pin]] && $net ne "" &&
+    [regexp {^spare_[0-9]+_zero$} [get_full_name $net]]}
+}
+set spare_flops 0
 set unclocked [llength [lmap pin [all_registers -edge_triggered -clock_pins] {
   if {[llength [get_property $pin clocks]] > 0} continue
+  if {[spare_flop_pin $pin]} {
+    incr spare_flops
+    continue
+  }
   set pin
 }]]
+puts "clock-tree: $spare_flops spare flops with a tied clock pin left out"
 set failures {}
 if {$unclocked > 0} {
   lappend failures "$unclocked registers without a clock"
@@ -62,6 +75,8 @@ foreach clock [get_clocks *] {
   set count 0
   set low Inf
   set high -Inf
+  set low_name ""
+  set high_name ""
   set sum 0.0
   set missing 0
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
@@ -72,8 +87,14 @@ foreach clock [get_clocks *] {
       incr missing
       continue
     }
-    set low [expr {min($low, $early)}]
-    set high [expr {max($high, $late)}]
+    if {$early < $low} {
+      set low $early
+      set low_name [get_full_name $pin]
+    }
+    if {$late > $high} {
+      set high $late
+      set high_name [get_full_name $pin]
+    }
     set sum [expr {$sum + $late}]
     incr count
   }
@@ -89,8 +110,15 @@ foreach clock [get_clocks *] {
       if {[lsearch -exact [get_property $pin clocks] $clock] < 0} continue
       set early [get_property $pin arrival_min_rise]
       set late [get_property $pin arrival_max_rise]
-      set low [expr {min($low, $early + $inner_low)}]
-      set high [expr {max($high, $late + $inner_high)}]
+      set block_name [get_full_name [get_cells -of_objects $pin]]
+      if {$early + $inner_low < $low} {
+        set low [expr {$early + $inner_low}]
+        set low_name "earliest register inside $block_name"
+      }
+      if {$late + $inner_high > $high} {
+        set high [expr {$late + $inner_high}]
+        set high_name "latest register inside $block_name"
+      }
       set sum [expr {$sum + $inner_count * ($late + $inner_mean)}]
       incr count $inner_count
       incr blocks
@@ -108,6 +136,7 @@ foreach clock [get_clocks *] {
   set text [format "%s: %d registers%s, insertion %.0f to %.0f ps (mean %.0f), spread %.0f ps" \
     $name $count [expr {$blocks > 0 ? " ($blocks blocks)" : ""}] $low $high $mean [expr {$high - $low}]]
   lappend summary $text
+  puts [format "clock-tree: %s earliest %.1f ps at %s, latest %.1f ps at %s" $name $low $low_name $high $high_name]
   if {$insertion_budget ne "" && $mean > $insertion_budget} {
     lappend failures "$name mean insertion [format %.0f $mean] ps over the $insertion_budget ps budget"
   }

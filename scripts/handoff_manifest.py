@@ -81,7 +81,7 @@ def view_names(level):
     names += [f"{level}_{corner}.lib" for corner in CORNERS]
     names += [f"{level}_{corner}.insertion" for corner in CORNERS]
     names += [f"{level}.{mode}.sdc" for mode in MODES]
-    return names + [f"{level}_pin_order.tsv", f"{level}_scan_chains.txt", "README.txt"]
+    return names + [f"{level}_pin_order.tsv", f"{level}_scan_chains.txt", f"{level}_spares.tsv", "README.txt"]
 
 
 def readme(level):
@@ -102,6 +102,7 @@ def readme(level):
         (f"{level}.shift.sdc", "constraints in scan shift"),
         (f"{level}_pin_order.tsv", "signal pins in order along each edge"),
         (f"{level}_scan_chains.txt", "flops of every scan chain, scan_in to scan_out"),
+        (f"{level}_spares.tsv", "spare cells: instance, master, function, location, tie cells"),
     ]
     table = "\n".join(f"{name:<25}{content}" for name, content in rows)
     text = README.format(level=level, purpose=PURPOSE[level], table=table)

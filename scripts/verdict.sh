@@ -10,6 +10,6 @@ if [ -z "$line" ]; then
   tail -n 5 "$log" 2>/dev/null | sed 's/^/    /'
   exit 1
 fi
-grep -h "^$check: chain" "$log" | head -n 8
+grep -h -e "^$check: chain" -e "^$check: [^ ]* earliest " "$log" | head -n 8
 echo "$line"
 [[ $line == "$check: PASS"* ]]

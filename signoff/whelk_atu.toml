@@ -67,3 +67,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout flow; test_mode only opens the clock gates and bypasses the reset synchronizers for scan, and the scan shift simulation covers it"
+
+# Spare cells (flow/common/spares.tcl): inputs tied to their cluster's tie
+# cells, outputs open. The structure check judges nets, and an open output has
+# none, so it finds no constant output on a spare; an [[allow]] naming them
+# fails as a name that matches no finding (tried on the release 1.4 slice), so
+# none is listed.

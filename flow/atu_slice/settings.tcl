@@ -48,5 +48,24 @@ set scan_out_port scan_out
 # Placement
 set place_density 0.62
 
+# Spare cells (flow/common/spares.tcl)
+# A cluster: two scan flops, two inverters, two NANDs, a NOR, an AOI, an OAI,
+# an XOR, a mux-like AND-OR and a buffer, each category as the netlist uses it
+# most, with a tie-high and a tie-low cell: 14 cells. A pitch of 29 x 28 um
+# puts 16 points on the core, of which the 6 on the banks and their halos have
+# no room within reach and are dropped; with a cluster beside each of the four
+# targets that makes 14 clusters, 196 cells, about 1% of the slice's 20,835
+# placed cells of release 1.3.
+set spare_mix {flop 2 inverter 2 nand 2 nor 1 aoi 1 oai 1 xor 1 mux 1 buffer 1}
+set spare_pitch {29.0 28.0}
+set spare_reach 5.0
+set spare_gap 1.0
+set spare_targets {
+  configuration {u_config.*}
+  window_match {u_match.*}
+  split {u_splitter.*}
+  rewrite {u_rewrite.*}
+}
+
 # Cells barred from every stage
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}

@@ -1,7 +1,7 @@
 # First global placement, for the scan stitch
 
 source flow/common/setup.tcl
-load_design $out/4_scan_swap.odb
+load_design $out/4_1_spares.odb
 
 global_placement -density $place_density
 

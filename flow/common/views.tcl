@@ -33,8 +33,10 @@ if {$spef ne ""} {
 }
 
 # Mean late clock arrival at the registers, which the top's tree aims at
+# The spare flops, whose clock pins are tied, have no arrival and no part in it.
 set arrivals [lmap pin [all_registers -edge_triggered -clock_pins] {
   if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+  if {[llength [get_property $pin clocks]] == 0} continue
   get_property $pin arrival_max_rise
 }]
 set handle [open $out/${level}_$corner.insertion w]

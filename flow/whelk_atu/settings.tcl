@@ -91,5 +91,25 @@ set scan_out_port scan_out
 set place_density 0.60
 set place_repair_timing 1
 
+# Spare cells (flow/common/spares.tcl)
+# The slice's cluster of 14 cells, each category as the top's netlist uses it
+# most. The standard-cell area that takes them is the north strip above the
+# bands, between the banks. A pitch of 100 um puts one row of five points
+# there; with a cluster beside each of the five targets that makes 10
+# clusters, 140 cells, about 1% of the top's 12,653 placed cells of release
+# 1.3. The slices, the bands and the rows kept free under and beside the
+# banks are keep-outs of the stage.
+set spare_mix {flop 2 inverter 2 nand 2 nor 1 aoi 1 oai 1 xor 1 mux 1 buffer 1}
+set spare_pitch {100.0 44.0}
+set spare_reach 8.0
+set spare_gap 1.0
+set spare_targets {
+  register_file {u_regfile.*}
+  error_log {u_error_log.*}
+  drop_counters {u_drop_count.*}
+  crossbar_arbiters {u_dir_crossbar.g_bank*}
+  register_port {u_axi_frontend.*}
+}
+
 # Cells barred from every stage
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
