@@ -51,12 +51,7 @@ proc report_corners {title} {
 # test_mode and scan_en are constant in both modes, so repairs neither see
 # slew on their nets nor mind loading them. Sign-off judges those nets too.
 # Later repairs see the nets as constant again, so they are kept as they are.
-proc repair_test_nets {} {
-  global sdc
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design
-  read_sdc $sdc
-
+proc test_nets {} {
   set nets {}
   set front [get_nets -of_objects [get_ports {test_mode scan_en}]]
   while {[llength $front] > 0} {
@@ -71,6 +66,20 @@ proc repair_test_nets {} {
     }
     set front $next
   }
+  return $nets
+}
+
+# Run after the tree on estimated wires, and again after global route on the
+# routes: the tree's estimate read a clock gate enable net of 29 loads at 320
+# ps, where sign-off read 357 on the routed wires.
+proc repair_test_nets {} {
+  global sdc
+  unset_dont_touch [test_nets]
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design {*}$::repair_margins
+  read_sdc $sdc
+
+  set nets [test_nets]
   # Buffers with many loads in these trees are sized up, since placement
   # estimates read their slew lower than the routed wires do.
   set sized 0

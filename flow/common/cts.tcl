@@ -138,7 +138,7 @@ read_sdc $sdc
 estimate_parasitics -placement
 report_corners "after the tree"
 
-repair_design {*}$repair_design_tool_options
+repair_design {*}$::repair_margins {*}$repair_design_tool_options
 repair_timing -setup -setup_margin $setup_margin
 
 repair_hold -hold_margin $hold_margin -setup_margin $setup_margin

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 # resized ones are legalized.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design {*}$::repair_margins
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 0
 

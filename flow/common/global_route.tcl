@@ -47,14 +47,29 @@ report_corners "after global route"
 # otherwise take the setup slack that the first repair won.
 keep_clock_tree $clock_max_skew
 global_route -start_incremental
-repair_design
+repair_design {*}$::repair_margins
+# A level whose tree stage repaired its test nets apart does so again here.
+if {[info exists test_net_repair] && $test_net_repair} {
+  repair_test_nets
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 legalize
 file delete -force $congestion_report
 global_route -end_incremental
 set repair_overflow [overflow_tracks $congestion_report]
-puts "global route overflow: $first_overflow tracks after the first route, $repair_overflow after the repair"
+# The incremental update routes only the nets that the repair touched, around
+# all the others, and at the top it left up to 7 tracks of overflow beside the
+# banks' bottom corners where a full route had none. A full route then goes
+# over every net again, with the repair in place.
+set incremental_overflow $repair_overflow
+if {$repair_overflow > 0} {
+  file delete -force $congestion_report
+  global_route -congestion_report_file $congestion_report -verbose
+  set repair_overflow [overflow_tracks $congestion_report]
+}
+puts "global route overflow: $first_overflow tracks after the first route, $incremental_overflow after the\
+  incremental update of the repair, $repair_overflow after the repair"
 global_connect
 check_placement -verbose
 estimate_parasitics -global_routing

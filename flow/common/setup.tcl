@@ -6,6 +6,13 @@ set out $::env(OUT_DIR)
 set sdc $::env(SDC_FILE)
 source flow/$level/settings.tcl
 
+# Margin of every repair of slew and load
+# Sign-off's own extraction read the slew at the far end of long nets up to
+# 12% above the layout tool's (a clock gate enable net of 29 loads in the
+# slice: 357 ps against 320), so the repair keeps 15% of each slew limit in
+# hand.
+set repair_margins {-slew_margin 15}
+
 # Settings of the layout tool's own, when the make include names them
 set repair_design_tool_options {}
 proc clock_tree_limits {max_skew} {

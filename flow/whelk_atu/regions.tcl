@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set strip_bottom [expr {round(($slice_y + $slice_height + $macro_halo) * $unit)}]
-set band_top [expr {[[[$block findInst [lindex $banks 0]] getBBox] yMin] - round($macro_halo * $unit)}]
+set band_top [expr {[[[$block findInst [lindex $banks 0]] getBBox] yMin] - round($band_top_gap * $unit)}]
 
 proc add_band {name left bottom right top prefixes} {
   global block
@@ -124,6 +124,13 @@ foreach name $banks {
   [odb::dbBlockage_create $block [expr {[$box xMin] - round($bank_pin_clearance * $unit)}] [$box yMin] [$box xMin] [$box yMax]] setSoft
   [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + round($bank_pin_clearance * $unit)}] \
     [$box yMax]] setSoft
+  # The bank's bottom corners: the keep-out under the bank reaches up beside
+  # it for bank_corner_height. Cells that stood there sent their wires along
+  # the gcell row that the bank's bottom edge half covers, which overflowed
+  # at bank 1's south-east corner.
+  set corner_top [expr {[$box yMin] + round($bank_corner_height * $unit)}]
+  [odb::dbBlockage_create $block [expr {[$box xMin] - $bank_margin}] [$box yMin] [$box xMin] $corner_top] setSoft
+  [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $bank_margin}] $corner_top] setSoft
 }
 
 # No rows under the banks

@@ -38,8 +38,11 @@ set die_height [format %.3f [expr {$slice_y + $slice_height + $north_strip + $co
 set macro_master fakeram_256x64
 set macro_halo 0.54
 # Free sites beside each bank's pin edge, where its 140 pin wires arrive on M4,
-# and as many beside its back edge, whose gcells the bank half covers
-set bank_pin_clearance 2.16
+# and as many beside its back edge, whose gcells the bank half covers. 2.16 um
+# left 1 to 7 tracks of global-route overflow at bank 1's edges in release 1.4.
+set bank_pin_clearance 3.24
+# Height beside a bank's bottom corners that the keep-out under it covers too
+set bank_corner_height 2.16
 # Bank b's pins face the register file, crossbar and error log, which gather
 # between banks 0 and 1: bank 0 is mirrored, so its pins face east.
 set bank_orientations {MY R0 R0 R0}
@@ -49,6 +52,12 @@ set bank_orientations {MY R0 R0 R0}
 # take the rows from 10.8 um above the band's floor, the other registers the
 # rows below, so that the write data broadcast and the return chains run in
 # rows of their own.
+# The bands end this far below the banks. The repair's buffers on the long
+# nets that pass the banks line the first free rows above the bands, and at
+# 0.54 um their wires ran in the gcell row that each bank's bottom edge half
+# covers, which overflowed at bank 1's corners; from 1.08 um they run a gcell
+# lower, under the bank's edge.
+set band_top_gap 1.08
 set stage_band_reach 16.0
 set command_band_floor 10.8
 set port_band_width 12.96
@@ -88,7 +97,10 @@ set scan_out_port scan_out
 # The crossbar and the directory responses cross up to 400 um of the north
 # strip in one cycle, which the repair of slew and load alone leaves 40 to
 # 350 ps short, so placement also repairs setup.
-set place_density 0.60
+# Release 1.4 puts the drop counters and nine spare clusters into the strip
+# as well; at 0.60 the repair's buffers there left 1 to 7 tracks of
+# global-route overflow at bank 1's edges (runs/release_1_4.rst).
+set place_density 0.58
 set place_repair_timing 1
 
 # Spare cells (flow/common/spares.tcl)

@@ -15,6 +15,10 @@ set macro_clock_pin clk
 set setup_margin 5
 set hold_margin 10
 
+# The test nets (test_mode, scan_en) are repaired apart after the tree, and
+# again on the global routes (flow/common/corners.tcl).
+set test_net_repair 1
+
 # Global route
 # M2 gives up most, since it also carries the pin access beside the rails.
 # With these the congestion map has no gcell over capacity, and its tightest

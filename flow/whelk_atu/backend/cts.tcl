@@ -131,7 +131,7 @@ proc slice_gap {pin} {
 set axi_port [$block findBTerm axi_clk]
 lassign [pin_location $axi_port] x y
 lassign [close_gap axi_gap {
-  set stage [insert_buffer -net [[$axi_port getNet] getName] -buffer_cell $clock_delay_buffer \
+  set stage [insert_buffer -net [[$axi_port getNet] getName] -buffer_cell $axi_delay_buffer \
     -location [list [expr {$x + 5.0}] $y] -buffer_name axi_clock_delay -net_name axi_clock_delay]
   [[$stage findITerm Y] getNet] setSigType CLOCK
 }] count gap
@@ -166,7 +166,7 @@ estimate_parasitics -placement
 report_corners "after the tree"
 report_insertion "after the axi delay"
 
-repair_design {*}$repair_design_tool_options
+repair_design {*}$::repair_margins {*}$repair_design_tool_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 legalize

@@ -103,7 +103,7 @@ if {$mode eq "func"} {
 remove_fillers
 global_route -start_incremental
 if {$mode eq "func"} {
-  repair_design
+  repair_design {*}$::repair_margins
   repair_timing -setup -setup_margin $setup_margin
   repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
   # Misses on the header-input nets, which only extracted wires show. The

@@ -13,6 +13,17 @@ set clock_ports {core_clk axi_clk}
 # load makes up most of each stage, and the estimate of the short wires
 # between stages, 10% low with BUFx4f, then matters less.
 set clock_delay_buffer BUFx12f_ASAP7_75t_L
+# The axi_clk chain only has to be slow, and it ends on one pin, the axi
+# tree's root buffer, so its cell is chosen for the longest stage that still
+# follows the core tree from SS to FF. In a chain of its own cell
+# (scripts/buffer_chain.py on the kit's Liberty), BUFx4 gives 25.6 ps at SS and
+# 14.7 at FF, BUFx8 23.3 and 13.7, BUFx12f 16.1 and 9.6: ratios of 1.74, 1.70
+# and 1.68. A chain of 13 BUFx4 left axi_clk 12 ps ahead of core_clk at FF
+# when it met it at SS (release 1.4 development), and flat timing then missed
+# hold in shift at FF on the register port's outputs (-1.7 ps at
+# err_log_valid). BUFx8 steps nearly as far as BUFx4 and follows the tree
+# almost as BUFx12f does, at two thirds of its width.
+set axi_delay_buffer BUFx8_ASAP7_75t_L
 
 # Timing repair
 # Flat timing counts the port budgets from the mean of every register, the
@@ -33,7 +44,7 @@ set eco_header_hold_margin 5
 set shift_hold_margin -0.01
 
 # Global route
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.2}
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
