@@ -104,51 +104,93 @@ foreach clock [all_clocks] {
 # Earliest data at the slice's inputs, and the earliest time at which its
 # outputs may change, both against the mean clock arrival at the slice's own
 # registers (midway between early and late, as the port budgets count). Hold
-# buffers on the way count as wire, since they are the top's to keep.
-if {$mode eq "func"} {
-  set groups {
-    directory_in {dir_rsp_*}
-    configuration_in {cfg_valid cfg_op* cfg_addr* cfg_wdata* cfg_pause}
-    reset_in {core_rst_n}
-    scan_in {scan_in*}
-    header_south_in {ing_valid ing_hdr* ing_sideband*}
-    header_north_in {egr_ready}
-    directory_out {dir_req_*}
-    configuration_out {cfg_done cfg_rdata* cfg_idle cfg_err_* cfg_corrected}
-    scan_out {scan_out*}
-    header_south_out {ing_ready}
-    header_north_out {egr_valid egr_hdr* egr_payload*}
+# buffers on the way count as wire, since they are the top's to keep. Each
+# group is held to the minimum delay that the slice's constraints give it, in
+# both modes: the slice was closed against those minimums in both. A group
+# with no timed path in a mode (an output whose capturing registers shift)
+# is reported as untimed.
+set minimums [dict create]
+set handle [open $::env(BLOCK_SDC)]
+foreach {- name value} [regexp -all -inline -line {^set (\w+_min_(?:in|out)_ps) (-?[0-9.]+)} [read $handle]] {
+  dict set minimums $name $value
+}
+close $handle
+proc minimum {name} {
+  global minimums
+  if {[string is double -strict $name]} {
+    return $name
   }
-  line ""
-  line [format "%-18s %-10s %12s %12s" "boundary group" slice "earliest" "min delay"]
-  foreach instance $blocks {
-    set slice [get_full_name $instance]
-    set values [lmap pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-      if {![string match "$slice/*" [get_full_name $pin]]} continue
-      expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
-    }]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    foreach {group patterns} $groups {
-      set pins [get_pins [lmap pattern $patterns { string cat $slice/ $pattern }]]
-      if {[llength $pins] == 0} {
-        error "no pin of $slice in $group"
-      }
-      set earliest Inf
-      set budget Inf
-      foreach pin $pins {
-        set arrival [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
-        if {[string match *_in $group]} {
-          set earliest [expr {min($earliest, $arrival - $mean)}]
-        } else {
-          # The latest that the outside needs the old value, as an output delay
-          set slack [get_property $pin slack_min]
-          set budget [expr {min($budget, $mean + 8.0 - $arrival + $slack)}]
-        }
-      }
-      line [format "%-18s %-10s %12s %12s" $group $slice \
-        [expr {$earliest == Inf ? "" : [format %.1f $earliest]}] [expr {$budget == Inf ? "" : [format %.1f $budget]}]]
+  if {![dict exists $minimums $name]} {
+    error "no $name in $::env(BLOCK_SDC)"
+  }
+  dict get $minimums $name
+}
+set groups {
+  directory_in {dir_rsp_*} directory_min_in_ps
+  configuration_in {cfg_valid cfg_op* cfg_addr* cfg_wdata* cfg_pause} configuration_min_in_ps
+  reset_in {core_rst_n} reset_min_in_ps
+  scan_in {scan_in*} scan_min_in_ps
+  header_south_in {ing_valid ing_hdr* ing_sideband*} header_min_in_ps
+  header_north_in {egr_ready} header_min_in_ps
+  directory_out {dir_req_*} directory_min_out_ps
+  configuration_out {cfg_done cfg_rdata* cfg_idle cfg_err_* cfg_corrected} configuration_min_out_ps
+  scan_out {scan_out*} scan_min_out_ps
+  header_south_out {ing_ready} 0
+  header_north_out {egr_valid egr_hdr* egr_payload*} 0
+}
+set boundary_clock [expr {$mode eq "func" ? "core_clk" : "scan_clk"}]
+line ""
+line [format "%-18s %-10s %12s %12s %10s %10s" "boundary group" slice "earliest" "min delay" minimum margin]
+set boundary_low ""
+foreach instance $blocks {
+  set slice [get_full_name $instance]
+  set values [lmap pin [all_registers -clock $boundary_clock -edge_triggered -clock_pins] {
+    if {![string match "$slice/*" [get_full_name $pin]]} continue
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+  }]
+  if {[llength $values] == 0} {
+    error "no register of $slice on $boundary_clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  foreach {group patterns budget_name} $groups {
+    set pins [get_pins [lmap pattern $patterns { string cat $slice/ $pattern }]]
+    if {[llength $pins] == 0} {
+      error "no pin of $slice in $group"
     }
+    set budget [minimum $budget_name]
+    set earliest Inf
+    set delay Inf
+    foreach pin $pins {
+      set arrival [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+      if {[string match *_in $group]} {
+        set earliest [expr {min($earliest, $arrival - $mean)}]
+      } else {
+        # The latest that the outside needs the old value, as an output delay
+        set slack [get_property $pin slack_min]
+        set delay [expr {min($delay, $mean + 8.0 - $arrival + $slack)}]
+      }
+    }
+    set measured [expr {[string match *_in $group] ? $earliest : $delay}]
+    if {$measured == Inf || $measured == -Inf} {
+      set margin untimed
+    } else {
+      set margin [format %+.1f [expr {$measured - $budget}]]
+      if {$margin < 0} {
+        lappend failures "$slice $group [format %.1f $measured] ps under its minimum of $budget ps"
+      }
+      if {$boundary_low eq "" || $margin < [lindex $boundary_low 0]} {
+        set boundary_low [list $margin $slice $group]
+      }
+    }
+    line [format "%-18s %-10s %12s %12s %10s %10s" $group $slice \
+      [expr {$earliest == Inf ? "" : [format %.1f $earliest]}] [expr {$delay == Inf ? "" : [format %.1f $delay]}] \
+      $budget $margin]
   }
+}
+if {$boundary_low eq ""} {
+  lappend failures "no boundary group timed"
+} else {
+  puts "flat-timing: boundary smallest margin [lindex $boundary_low 0] ps at [lindex $boundary_low 1] [lindex $boundary_low 2]"
 }
 
 # Worst paths

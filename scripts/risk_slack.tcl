@@ -116,6 +116,14 @@ if {$level eq "whelk_atu"} {
     [list -through [named pins u_slice*/dir_req_*] -to [data_pins u_dir_crossbar.*]]
   risk "directory response" \
     [list -from [named cells u_dir_bank*.read_data*] -through [named pins u_slice*/dir_rsp_*]]
+  # Bank clock to the SRAM's read data and on to the bank's read register,
+  # which placement may leave up to about 230 um from its bank, and the bank
+  # logic and crossbar into the SRAM's address and control pins.
+  risk "directory bank read" \
+    [list -from [named pins u_dir_bank*.u_sram.u_macro/clk] -to [data_pins u_dir_bank*.read_data*]]
+  risk "directory bank access" \
+    [list -from [named cells u_dir_bank*.lookup_* u_dir_bank*.table_* u_dir_crossbar.*] \
+      -to [data_pins u_dir_bank*.u_sram.u_macro]]
   risk "configuration bus" \
     [list -through [named pins u_slice*/cfg_*]]
   # Read data and drop addresses cross half the strip on unregistered chains.

@@ -104,7 +104,7 @@ finish-top: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
 SLICE_FINAL ?= build/atu_slice
 FLAT_RUNS := func:SS func:FF shift:SS shift:FF
 FLAT_LEVEL = $(TOP)
-flat_env = KIT_DIR=$(KIT) TOP=whelk_atu BLOCK_MASTER=atu_slice TOP_NETLIST=$(FLAT_LEVEL)/final.v \
+flat_env = KIT_DIR=$(KIT) TOP=whelk_atu BLOCK_MASTER=atu_slice BLOCK_SDC=constraints/atu_slice.sdc TOP_NETLIST=$(FLAT_LEVEL)/final.v \
   TOP_SPEF=$(FLAT_LEVEL)/final.spef BLOCK_NETLIST=$(SLICE_FINAL)/final.v BLOCK_SPEF=$(SLICE_FINAL)/final.spef
 
 # $(call flat_timing,MODE,CORNER,SDC,OUT_DIR)
