@@ -114,7 +114,7 @@ def main(argv):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     areas = defaultdict(float)
     unplaced = 0
-    for component in components.values():
+    for name, component in components.items():
         cell = cells.get(component["master"])
         if cell is None:
             report("cells", False, f"no LEF for {component['master']}")
@@ -128,15 +128,20 @@ def main(argv):
             areas["taps"] += width * height
         elif "FILLER" in component["master"] or "DECAP" in component["master"]:
             areas["fill"] += width * height
+        elif name.startswith("spare_"):
+            areas["spares"] += width * height
         else:
             areas["cells"] += width * height
     report("placed", unplaced == 0, f"{unplaced} unplaced instances")
     utilization = 100 * (areas["cells"] + areas["taps"] + areas["macros"]) / core_area
     target = float(settings["utilization_target"])
     tolerance = float(settings["utilization_tolerance"])
+    # The target is the function's; the spare cells' share is given beside it.
+    with_spares = 100 * (areas["cells"] + areas["spares"] + areas["taps"] + areas["macros"]) / core_area
     report("utilization", abs(utilization - target) <= tolerance,
            f"{utilization:.1f}% of {core_area:.0f} um2 (cells {areas['cells']:.0f}, taps {areas['taps']:.0f}, "
-           f"macros {areas['macros']:.0f}; target {target:g} +- {tolerance:g})")
+           f"macros {areas['macros']:.0f}; target {target:g} +- {tolerance:g}), "
+           f"{with_spares:.1f}% with {areas['spares']:.0f} um2 of spare cells")
 
     # Macros, orientation and keep-outs
     master = settings["macro_master"]
@@ -207,7 +212,12 @@ def main(argv):
         for instance, pin in terms:
             if instance != "PIN":
                 instance_net[instance][pin] = net
-    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    # A spare flop (flow/common/spares.tcl) has its scan input tied to its
+    # cluster's tie-low net and belongs to no chain; any other is a scan flop.
+    spare_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")
+                   and re.fullmatch(r"spare_\d+_flop_\d+", unescape(name))
+                   and re.fullmatch(r"spare_\d+_zero", instance_net[name].get("SI", ""))}
+    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")} - spare_flops
     chained = set()
     limit = int(settings["scan_chain_limit"])
     chain_count = sum(int(count) for _, count in tcl_pairs(settings["scan_clock_chains"]))
@@ -243,7 +253,8 @@ def main(argv):
             fault = f"{length} flops, over {limit}"
         report(f"chain {chain}", fault is None, fault or f"{length} flops from {in_port} to {out_port} on {clocks.pop()}")
     outside = scan_flops - chained
-    report("chains", not outside, f"{len(outside)} scan flops outside every chain, {len(chained)} chained")
+    report("chains", not outside, f"{len(outside)} scan flops outside every chain, {len(chained)} chained, "
+           f"{len(spare_flops)} spare flops left out")
 
     print(f"floorplan: {'FAIL' if failures else 'pass'} {len(failures)} failed")
     return 1 if failures else 0
