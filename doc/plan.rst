@@ -718,8 +718,8 @@ Nets rerouted                           about 1,350 one a new cell, and about 17
                                                    leaves, scan enable, spliced data inputs, chains)
 ======================================  =========  ===================================================
 
-The ECO's own sign-off holds cells_added to at most 2,360 and nets_rerouted to at most 2,700,
-twice these estimates, and cells_moved to 0.
+The ECO's own sign-off configuration held cells_added to at most 2,300 and nets_rerouted to at
+most 2,600, just under twice these estimates, and cells_moved to 0.
 
 Method
 ~~~~~~
@@ -745,3 +745,66 @@ wires. The ECO stage measures every boundary group of every slice on the extract
 timing reports them, and where a slice comes within 2 ps of a minimum it tries smaller sizes and
 the other threshold voltage on that slice's own trim buffers, never a larger cell, so that the
 buffer stays where it stands. The choice with the largest smallest margin over both corners wins.
+
+Release 1.4: a new base with spare cells
+----------------------------------------
+
+Release 1.4 is the base of the next tape-out. Its RTL takes in the per-port drop counters that
+release 1.3 added by ECO (atu_drop_count beside the error log, the register file's decode of
+0x0040 to 0x004C), unchanged, and nothing else in the RTL changes. Both levels go through the
+whole flow and sign-off again, with spare cells designed in, so that a fix found after the base
+layers are made can be a metal-only ECO (release 1.5). Release 1.3 is built from its own release
+commit (README, Releases).
+
+Spare cells
+~~~~~~~~~~~
+
+A layout stage after the macros and before global placement (``flow/common/spares.tcl``,
+database 4_1_spares) places clusters of spare cells, fixed, so that placement, repair, the clock
+trees and routing work around them. Every cell and net of a cluster is named ``spare_NN_*``.
+
+Mix. A cluster holds 14 cells: two scan flops, two inverters, two NANDs, a NOR, an AOI, an OAI,
+an XOR, an AND-OR cell that serves as a multiplexer, a buffer, and its own tie-high and tie-low
+cell. For each function the stage takes the master that the level's netlist uses most, as RVT
+(the scan flops are the design's scan flop master, SDFHx1). A metal-only fix most often needs a
+flop, an inverter or a two-input gate, so those come twice; the rest come once. Inputs are tied to
+the cluster's tie cells (NAND, AOI, OAI and AND-OR high, the rest low) and outputs are open. The
+spare flops' clock, scan enable and scan input are tied low too, so they load no clock tree and
+stand in no scan chain. The gates and tie nets are dont_touch, so that no repair resizes, buffers
+or removes them; the flops are left without it, which would stop the tree builder.
+
+Amount. About 1% of each level's standard cells. Release 1.3 placed 20,835 cells in the slice and
+12,653 at the top, so the slice gets 14 clusters (196 cells) and the top 9 (126 cells).
+
+Place. Clusters stand on a regular pitch over the standard-cell area (slice 29 x 28 um, top 100
+um in x over the north strip), where a free two-row site within reach exists, and one beside each
+unit that late changes most likely touch, at the centre of its cells in a trial global placement
+that the stage then undoes: in the slice the configuration registers, window match, splitter and
+rewrite control; at the top the register file, error log, drop counters, crossbar arbiters and
+the AXI4-Lite front end. Macros with their halos, placement blockages and regions are keep-outs,
+so none stands in the top's band rows or the rows kept free under and beside the banks.
+
+Utilization. The slice outline stays 118.044 x 113.67 um. The floorplan check reads 52.1% without
+the spares and 52.3% with their 26 um\ :sup:`2` (release 1.4 placement). At the top the spares
+take 17 um\ :sup:`2` of the north strip.
+
+axi_clk delay chain
+~~~~~~~~~~~~~~~~~~~
+
+The chain at the axi_clk root only has to be slow and ends on one pin, the axi tree's root
+buffer, so its cell is chosen for the longest stage that still follows the core tree from SS to
+FF. In a chain of its own cell (``scripts/buffer_chain.py`` on the kit's Liberty), BUFx4 gives
+25.6 ps a stage at SS and 14.7 at FF, BUFx8 23.3 and 13.7, and BUFx12f 16.1 and 9.6, ratios of
+1.74, 1.70 and 1.68. A chain of 13 BUFx4 met core_clk at SS and left axi_clk 12 ps ahead at FF,
+and flat timing in shift then missed hold at FF on the register port's outputs by 1.7 ps. The
+chain is therefore built of BUFx8: 16 at the tree stage, trimmed to 14 on extracted wires, against
+22 BUFx12f in release 1.3. The release record gives the arrivals and the clock power.
+
+Risks
+~~~~~
+
+The top's risk table gains the directory bank read (the bank's read data to its read register)
+and the bank access (the bank logic and crossbar into the SRAM's address and control pins). The
+bank's read registers are placed with the logic they feed; in the release 1.4 development layout
+bank 3's stand up to 289 um from its bank.
+
