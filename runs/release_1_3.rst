@@ -37,7 +37,7 @@ ECO figures
 ===============================  ==========  ===============================================
 Figure                           Value       Note
 ===============================  ==========  ===============================================
-Cells added                      951         goal at most 2,360; estimate about 1,180
+Cells added                      951         goal at most 2,300; estimate about 1,180
 Logic cells of the change        920         160 flops, 613 cone cells, 147 read path cells
 Clock leaf buffers               8           20 new flops each
 Repair buffers                   23          5 for slew, 18 for hold
@@ -45,7 +45,7 @@ Cells removed                    0
 Cells moved                      0           goal 0
 Cells resized                    3           u_slice1's trim buffer BUFx12f to BUFx8 (RVT)
                                              among them
-Nets rerouted                    1,689       goal at most 2,700; estimate about 1,350
+Nets rerouted                    1,689       goal at most 2,600; estimate about 1,350
 Frozen items                     5 of 5      ports, pins, pin_order, outline, placement
 ===============================  ==========  ===============================================
 
@@ -100,6 +100,37 @@ Project checks
 Reset-known passes on the patched RTL and the ECO netlist, and no SLVT cell stands in any
 netlist, DEF or GDS of either level. CI passed all 11 of its checks on the release commit in
 865 s, the ECO configuration's function checks included.
+
+The clock tree line above gives core_clk only. The same check on this run's build names the
+axi_clk figures as well: 101 registers, insertion 370 to 428 ps (mean 427), spread 58 ps.
+
+Clock skew
+----------
+
+The sign-off's skew figure for the top rose from 35.8 ps in release 1.2 to 98.0 ps here, and the
+clock tree check's spread from 119 to 173 ps. Measured afterwards on this run's build (the
+sign-off's own clock arrivals at the core_clk registers, func mode, and the clock tree check, which
+now names its earliest and latest sink), the cause is the ECO's counter flops on their eight new
+leaf buffers, which see the clock earliest:
+
+=================================  ===================================  ==================
+Figure (core_clk, top registers)   Earliest and latest sink             Spread
+=================================  ===================================  ==================
+Sign-off arrivals, SS              335.2 ps at u_drop_count.g_port[2]   98.0 ps
+                                   .value[18], 433.3 ps at
+                                   g_stage[1].u_slice_stage.result[39]
+The same without the 156 counter   389.1 to 433.3 ps                    44.2 ps
+flops (at 335 to 428 ps)
+Sign-off arrivals, FF              209.9 ps (the same counter flop),    55.0 ps, 30.7 ps
+                                   264.9 ps                             without them
+Clock tree check                   302.6 ps at u_drop_count.g_port[2]   173 ps
+                                   .value[18], 475.6 ps inside u_slice1
+=================================  ===================================  ==================
+
+The eight new leaf buffers, placed beside the nearest core_clk leaves, clock the counter flops
+up to 54 ps before the earliest of the release's own registers at SS. The rest of the rise, 35.8 to
+44.2 ps over the release's own registers, is not attributed. Release 1.4 clocks the counters from
+the ordinary tree (runs/release_1_4.rst).
 
 Not run or not met
 ------------------
