@@ -13,7 +13,7 @@ CLOCK_STAGE ?= 8_cts
 .PHONY: checks checks-slice checks-top check-cases \
   check-scan-slice check-scan-top check-reset-slice check-reset-top check-cells check-clock-slice \
   check-clock-top check-ir check-slvt-levels check-scan-case check-scan-trace-case check-reset-case check-cells-case \
-  check-clock-case check-ir-case risk-slack check-risk-slack-case check-spares check-spares-case
+  check-clock-case check-ir-case risk-slack check-risk-slack-case check-spares check-spares-case spare-pictures
 
 checks: checks-slice checks-top
 checks-slice: check-scan-slice check-reset-slice check-clock-slice
@@ -110,6 +110,14 @@ check-spares:
 	    > $(CHECKS)/spares/$$name.txt || status=1; \
 	  cat $(CHECKS)/spares/$$name.txt; \
 	done; exit $$status
+
+# Picture of each level's spares, each function its own colour
+spare-pictures: build/atu_slice/spares.png build/whelk_atu/spares.png
+
+build/%/spares.png: build/%/final.odb scripts/spare_picture.py
+	scripts/spare_picture.py build/$*/final.def build/$*/spares.svg $(SPARE_LEFS) $(CHECK_KIT)/lef/fakeram_256x64.lef \
+	  $(wildcard build/$*/slice_views/atu_slice.lef)
+	convert build/$*/spares.svg $@
 
 check-spares-case:
 	@mkdir -p $(CHECKS)/spares
