@@ -481,6 +481,35 @@ drops of every port, so it equals the sum of the four between clears. Firmware t
 unlisted and answer SLVERR. A read returns the count of the cycle in which the register file
 executes the command, about six core cycles after the AR transfer.
 
+Spare cells
+-----------
+
+From release 1.4 both levels carry spare cells for a metal-only fix: 14 clusters in the slice
+(196 cells, in every copy) and 9 at the top (126 cells). Each hand-off folder lists its level's
+spares in ``LEVEL_spares.tsv``: instance, master, function, location in um, orientation, and the
+cluster's tie-high and tie-low cells. A cluster holds two scan flops (SDFHx1, QN output), two
+inverters, two NANDs, a NOR, an AOI, an OAI, an XOR, an AND-OR cell for a multiplexer and a
+buffer, each of the master that its level uses most, in RVT, with one TIEHIx1 and one TIELOx1.
+All are fixed; every instance is named ``spare_NN_FUNCTION_K`` and the tie nets
+``spare_NN_one`` and ``spare_NN_zero``. The clusters stand on a regular pitch and beside the
+slice's configuration registers, window match, splitter and rewrite control, and beside the top's
+register file, error log, drop counters, crossbar arbiters and AXI4-Lite front end (design plan,
+Release 1.4).
+
+A metal-only fix uses them so:
+
+* Pick spares of the needed functions in the cluster nearest the logic, from the list; the
+  project's spare check gives each function's largest distance from any cell of the level.
+* Disconnect the chosen cells' inputs from the tie nets and connect them, and the outputs, to the
+  fix's nets. An input that the fix keeps constant stays on the cluster's tie net. A spare flop's
+  CLK goes to a leaf net of its clock tree, its SE to the scan enable and its SI into a chain (or
+  stays tied, with the flop left out of scan and said so); SDFHx1 has only QN.
+* Route the changed nets from the cells' M1 pins on the level's own signal layers, M2 to M6 in
+  the slice and M2 to M7 at the top, leaving the base layers (the devices and M1) and every other
+  net as they are, then extract and sign off again with a frozen configuration that keeps the base
+  layers and names the used spares as changed.
+* A fix inside the slice changes all four copies, since they share one layout.
+
 Sign-off state
 --------------
 
