@@ -13,7 +13,7 @@ CLOCK_STAGE ?= 8_cts
 .PHONY: checks checks-slice checks-top check-cases \
   check-scan-slice check-scan-top check-reset-slice check-reset-top check-cells check-clock-slice \
   check-clock-top check-ir check-slvt-levels check-scan-case check-scan-trace-case check-reset-case check-cells-case \
-  check-clock-case check-ir-case risk-slack check-risk-slack-case check-spares check-spares-case spare-pictures
+  check-clock-case check-ir-case risk-slack check-risk-slack-case check-spares check-spares-case spare-pictures clock-chain
 
 checks: checks-slice checks-top
 checks-slice: check-scan-slice check-reset-slice check-clock-slice
@@ -110,6 +110,18 @@ check-spares:
 	    > $(CHECKS)/spares/$$name.txt || status=1; \
 	  cat $(CHECKS)/spares/$$name.txt; \
 	done; exit $$status
+
+# The top's axi_clk delay chain: cells, delay at SS, TT and FF, slew, and its
+# clock power against every clock network of the flat block
+clock-chain:
+	@mkdir -p $(CHECKS)/clock_chain
+	@for corner in SS FF TT; do \
+	  KIT_DIR=$(CHECK_KIT) CORNER=$$corner TOP_NETLIST=$(CHECK_TOP)/final.v TOP_SPEF=$(CHECK_TOP)/final.spef \
+	    BLOCK_NETLIST=$(CHECK_SLICE)/final.v BLOCK_SPEF=$(CHECK_SLICE)/final.spef SDC_FILE=constraints/whelk_atu.sdc \
+	    sta -no_init -no_splash -threads $(RISK_THREADS) -exit scripts/clock_chain.tcl > $(CHECKS)/clock_chain/$$corner.log 2>&1 \
+	    || { tail -n 3 $(CHECKS)/clock_chain/$$corner.log; echo "clock-chain: FAIL $$corner"; exit 1; }; \
+	  grep '^clock-chain:' $(CHECKS)/clock_chain/$$corner.log; \
+	done
 
 # Picture of each level's spares, each function its own colour
 spare-pictures: build/atu_slice/spares.png build/whelk_atu/spares.png
