@@ -321,10 +321,15 @@ Part           Planned   Placed    Notes
 Window match   8,800               About 550 cells per window at 16 windows, not
                                    counted on its own after placement
 Rest of slice  12,200
-Slice          21,000    20,831    Placed four times, 18 windows
-Top            13,000    13,020    Directory, crossbar, register port
-Block          97,000    96,344    4 x slice + top, and 20 SRAMs
+Slice          21,000    20,905    Placed four times, 18 windows
+Top            13,000    13,878    Directory, crossbar, register port, drop counters
+Block          97,000    97,498    4 x slice + top, and 20 SRAMs
+Spare cells    about 1%  910       4 x 196 in the slices and 126 at the top, apart
 =============  ========  ========  ===================================================
+
+The placed counts are those of the release 1.4 run, without the spare cells, which the cell
+count script counts apart (98,408 with them). The paragraphs below tell how the count came to
+NUM_WINDOWS = 18.
 
 Cells are counted by the cell count script as standard cells in the placed databases, without
 taps, fill and decap, with each slice counted four times. The placed counts are those of the
@@ -621,36 +626,39 @@ Margins of the known risks
 corner a session and the extracted parasitics, and fails on a risk whose registers it cannot
 find. The slice is timed alone against its own budgets, and the top flat with every slice's
 netlist and parasitics, which is what counts across the boundary. Figures marked with an
-asterisk start or end at an SRAM and rest on its typical view (release 1.2):
+asterisk start or end at an SRAM and rest on its typical view (release 1.4 run):
 
 =======================  ==========  ==========  ==========================================
 atu_slice, alone         Setup, SS   Hold, FF    Worst setup path
 =======================  ==========  ==========  ==========================================
-window compare           +30.5       +35.0       u_splitter.match_granule to u_match.select_hit
-priority select          +150.2      +36.8       u_match.select_hit to u_select.dir_req_index
-split loop               +138.8      +61.8       u_splitter.in_hdr to the skid register's gate
-directory response       +19.2       +63.7       dir_rsp_valid to u_context.response_block
-leaf ECC                 +72.4 *     +223.6 *    leaf bank read data to u_leaf.stage9_parity
-configuration write      +14.2       +12.7       cfg_valid to the write data's clock gate
-whole level              +13.8       +9.6
+window compare           +42.9       +31.5       u_match window fields to select_too_far
+priority select          +124.1      +36.9       u_match.select_hit to u_select.selected_lookup
+split loop               +173.1      +49.9       u_splitter.in_hdr to the skid register's gate
+directory response       +20.5       +55.5       dir_rsp_valid to u_context.response_block
+leaf ECC                 +96.7 *     +231.8 *    leaf bank read data to u_leaf.stage9_parity
+configuration write      +27.5       +11.7       cfg_wdata to u_config.wdata
+whole level              +6.4        +10.1       egr_ready to a copied egress clock gate
 =======================  ==========  ==========  ==========================================
 
 =======================  ==========  ==========  ==========================================
 whelk_atu, flat          Setup, SS   Hold, FF    Worst setup path
 =======================  ==========  ==========  ==========================================
-crossbar request         +205.5 *    +81.9 *     slice request index to a bank's address
-crossbar queue           +175.7      +66.1       slice request index to a request queue entry
-directory response       +84.2       +92.4       bank holding register to a slice's response
-configuration bus        +648.3      +30.2       stage address to the slice's u_config
-return chains            +264.4      +62.3       bank holding register to u_regfile.core_rdata
-register port            +291.9      +18.0       u_axi_frontend command to u_regfile
-whole level              +13.5       +9.6        ing3_valid to u_slice3's skid register gate
+crossbar request         +157.2 *    +113.0 *    slice request valid to a bank's address
+crossbar queue           +157.0      +94.5       slice request index to a request queue entry
+directory response       +70.0       +99.8       bank read register to a slice's response
+directory bank read      +542.7 *    +161.5 *    bank 3's read data to its read register
+directory bank access    +251.2 *    +44.3 *     crossbar queue state to bank 1's address
+configuration bus        +612.4      +35.7       stage write data to the slice's u_config
+return chains            +164.7      +47.2       bank read register to u_regfile.core_rdata
+register port            +273.4      +19.7       u_axi_frontend command to u_regfile
+whole level              +3.1        +10.1       ing3_valid to u_slice3's input gate
 =======================  ==========  ==========  ==========================================
 
-The configuration write and the directory response run closest among the named risks of the
-slice, and the header inputs closest in the block. The return chains keep 264 ps, so their
-combinational run across half the strip costs no margin that matters. The slice's figures are
-those of release 1.1, since its layout did not change.
+The slice's egress and the block's ingress inputs run closest, and the directory response
+closest among the named risks of the slice. The directory bank read keeps 543 ps although bank
+3's read registers stand up to 289 um from the bank, since the SRAM's output leaves early in the
+cycle. Release 1.2's figures were: slice whole level +13.8 and +9.6 ps, block whole level +13.5
+and +9.6 ps (release 1.2 run); the loss in release 1.4 is given in its run record.
 
 Register port
 ~~~~~~~~~~~~~

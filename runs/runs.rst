@@ -70,6 +70,9 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 `whelk_atu functional ECO`_ (f)     final          +14.1     0         +11.7      n/a       0      521.96 x 183.87 um
 `release 1.3`_, atu_slice           sign-off       +12.7     0         +9.4       0         0      118.04 x 113.67 um, 54.6%
 `release 1.3`_, whelk_atu_eco       sign-off       +21.5     0         +11.0      n/a       0      521.96 x 183.87 um
+`release 1.4`_ (g1)                 global route   n/a       n/a       n/a        6         n/a    521.96 x 183.87 um
+`release 1.4`_, atu_slice           sign-off       +8.7      0         +9.4       0         0      118.04 x 113.67 um, 54.9%
+`release 1.4`_, whelk_atu           sign-off       +19.3     0         +7.6       0         0      521.96 x 183.87 um, 62.3%
 ==================================  =============  ========  ========  =========  ========  =====  ===========================
 
 .. _atu_slice first placement: atu_slice_first_placement.rst
@@ -87,3 +90,4 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 .. _release 1.2: release_1_2.rst
 .. _whelk_atu functional ECO: whelk_atu_eco.rst
 .. _release 1.3: release_1_3.rst
+.. _release 1.4: release_1_4.rst

@@ -1,33 +1,33 @@
 name,figure,value
 atu_slice,bench_lookup_latency_cycles,13
 atu_slice,bench_slots_per_port_cycle,1
-atu_slice,cell_area_um2,4203.76
+atu_slice,cell_area_um2,4239.72
 atu_slice,core_area_um2,12922.2
 atu_slice,die_area_um2,13418.1
 atu_slice,excepted_endpoints,0
 atu_slice,exceptions,4
-atu_slice,hold_slack_ns,0.009394
+atu_slice,hold_slack_ns,0.009388
 atu_slice,period_ns,1.111
-atu_slice,power_mw,23.4558
-atu_slice,setup_slack_ns,0.012659
+atu_slice,power_mw,23.5293
+atu_slice,setup_slack_ns,0.008674
 atu_slice,synth_cells,19622
-atu_slice,timed_endpoints,26244
-atu_slice,wire_length_um,196870
+atu_slice,timed_endpoints,26306
+atu_slice,wire_length_um,205343
 whelk_atu,bench_lookup_latency_cycles,13
 whelk_atu,bench_slots_per_port_cycle,1
-whelk_atu,cell_area_um2,1941.65
+whelk_atu,cell_area_um2,2084.24
 whelk_atu,core_area_um2,94453.6
 whelk_atu,die_area_um2,95973.5
 whelk_atu,excepted_endpoints,8
 whelk_atu,exceptions,7
-whelk_atu,hold_slack_ns,0.009238
+whelk_atu,hold_slack_ns,0.007569
 whelk_atu,max_delays_ns,0.3
 whelk_atu,period_ns,1.111
-whelk_atu,power_mw,116.423
-whelk_atu,setup_slack_ns,0.024844
-whelk_atu,synth_cells,7527
-whelk_atu,timed_endpoints,14922
-whelk_atu,wire_length_um,367660
+whelk_atu,power_mw,117.07
+whelk_atu,setup_slack_ns,0.019291
+whelk_atu,synth_cells,8726
+whelk_atu,timed_endpoints,15562
+whelk_atu,wire_length_um,385909
 whelk_atu_eco,bench_lookup_latency_cycles,13
 whelk_atu_eco,bench_slots_per_port_cycle,1
 whelk_atu_eco,cell_area_um2,2067.94
