@@ -10,32 +10,26 @@ to 3 are placed as drawn (R0) with their pins facing west, and bank 0 is mirrore
 its pins face east. The ports and registers are defined in the WHELK-ATU interface
 specification, and the floorplan and budgets in the WHELK-ATU design plan.
 
-Every figure in these notes comes from the release run of release 1.2, a clean ``make signoff``
-from a fresh clone of commit 555229f with an empty build folder, followed by ``make handoff`` in
-the same checkout at the same commit. Each figure is marked as such. Both levels end in SIGNOFF
-PASS, flat timing passes, and every project check passes, so ``make signoff`` ends without a
-failure. The top's global route now ends without overflow. Two output groups of one slice fall
-below their minimum delay at SS (see Slice boundary and Open items).
-
-Release 1.3 adds four per-port drop counters to the top as a functional ECO on the routed
-release 1.2 top (see Registers). Its release run, a clean ``make signoff`` from a fresh clone of
-commit a8e0c5d, gives SIGNOFF PASS for the slice and for the ECO top, and the hand-off under
-the name whelk_atu now holds the ECO top's views. The Registers section and the open items give
-release 1.3's state. The other figures in these notes are still release 1.2's; release 1.3's own
-are in its run record, among them top setup +21.5 ps, top hold +11.0 ps, flat setup +9.5 ps and
-flat hold +7.8 ps.
+Every figure in these notes comes from the release run of release 1.4, a clean ``make signoff``
+from a fresh clone of commit 62fb15a with an empty build folder, followed by ``make handoff`` in
+the same checkout at the same commit (runs/release_1_4.rst). Release 1.4 is a new base: the RTL
+takes in release 1.3's per-port drop counters (see Registers), both levels carry spare cells
+(see Spare cells), and both levels went through the whole flow and sign-off again. Both end in
+SIGNOFF PASS, flat timing passes in both modes, every slice boundary group meets its minimum in
+both modes, and every project check passes, so ``make signoff`` ends without a failure.
 
 =======================================  =======================  ==========================
 Release run                              atu_slice                whelk_atu
 =======================================  =======================  ==========================
 Sign-off verdict                         SIGNOFF PASS, 28 checks  SIGNOFF PASS, 29 checks
-Setup at SS, func                        +12.7 ps                 +24.8 ps
-Hold at FF, func and shift               +9.4 ps                  +9.7 ps and +9.2 ps
-Flat timing, setup and hold                                       +13.8 ps and +9.6 ps
-Mean clock arrival at SS                 168.5 ps                 404.5 ps, own registers
-Clock skew                               15.3 ps                  35.8 ps
-Static IR drop, VDD and VSS              0.24% and 0.22%          1.06% and 1.02%
-Power on the workload at TT              23.46 mW                 116.42 mW with the slices
+Setup at SS, func                        +8.7 ps                  +19.3 ps
+Hold at FF, func and shift               +9.4 ps                  +8.2 ps and +7.6 ps
+Flat timing, setup and hold                                       +4.0 ps and +2.8 ps
+Mean clock arrival at SS                 170.2 ps                 418.3 ps, own registers
+Clock skew                               17.9 ps                  27.9 ps
+Static IR drop, VDD and VSS              0.26% and 0.24%          1.06% and 1.02%
+Power on the workload at TT              23.53 mW                 117.07 mW with the slices
+Spare cells                              196 in 14 clusters       126 in 9 clusters
 DRC and router violations                0 and 0                  0 and 0
 Lookup latency, slots per port cycle     13 and 1.0               13 and 1.0
 =======================================  =======================  ==========================
@@ -63,6 +57,8 @@ LEVEL.spef                        Extracted wires. The top's file holds its own 
 LEVEL.func.sdc, LEVEL.shift.sdc   Constraints of each mode
 LEVEL_pin_order.tsv               Signal pins in order along each edge (see Pins)
 LEVEL_scan_chains.txt             Flops of every scan chain in order (see Scan)
+LEVEL_spares.tsv                  Spare cells with master, function, location and tie cells
+                                  (see Spare cells)
 README.txt                        Short notes on the folder
 MANIFEST.tsv                      Commit, sign-off run and SHA-256 of every file
 ================================  ============================================================
@@ -85,8 +81,8 @@ recorded it, and the size and SHA-256 of every file. Before it writes the manife
 handoff`` checks that every view is newer than the database and no other file is in the folder,
 that the GDS copy has the hash that the sign-off run recorded, and that the run's verdict is
 PASS. A folder without a manifest is therefore not a hand-off. In the release run both folders
-got their manifest, with 16 files each, sign-off version 1.6d and verdict PASS. Both name commit
-555229f23811 with the checkout marked dirty, because the sign-off runs write their figures into
+got their manifest, with 17 files each, sign-off version 1.6d and verdict PASS. Both name commit
+62fb15adf7b0 with the checkout marked dirty, because the sign-off runs write their figures into
 ``runs/signoff.csv`` of the checkout, and that is the only file changed. The sign-off runs ran in
 the same checkout at the same commit.
 
@@ -95,8 +91,8 @@ mode as sign-off reads it, with the clock tree built and the extracted parasitic
 committed constraints count each port budget from the mean clock arrival at the registers, with a
 helper that only our sign-off installation has. The written files name instead a register with
 that arrival in ``-reference_pin``, so that any timer can read them. In the release run these are
-``u_config.addr[9]`` in the slice, and ``u_regfile.core_rdata[18]`` (core_clk) and
-``u_axi_frontend.s_axil_rdata[17]`` (axi_clk) in the top. Note that the top's files
+``u_match.g_window[15].fields[108]`` in the slice, and ``u_regfile.table_staging[10]``
+(core_clk) and ``u_axi_frontend.s_axil_rdata[1]`` (axi_clk) in the top. Note that the top's files
 are written as sign-off times the top, with each slice as its timing model. Their reference
 register is therefore one of the top's own, whose arrival is the mean of the top's registers and
 not that of the flat design, which our flat timing uses. Port slacks in a flat run with these
@@ -155,47 +151,52 @@ constraints without driving cells, so the clock pin is driven ideally (release r
 ===========================================  ========  ========  ========
 Insertion file                               SS        TT        FF
 ===========================================  ========  ========  ========
-atu_slice, clock pin to its registers        168.8 ps  126.0 ps  102.1 ps
-whelk_atu, clock pins to its own registers   384.1 ps  291.7 ps  239.7 ps
+atu_slice, clock pin to its registers        170.6 ps  127.1 ps  102.6 ps
+whelk_atu, clock pins to its own registers   385.3 ps  292.4 ps  239.8 ps
 ===========================================  ========  ========  ========
 
 The tree builder takes the slice's insertion from its timing model and aims each slice pin at the
 latest register inside. The trims then add BUFx12f delay buffers at each slice pin until the
 slice's mean arrival (pin arrival plus insertion) meets the mean of the top's registers at SS,
-and a chain at the root of axi_clk until its mean meets core_clk's. In the release run the tree
-stage added these buffers. The gap is the mean of the trimmed registers less that of the top's
+and a chain of BUFx8 at the root of axi_clk until its mean meets core_clk's (design plan, Release
+1.4). In the release run the tree stage added these buffers. The gap is the mean of the trimmed
+registers less that of the top's
 core_clk registers at SS, on the wires that placement estimates:
 
 ==========  ==============  ========
 Trimmed     Delay buffers   Gap
 ==========  ==============  ========
-axi_clk     22              +5 ps
-u_slice0    1               -6 ps
-u_slice1    1               +8 ps
-u_slice2    2               -4 ps
+axi_clk     16              -2 ps
+u_slice0    1               -7 ps
+u_slice1    2               -8 ps
+u_slice2    1               -1 ps
 u_slice3    1               -9 ps
 ==========  ==============  ========
 
-The ECO stage measured axi_clk again on extracted wires, found it 39 ps late on its chain of
-22 stages of 17.5 ps and removed two. Flat timing, with the netlists and parasitics of the top
+The ECO stage measured axi_clk again on extracted wires, found it 41 ps late on its chain of
+16 stages of 24.8 ps and removed two. The 14 that remain take 349.7 ps at SS and 203.8 ps at FF
+(``make clock-chain``). Flat timing, with the netlists and parasitics of the top
 and of every slice, then reads these arrivals, late at SS and early at FF (release run):
 
 ===============================  ==========================  ==========================
 Registers                        SS (ps)                     FF (ps)
 ===============================  ==========================  ==========================
-Top's own, core_clk (2,512)      404 to 445, mean 424        211 to 233, mean 224
-u_slice0 (6,202)                 432 to 458, mean 440        228 to 243, mean 233
-u_slice1 (6,202)                 418 to 444, mean 426        220 to 235, mean 225
-u_slice2 (6,202)                 429 to 455, mean 437        225 to 241, mean 230
-u_slice3 (6,202)                 428 to 455, mean 436        229 to 244, mean 234
-Top's own, axi_clk (101)         426 to 428, mean 427        221 to 223, mean 222
+Top's own, core_clk (2,672)      418 to 445, mean 435        220 to 233, mean 227
+u_slice0 (6,202)                 441 to 461, mean 451        233 to 248, mean 240
+u_slice1 (6,202)                 445 to 465, mean 455        231 to 246, mean 238
+u_slice2 (6,202)                 438 to 458, mean 448        227 to 242, mean 234
+u_slice3 (6,202)                 443 to 463, mean 453        234 to 249, mean 241
+Top's own, axi_clk (101)         427 to 429, mean 428        220 to 221, mean 221
 ===============================  ==========================  ==========================
 
-The counts include the SRAM clock pins. Slice 0 gets its clock last at SS, 16 ps after the top's
-mean, and slice 3 at FF, 10 ps after it. In shift mode scan_clk reaches the same registers
-through both clock pins with the same delays. The project's clock tree check reads the slice's
-own mean insertion at 185 ps (147 to 204 ps) at SS with its pin driven as the top drives it,
-within the 200 ps that the design plan derives (release run).
+The counts include the SRAM clock pins. Slice 1 gets its clock last at SS, 20 ps after the top's
+mean, and slice 3 at FF, 14 ps after it; axi_clk comes 7 ps ahead of the top's core_clk mean at
+SS and 6 ps at FF. In shift mode scan_clk reaches the same registers through both clock pins with
+the same delays. The project's clock tree check reads the slice's own mean insertion at 187 ps
+(147 to 197 ps) at SS with its pin driven as the top drives it, within the 200 ps that the
+design plan derives, and at the top core_clk from 365 ps (u_core_reset_sync) to 479 ps (inside
+u_slice1), axi_clk from 379 to 429 ps (release run). The spare flops have their clock pins tied
+and are on no tree.
 
 Port timing
 -----------
@@ -224,8 +225,8 @@ driven as the constraints drive every input (release run):
 =========  ========  ========  ========
 Clock      SS        TT        FF
 =========  ========  ========  ========
-core_clk   404 ps    304 ps    247 ps
-axi_clk    398 ps    295 ps    237 ps
+core_clk   418 ps    313 ps    254 ps
+axi_clk    404 ps    296 ps    234 ps
 =========  ========  ========  ========
 
 The scan ports carry no data in functional mode, but the chain heads and the slice scan pins
@@ -242,16 +243,16 @@ ps (release run):
 =================================  =============  =============
 Ports of each slice                Setup, SS      Hold, FF
 =================================  =============  =============
-ing{p}_valid, _hdr, _sideband      13.8 to 16.9   20.9 to 25.4
-ing{p}_ready                       56.7 to 78.5   56.3 to 75.8
-egr{p}_ready                       28.4 to 38.9   27.0 to 31.5
-egr{p}_valid, _hdr, _payload       54.8 to 87.3   60.2 to 76.0
+ing{p}_valid, _hdr, _sideband      4.0 to 18.9    20.3 to 24.5
+ing{p}_ready                       56.3 to 81.3   70.1 to 87.6
+egr{p}_ready                       15.8 to 24.1   23.1 to 31.4
+egr{p}_valid, _hdr, _payload       78.8 to 99.8   44.9 to 62.1
 =================================  =============  =============
 
-The least room is on the ingress inputs of port 3, for setup and for hold. Timed with the slices
-as their timing models, as the top's sign-off does, the header inputs meet setup by 24.8 ps
-(ing2_hdr[62]) and hold by 9.2 ps in shift mode (ing3_valid). The recovery check of the core
-reset synchronizer meets by 269 ps at SS.
+The least room is on the ingress inputs of port 3 for setup and of port 0 for hold. Timed with
+the slices as their timing models, as the top's sign-off does, the header inputs meet setup by
+19.3 ps (ing3_valid) and hold by 7.6 ps in shift mode (ing0_valid). The recovery check of the
+core reset synchronizer meets by 261 ps at SS.
 
 Slice boundary
 --------------
@@ -262,24 +263,26 @@ maximum less the switch's 720 ps, and the slice keeps the rest of the 1,111 ps p
 minimum is the earliest that the top may change a slice input, or for an output the latest that
 the top still needs its old value, both against the mean arrival at the slice's own registers.
 The derivation is in the design plan (Timing budgets). Flat timing measures the same two figures
-for every slice, and the table gives the worst of the four slices at each corner (release run):
+for every slice, in functional and shift mode, and fails a group below its minimum. The table
+gives the margin over the minimum of the worst of the four slices, at each corner and mode
+(release run):
 
-===========================================  =====  ===  =====  ======  =======  ========  ========
-Slice ports                                  Edge   Dir  Max    Top's   Min      Measured  Measured
-                                                                share            FF        SS
-===========================================  =====  ===  =====  ======  =======  ========  ========
-ing_valid, _hdr, _sideband                   south  in   760    40      -10      -0.6      9.2
-ing_ready                                    south  out  760    40      0        2.3       2.4
-egr_ready                                    north  in   800    80      -10      3.0       13.0
-egr_valid, _hdr, _payload                    north  out  800    80      0        3.0       -3.5
-dir_rsp_*                                    north  in   861    861     55       63.4      139.4
-cfg_valid, _op, _addr, _wdata, _pause        north  in   861    861     10       16.6      54.5
-core_rst_n                                   north  in   861    861     35       71.5      173.3
-scan_in                                      north  in   861    861     0        11.6      34.3
-dir_req_*                                    north  out  861    861     10       22.6      32.3
-cfg_done, _rdata, _idle, _err_*, _corrected  north  out  861    861     -30      -15.2     -31.5
-scan_out                                     north  out  861    861     0        39.7      54.3
-===========================================  =====  ===  =====  ======  =======  ========  ========
+=============================================  =====  ===  ===  ====  =====  =====  =====  =====
+Slice ports                                    Edge   Dir  Max  Min   Func   Func   Shift  Shift
+                                                                      FF     SS     FF     SS
+=============================================  =====  ===  ===  ====  =====  =====  =====  =====
+ing_valid, _hdr, _sideband                     south  in   760  -10   7.6    11.9   7.6    11.2
+ing_ready                                      south  out  760  0     1.4    11.0   1.6    7.7
+egr_ready                                      north  in   800  -10   12.6   21.5   12.7   20.9
+egr_valid, _hdr, _payload                      north  out  800  0     10.5   14.4   10.5   14.4
+dir_rsp_*                                      north  in   861  55    17.9   112.9  17.9   112.9
+cfg_valid, _op, _addr, _wdata, _pause          north  in   861  10    10.5   44.5   10.5   44.5
+core_rst_n                                     north  in   861  35    42.1   167.8  held   held
+scan_in                                        north  in   861  0     16.1   51.1   16.1   50.5
+dir_req_*                                      north  out  861  10    45.4   88.7   45.4   88.7
+cfg_done, _rdata, _idle, _err_*, _corrected    north  out  861  -30   23.9   20.6   23.9   20.6
+scan_out                                       north  out  861  0     42.4   54.4   42.6   72.7
+=============================================  =====  ===  ===  ====  =====  =====  =====  =====
 
 Figures are in ps against core_clk, and the 30 ps setup uncertainty comes out of the slice's
 part. On the registered ports the slice keeps 250 ps and the top gets 861 ps for its crossbar,
@@ -291,14 +294,12 @@ as core_clk, and test_mode and scan_en get a minimum of 0 there.
 The header inputs have a minimum of -10 ps, so the slice itself pads them for an arrival 10 ps ahead
 of its mean, where its own ingress paths have room. The top's part of those paths is the port's
 driver and one port buffer, and after the top's tree stage those nets take hold buffers only where
-the ECO stage finds a miss on extracted wires. A measured figure below its minimum would mean that
-the top is earlier, or needs the old value longer, than the slice's own sign-off assumed. In the
-release run every group meets its minimum at FF. At SS two output groups of u_slice1 fall below
-theirs, the egress outputs by 3.5 ps and the configuration outputs by 1.5 ps. The configuration
-output minimum had been derived again over three routed tops, together with that of the reset
-input (design plan, Minimum delays at the slice boundary). Flat timing, which times these paths
-through the slice's own netlist, still meets hold on them. In release 1.0 four groups fell below
-theirs.
+the ECO stage finds a miss on extracted wires. A margin below zero would mean that the top is
+earlier, or needs the old value longer, than the slice's own sign-off assumed. In the release run
+every group of every slice meets its minimum at both corners in both modes, the nearest u_slice2's
+ing_ready by 1.4 ps at FF. core_rst_n is held at 1 in shift and so has no timed path there. In
+release 1.2 two output groups of u_slice1 fell below their minimums at SS, and in release 1.0
+four groups did.
 
 Resets
 ------
@@ -338,16 +339,16 @@ Chains of the block         Level      Clock      Flops each
 ==========================  =========  =========  ===========
 8p and 8p + 4               atu_slice  core_clk   774
 8p + 1 to 3, 8p + 5 to 7    atu_slice  core_clk   775
-32 and 33                   whelk_atu  core_clk   835
-34                          whelk_atu  core_clk   836
+32                          whelk_atu  core_clk   888
+33 and 34                   whelk_atu  core_clk   889
 35                          whelk_atu  axi_clk    99
 ==========================  =========  =========  ===========
 
-That makes 27,397 scan flops (4 x 6,198 + 2,605). Every scan flop has only an inverted output,
+That makes 27,557 scan flops (4 x 6,198 + 2,765); the spare flops are on no chain. Every scan flop has only an inverted output,
 so each stage inverts, and the polarity of a bit at scan_out follows from its position in the
 chain. The stitch writes the order of every chain, flop by flop from scan_in to scan_out, and the
 hand-off folder holds it as ``LEVEL_scan_chains.txt``. Each chain there begins with a line such
-as ``chain 32 clock core_clk in scan_in[32] out scan_out[32] length 835`` and then names one flop
+as ``chain 32 clock core_clk in scan_in[32] out scan_out[32] length 888`` and then names one flop
 instance a line. The slice's file numbers its chains 0 to 7 inside the slice, so chain c of
 ``u_slice{p}`` is chain 8p + c of the block.
 
@@ -369,20 +370,20 @@ with 2.5 mW for each of the 20 SRAMs. The release run's sign-off measured:
 ===========  ======  ==============================  ==============================
 Level        Budget  VDD                             VSS
 ===========  ======  ==============================  ==============================
-atu_slice    0.5%    0.24% (1.67 mV)                 0.22% (1.54 mV)
-whelk_atu    1.5%    1.06% (7.39 mV, over u_slice0)  1.02% (7.12 mV, over u_slice2)
-Sum          2%      1.30%                           1.24%
+atu_slice    0.5%    0.26% (1.81 mV)                 0.24% (1.66 mV)
+whelk_atu    1.5%    1.06% (7.42 mV, over u_slice0)  1.02% (7.15 mV, over u_slice2)
+Sum          2%      1.32%                           1.26%
 ===========  ======  ==============================  ==============================
 
-The project's IR split check reads 1.30% in all (release run). The top is judged fed along
+The project's IR split check reads 1.32% in all (release run). The top is judged fed along
 every M9 strap, as if the whole strap were a supply. A bump array feeds the grid only at the
 bumps, so the drop in the switch will be higher than these figures. It must be computed again
 with the switch's bump map, and the block's 2% holds only if that run meets it.
 
 Power is measured on the testbench's workload run at TT with the routed netlists (release run).
-Each slice draws 23.46 mW, 20.23 mW of it in its four leaf banks. With each slice counted at
-that figure the block draws 116.42 mW, of which the top's own cells and its four directory banks
-take 22.60 mW and the banks 20.21 mW. The activity comes from a simulation without cell delays,
+Each slice draws 23.53 mW, 20.23 mW of it in its four leaf banks. With each slice counted at
+that figure the block draws 117.07 mW, of which the top's own cells and its four directory banks
+take 22.95 mW and the banks 20.21 mW. The activity comes from a simulation without cell delays,
 so glitch power is left out, and the bank figures rest on the 2.5 mW per macro of the
 specification, so they are estimates.
 
@@ -452,9 +453,9 @@ First y    Last y     Pins
 117.996    131.052    scan_en, then scan_in[31:0] and scan_out[35:0], each by its index
                       read as text (0, 10 to 19, 1, 20 and so on)
 131.244    153.516    test_mode, then the AXI4-Lite pins except address bits 1 and 0,
-                      mixed with err_uncorrectable (139.884), irq (140.844),
-                      err_log_valid (141.036), core_rst_n (146.028), axi_rst_n
-                      (146.412) and axi_clk (149.292)
+                      mixed with irq (140.652), err_uncorrectable (140.844),
+                      err_log_valid (141.228), core_rst_n (146.988), axi_rst_n
+                      (147.180) and axi_clk (147.948)
 170.988    172.524    core_clk, scan_in[35], [33] and [32], s_axil_awaddr[1:0],
                       s_axil_araddr[1:0], scan_in[34]
 =========  =========  ===================================================================
@@ -462,7 +463,7 @@ First y    Last y     Pins
 Registers
 ---------
 
-The register map is the interface specification's (Register map). Release 1.3 adds four
+The register map is the interface specification's (Register map). Release 1.3 added four
 read-clear counters; no other register changed its address, reset value or meaning.
 
 ========  ================  ====  ===========================================================
@@ -523,74 +524,65 @@ Item (release run)                                                  atu_slice   
 Testbench on RTL and netlists, coverage and mutants                 Passed           Passed
 Equivalence of each netlist with the RTL                            Passed           Passed
 Clock-domain crossings                                              Passed           Passed
-Setup and hold in func and shift at SS and FF, extracted, 5% OCV    Passed, +12.7    Passed, +24.8
-                                                                    and +9.4 ps      and +9.2 ps
-Port budgets and skew at the port registers                         Passed, 7.7 ps   Passed, 16.5 ps
+Setup and hold in func and shift at SS and FF, extracted, 5% OCV    Passed, +8.7     Passed, +19.3
+                                                                    and +9.4 ps      and +7.6 ps
+Port budgets and skew at the port registers                         Passed, 9.1 ps   Passed, 19.9 ps
 Slew, capacitance and fanout                                        Passed           Passed
 Placement and routing                                               Passed           Passed
 Antennas                                                            Not checked      Not checked
-Power grid and static IR drop                                       Passed, 0.24%    Passed, 1.06%
+Power grid and static IR drop                                       Passed, 0.26%    Passed, 1.06%
 DRC and LVS                                                         Passed           Passed
-Flat timing in func and shift at SS and FF                          With the top     Passed, +13.8
-                                                                                     and +9.6 ps
+Flat timing in func and shift at SS and FF, with every slice        With the top     Passed, +4.0
+boundary group at its minimum                                                        and +2.8 ps
 Scan shift through every chain                                      Passed           Passed
 Four-state simulation after reset, RTL and netlist                  Passed           Passed
-Slice insertion within 200 ps                                       Passed, 185 ps   Not applicable
-Placed cells against 97,000                                         20,835 each      Passed, 95,993
+Slice insertion within 200 ps                                       Passed, 187 ps   Not applicable
+Placed cells against 97,000                                         20,905 each      Passed, 97,498
                                                                                      for the block
+Spare cells fixed, tied and open, every function present            Passed, 196      Passed, 126
 IR split between the levels, SLVT cells                             Passed           Passed
 Latency (cycles) and slots per port and cycle                       13 and 1.0       13 and 1.0
 ==================================================================  ===============  ===============
 
-The slice's utilization after routing is 54.6% in its sign-off. Equivalence and the RTL check
+The slice's utilization after routing is 54.9% in its sign-off. Equivalence and the RTL check
 compare the functional mode only (scan_en and test_mode at 0), and the scan outputs are left
 out. LVS traces the metal and vias of the GDS to the cells' pins, since the kit has no LVS deck,
 and extracts no devices. The DRC deck ran on a sample of windows (36 of 144 in the slice and 202
-of 1,007 in the top), and 19,909 and 125,224 markers lie in rules that stock blocks break too,
-which are not judged.
+of 1,007 in the top), and 19,254 and 125,805 markers lie in rules that stock blocks break too,
+which are not judged; it ran once more with another sample (runs/release_1_4.rst).
 
 Open items
 ----------
-
-*Global-route overflow at the top (closed).* The release run's global route ends with no overflow,
-0 tracks after the first route and 0 after the repair's incremental route, where release 1.1 had 9
-and 7. The command registers in the upper rows of each stage band, band rows free of other cells,
-cut rows under the banks and the mirrored bank 0 took it there (design plan, Floorplan). The global
-route stage now stops the flow if any overflow is left after its repair, so that a later change
-cannot reach detailed routing with overflow unseen. The margin is thin. With the command rows from
-11.88 um in place of 10.8 um, the stage read 3 tracks after the repair, on gcells that banks 0 and
-1 half cover. In the release run the tightest area, at (238.3, 143.6) um on bank 1's west edge,
-needs 107% of what detailed routing can fill, and 0.2% of the die is above 100%. The detailed route
-ended with no violations.
-
-*Slice boundary minimums (closed in release 1.3).* In release 1.2 the egress and configuration
-outputs of u_slice1 fell below their minimums at SS. The release 1.3 ECO judges the slice clock
-trims again on its extracted wires and swapped u_slice1's trim buffer from BUFx12f to BUFx8
-(RVT). In the release 1.3 run every boundary group of every slice meets its minimum at SS and
-FF, the nearest by +4.5 ps (u_slice1's directory inputs at FF) and +6.7 ps (its egress outputs
-at SS). The flat timing report covers the functional mode only.
-
-*Release 1.3 margins.* Flat setup fell from +13.8 to +9.5 ps and flat shift hold at FF from
-+9.6 to +7.8 ps. The sign-off's clock skew figure for the top rose from 35.8 to 98.0 ps, with
-the new leaf buffers and the slice trim as the two clock changes; which one moved it was not
-measured.
-
-*Clearing cycle.* A drop in the clearing cycle of a per-port counter cannot be told at the ports
-from one just before it, so the testbench accepts a count within the range that the write's
-transfer and response bound.
 
 *Thin margins.* The release run leaves little room in these places:
 
 =============================================  ========  ===================================
 Path                                           Slack     Where measured
 =============================================  ========  ===================================
-u_slice3 egress store, scan link, hold at FF   +9.6 ps   flat timing and the slice alone
-ing3_valid to u_slice3, hold at FF, shift      +9.2 ps   top's sign-off, slices as models
-cfg_valid to the write data's clock gate of    +12.7 ps  slice's sign-off, setup at SS
-u_config
-Directory response into u_context, setup       +19.2 ps  slice's risk table
-ing3 header inputs, setup at SS                +13.8 ps  flat timing
+u_slice2's ing_ready against its minimum       +1.4 ps   flat timing, boundary, FF
+output delay, func and shift
+Register port outputs (err_log_valid, irq)     +2.8 ps   flat timing, shift, hold at FF
+against the core registers' mean
+ing3_valid into u_slice3's input gate          +4.0 ps   flat timing, setup at SS
+egr_ready into a copied egress clock gate      +8.7 ps   slice's sign-off, setup at SS
+ing0_valid to u_slice0, hold at FF, shift      +7.6 ps   top's sign-off, slices as models
 =============================================  ========  ===================================
 
-The top's own finish stage reads hold at FF +11.1 ps, where sign-off reads +9.2 ps and flat
-timing +9.6 ps, so the figures depend on the extraction and the timer by a few ps.
+Where each margin went since release 1.3 is in runs/release_1_4.rst. The top's own finish stage
+and sign-off read within a few ps of each other, so the figures depend on the extraction and
+the timer by that much.
+
+*Global-route margin at the top.* The global route ends with no overflow, but only with the
+settings that release 1.4's development runs found together (keep-outs at the banks' bottom
+corners, 3.24 um beside the banks, bands ending 1.08 um below them, placement density 0.58);
+nearby settings left 1 to 7 tracks at bank 1's edges. The stage stops the flow when any is left.
+
+*Spare cells.* The release asked for an [[allow]] of the spares' constant outputs; their outputs
+are open, sign-off finds no constant output on them, and an [[allow]] naming them fails as
+matching nothing, so none is listed. The spares' reach at the top is 165 um to header input
+buffers in the rows under the slices, 72 um over the north strip. No metal-only fix has been
+tried on this base.
+
+*Clearing cycle.* A drop in the clearing cycle of a per-port counter cannot be told at the ports
+from one just before it, so the testbench accepts a count within the range that the write's
+transfer and response bound.

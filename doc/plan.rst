@@ -714,17 +714,17 @@ Estimate
 The estimate comes from the resynthesized patched RTL and the patch of the read path. It was
 written before the release run, which gives the measured figures.
 
-======================================  =========  ===================================================
-Item                                    Cells      Source
-======================================  =========  ===================================================
-Counter and write-enable flops          160        128 count bits, 32 nibble flags
-Their input logic                       613        cones copied from the resynthesized netlist
-Read path                               147        four AO22/NOR2/AO21 cells a bit, decode
-Repair buffers                          about 260  hold on the new scan links and counter inputs
+======================================  ===========  ===================================================
+Item                                    Cells        Source
+======================================  ===========  ===================================================
+Counter and write-enable flops          160          128 count bits, 32 nibble flags
+Their input logic                       613          cones copied from the resynthesized netlist
+Read path                               147          four AO22/NOR2/AO21 cells a bit, decode
+Repair buffers                          about 260    hold on the new scan links and counter inputs
 Cells added                             about 1,180
-Nets rerouted                           about 1,350 one a new cell, and about 170 changed nets (clock
-                                                   leaves, scan enable, spliced data inputs, chains)
-======================================  =========  ===================================================
+Nets rerouted                           about 1,350  one a new cell, and about 170 changed nets (clock
+                                                     leaves, scan enable, spliced data inputs, chains)
+======================================  ===========  ===================================================
 
 The ECO's own sign-off configuration held cells_added to at most 2,300 and nets_rerouted to at
 most 2,600, just under twice these estimates, and cells_moved to 0.

@@ -113,19 +113,19 @@ sign-off's own clock arrivals at the core_clk registers, func mode, and the cloc
 now names its earliest and latest sink), the cause is the ECO's counter flops on their eight new
 leaf buffers, which see the clock earliest:
 
-=================================  ===================================  ==================
-Figure (core_clk, top registers)   Earliest and latest sink             Spread
-=================================  ===================================  ==================
-Sign-off arrivals, SS              335.2 ps at u_drop_count.g_port[2]   98.0 ps
-                                   .value[18], 433.3 ps at
-                                   g_stage[1].u_slice_stage.result[39]
-The same without the 156 counter   389.1 to 433.3 ps                    44.2 ps
-flops (at 335 to 428 ps)
-Sign-off arrivals, FF              209.9 ps (the same counter flop),    55.0 ps, 30.7 ps
-                                   264.9 ps                             without them
-Clock tree check                   302.6 ps at u_drop_count.g_port[2]   173 ps
-                                   .value[18], 475.6 ps inside u_slice1
-=================================  ===================================  ==================
+==================================  =====================================  ================
+Figure (core_clk, top registers)    Earliest and latest sink               Spread
+==================================  =====================================  ================
+Sign-off arrivals, SS               335.2 ps at u_drop_count.g_port[2]     98.0 ps
+                                    .value[18], 433.3 ps at
+                                    g_stage[1].u_slice_stage.result[39]
+The same less the 156 counter       389.1 to 433.3 ps                      44.2 ps
+flops, which see 335 to 428 ps
+Sign-off arrivals, FF               209.9 ps (the same counter flop),      55.0 ps, 30.7 ps
+                                    264.9 ps                               without them
+Clock tree check                    302.6 ps at u_drop_count.g_port[2]     173 ps
+                                    .value[18], 475.6 ps in u_slice1
+==================================  =====================================  ================
 
 The eight new leaf buffers, placed beside the nearest core_clk leaves, clock the counter flops
 up to 54 ps before the earliest of the release's own registers at SS. The rest of the rise, 35.8 to

@@ -51,7 +51,7 @@ Run    Change                                                 Overflow after the
 g1     release 1.3's settings, spares and the new RTL         7 / 6 (bank 1's corners, band rows)
 g2     slew margin of 15% (s2)                                0 / 0
 g3     new slice views (s3)                                   2 / 7
-g4     global route without timing weights (not kept)        5 / 6
+g4     global route without timing weights (not kept)         5 / 6
 g5     3.24 um free beside each bank's edges                  1 / 1
 g6     4.32 um (not kept)                                     1 / 3
 g7     M6 adjustment 0.1 with g5                              0 / 3
@@ -87,8 +87,8 @@ far and follows it almost as BUFx12f does (``scripts/buffer_chain.py``: ratios 1
 Release run
 -----------
 
-One ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit 62fb15a beside the
-shared folder, with an empty build folder, 19:45 to 20:45 (59 minutes), exit 0, then ``make
+One ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit 62fb15a, with an
+empty build folder, 19:45 to 20:45 (59 minutes), exit 0, then ``make
 handoff`` at the same commit (PASS for both levels, 17 files each; "dirty" only for
 ``runs/signoff.csv``, which the run writes). The development build gave the same figures, and
 the same final DEFs.
