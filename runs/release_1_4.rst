@@ -115,7 +115,12 @@ the same final DEFs.
 Reset-known also passes on both levels' RTL and on the slice's netlist, scan shift through the
 slice's 8 chains, and no SLVT cell stands in any netlist, DEF or GDS of either level. The final
 GDS hashes begin f18d7024 (whelk_atu) and 5d19797a (atu_slice). The drc check ran once more on
-this build with ``--seed 11`` at both levels (see below).
+this build with ``--seed 11`` at both levels, on other windows of the same GDS, and passed:
+
+::
+
+    whelk_atu: PASS  drc  3 of 3 items passed, 1570 s  (202 of 1007 windows; 127770 markers in 14 stock rules, not judged)
+    atu_slice: PASS  drc  3 of 3 items passed, 371 s   (36 of 144 windows; 19660 markers in 12 stock rules, not judged)
 
 .. image:: whelk_atu_routed.png
    :width: 600
