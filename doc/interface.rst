@@ -324,14 +324,19 @@ Address   Name              Acc   Fields
 0x0038    CNT_CORRECTED     RC    Corrected single-bit errors, directory and leaf. A write
                                   clears it.
 0x0040    CNT_DROPS_PORT0   RC    Pieces that left egress port 0 with DROP = 1. A write clears
-                                  it. From release 1.3.
+                                  it. From release 1.3; saturates from release 1.5.
 0x0044    CNT_DROPS_PORT1   RC    As CNT_DROPS_PORT0, for egress port 1. From release 1.3.
 0x0048    CNT_DROPS_PORT2   RC    As CNT_DROPS_PORT0, for egress port 2. From release 1.3.
 0x004C    CNT_DROPS_PORT3   RC    As CNT_DROPS_PORT0, for egress port 3. From release 1.3.
 ========  ================  ====  ===============================================================
 
-The counters are 32 bits and wrap. Several events in one cycle each count. Events in the cycle in
-which a counter is cleared are lost. A report in the cycle in which the log is cleared is kept.
+The counters are 32 bits. CNT_PIECES, CNT_DROPS and CNT_CORRECTED wrap. From release 1.5,
+CNT_DROPS_PORT0 to CNT_DROPS_PORT3 saturate: each stops at 0xFFFFFFFF, a drop of its port while it
+reads 0xFFFFFFFF is not counted, and it reads 0xFFFFFFFF until a write clears it, after which it
+counts from 0 again; a write clears it as before, at 0xFFFFFFFF too. In releases 1.3 and 1.4 they
+wrap as the others do. Several events in one cycle each count. Events in the cycle in which a
+counter is cleared are lost, also at 0xFFFFFFFF. A report in the cycle in which the log is cleared
+is kept.
 CNT_DROPS counts the drops of all four ports and CNT_DROPS_PORTp those of port p alone, so a drop
 counts once in each, and a write to one of them clears that one alone. Before release 1.3 the
 addresses 0x0040 to 0x004C were unlisted and answered SLVERR; 0x003C and 0x0050 stay unlisted.
