@@ -148,6 +148,8 @@ clean-slice:
 # Top level
 include flow/whelk_atu/top.mk
 include flow/whelk_atu/eco.mk
+include flow/whelk_atu/saturation.mk
+include flow/whelk_atu/masks.mk
 include flow/handoff.mk
 
 # Every level to GDS, the sign-off runs of both levels, then the project's
