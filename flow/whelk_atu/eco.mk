@@ -46,3 +46,63 @@ synth-eco: $(ECO)/1_synth.v
 
 # The ECO configuration's function checks run on the patched sources.
 signoff-quick-whelk_atu_eco: $(ECO_SRC)/applied
+
+# Metal-only fix on the release 1.4 top
+# The stage starts from the routed top that make builds for release 1.4, which
+# must be byte for byte the release's own (hashes in flow/whelk_atu/eco/base.sha256).
+ECO_START := $(TOP)/final.odb
+eco_env = LEVEL=whelk_atu KIT_DIR=$(KIT) OUT_DIR=$(ECO) SDC_FILE=constraints/whelk_atu.sdc
+
+.PHONY: eco-base eco-plan check-eco-plan metal-eco finish-eco
+
+eco-base: $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds
+	sha256sum --check flow/whelk_atu/eco/base.sha256
+
+# The plan: gates of each counter mapped onto the nearest spares of the base.
+# The committed list of used spares must be the one the plan gives.
+$(ECO)/plan.tcl $(ECO)/spares_used.tsv $(ECO)/frozen_except.toml &: $(TOP)/final.v $(TOP)/final.def \
+  flow/whelk_atu/eco_plan.py scripts/netlist.py
+	mkdir -p $(ECO)
+	python3 flow/whelk_atu/eco_plan.py $(TOP)/final.v $(TOP)/final.def $(ECO)/plan.tcl $(ECO)/spares_used.tsv \
+	  $(ECO)/frozen_except.toml \
+	  --liberty $$(cat $(KIT)/lib_SS.list) | tee $(ECO)/plan.log
+
+eco-plan: $(ECO)/plan.tcl
+
+check-eco-plan: $(ECO)/spares_used.tsv $(ECO)/frozen_except.toml
+	diff flow/whelk_atu/eco/spares_used.tsv $(ECO)/spares_used.tsv
+	diff signoff/whelk_atu_eco.frozen.toml $(ECO)/frozen_except.toml
+
+eco_inputs = flow/whelk_atu/eco/metal.tcl flow/whelk_atu/eco/load.tcl flow/whelk_atu/eco_splice.py \
+  $(call backend_inputs,whelk_atu)
+
+$(ECO)/12_metal_eco.inputs: $(ECO_START) $(ECO)/plan.tcl FORCE
+	@scripts/stamp.sh $@ $(ECO_START) $(ECO)/plan.tcl $(eco_inputs)
+
+$(ECO)/12_metal_eco.odb: $(ECO)/12_metal_eco.inputs
+	$(MAKE) eco-base check-eco-plan
+	ln -sfn ../whelk_atu/slice_views $(ECO)/slice_views
+	$(eco_env) ECO_START=$(ECO_START) ECO_PLAN=$(ECO)/plan.tcl \
+	  $(call layout,flow/whelk_atu/eco/metal.tcl,$(ECO)/12_metal_eco.log)
+	python3 flow/whelk_atu/eco_splice.py $(ECO)/12_metal_eco.edited.def $(ECO)/12_metal_eco.routed.def \
+	  $(ECO)/changed_nets.txt $(ECO)/12_metal_eco.spliced.def
+	$(eco_env) $(call layout,flow/whelk_atu/eco/load.tcl,$(ECO)/12_metal_eco_load.log)
+
+metal-eco: $(ECO)/12_metal_eco.odb
+
+# Final database, GDS and pictures
+$(ECO)/final.inputs: $(ECO)/12_metal_eco.odb FORCE
+	@scripts/stamp.sh $@ $< flow/common/finish.tcl $(call backend_inputs,whelk_atu)
+
+$(ECO)/final.odb $(ECO)/final.def &: $(ECO)/final.inputs
+	$(eco_env) FINAL_FROM=12_metal_eco $(call layout,flow/common/finish.tcl,$(ECO)/final.log)
+
+$(ECO)/final.gds: $(ECO)/final.odb $(SLICE_VIEWS)/atu_slice.lef $(SLICE_GDS) flow/common/stream.py \
+  flow/whelk_atu/merge.py build/kit.stamp
+	$(call top_gds,$(ECO))
+
+$(ECO)/final.png: $(ECO)/final.odb flow/whelk_atu/picture.tcl
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) SLICE_LEF=$(SLICE_VIEWS)/atu_slice.lef DEF_FILE=$(ECO)/final.def ROUTED=1 \
+	  IMAGE_FILE=$(abspath $@) openroad -no_splash -gui -exit flow/whelk_atu/picture.tcl > $(ECO)/final_picture.log 2>&1
+
+finish-eco: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/final.png
