@@ -4,7 +4,9 @@
 Spare cells (instances named spare_*, from the layout's spare stage) are
 counted apart from the function's cells. The function's count is held to the
 estimate and its tolerance; the count with the spares is given against the
-same estimate, for the record, since the estimate is the function's.
+same estimate, for the record, since the estimate is the function's. Spares
+that a metal-only fix put to use (its list of used spares) count as function
+cells.
 """
 import argparse
 import re
@@ -15,7 +17,7 @@ LEFT_OUT = re.compile(r"TAPCELL|FILLER|DECAP")
 STANDARD = re.compile(r"_ASAP7_75t_[RL]$")
 
 
-def count(path):
+def count(path, used=frozenset()):
     text = open(path).read()
     section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.MULTILINE | re.DOTALL)
     if not section:
@@ -25,7 +27,7 @@ def count(path):
     spares = 0
     for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.MULTILINE):
         if STANDARD.search(master) and not LEFT_OUT.search(master):
-            if name.startswith("spare_"):
+            if name.startswith("spare_") and name.replace("\\", "") not in used:
                 spares += 1
             else:
                 cells += 1
@@ -38,15 +40,22 @@ def main():
     parser.add_argument("tolerance", type=int)
     parser.add_argument("placed", nargs="+", help="PLACED.def:COPIES")
     parser.add_argument("--added", help="list of the logic cells that an ECO added, one a line")
+    parser.add_argument("--used", help="list of the spares that a metal-only fix uses (first column), on the top")
     args = parser.parse_args()
     target, tolerance = args.target, args.tolerance
     total = 0
     spare_total = 0
     parts = []
     spare_parts = []
+    used = set()
+    if args.used:
+        used = {line.split("\t")[0] for line in open(args.used)
+                if line.strip() and not line.startswith(("#", "spare\t"))}
+        if not used:
+            raise ValueError(f"{args.used} lists no spares")
     for entry in args.placed:
         path, _, copies = entry.rpartition(":")
-        design, cells, spares = count(path)
+        design, cells, spares = count(path, used if copies == "1" else frozenset())
         total += int(copies) * cells
         spare_total += int(copies) * spares
         parts.append(f"{copies} x {cells:,} {design}" if copies != "1" else f"{cells:,} {design}")
@@ -57,6 +66,8 @@ def main():
             raise ValueError(f"{args.added} lists no cells")
         total += len(added)
         parts.append(f"{len(added):,} added by the ECO")
+    if used:
+        parts[-1] += f" (with {len(used)} spares that the metal fix uses)"
     with_spares = total + spare_total
     verdict = "PASS" if abs(total - target) <= tolerance else "FAIL"
     print(f"cell-count: {verdict} {total:,} placed function cells ({' + '.join(parts)}), "

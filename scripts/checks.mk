@@ -13,7 +13,7 @@ CLOCK_STAGE ?= 8_cts
 .PHONY: checks checks-slice checks-top check-cases \
   check-scan-slice check-scan-top check-reset-slice check-reset-top check-cells check-clock-slice \
   check-clock-top check-ir check-slvt-levels check-scan-case check-scan-trace-case check-reset-case check-cells-case \
-  check-clock-case check-ir-case risk-slack check-risk-slack-case check-spares check-spares-case spare-pictures clock-chain
+  check-clock-case check-ir-case risk-slack check-risk-slack-case check-spares check-spares-case check-spares-used-case spare-pictures clock-chain
 
 checks: checks-slice checks-top
 checks-slice: check-scan-slice check-reset-slice check-clock-slice
@@ -90,11 +90,14 @@ CELL_TOLERANCE := 1100
 
 # A functional ECO adds its logic cells, listed by its logic stage, to the
 # placement of the top it starts from.
+# A metal-only fix puts spares to use, which then count with the function.
 CELL_PLACED ?= $(CHECK_SLICE)/7_place.def:4 $(CHECK_TOP)/7_place.def:1
 CELL_ADDED ?=
+SPARES_USED ?=
 
 check-cells:
-	scripts/cell_count.py $(CELL_TARGET) $(CELL_TOLERANCE) $(CELL_PLACED) $(if $(CELL_ADDED),--added $(CELL_ADDED))
+	scripts/cell_count.py $(CELL_TARGET) $(CELL_TOLERANCE) $(CELL_PLACED) $(if $(CELL_ADDED),--added $(CELL_ADDED)) \
+	  $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # Spare cells
 # Each level's spares fixed, tied and open, every function present, with the
@@ -106,7 +109,8 @@ check-spares:
 	@mkdir -p $(CHECKS)/spares
 	@status=0; for level in $(CHECK_SLICE) $(CHECK_TOP); do \
 	  name=$$(basename $$level); \
-	  scripts/spare_report.py $$level/$(CHECK_STAGE).def $(CHECKS)/spares/$${name}_spares.tsv $(SPARE_LEFS) \
+	  used=$$([ -n "$(SPARES_USED)" ] && [ $$level = $(CHECK_TOP) ] && echo "--used $(SPARES_USED)"); \
+	  scripts/spare_report.py $$used $$level/$(CHECK_STAGE).def $(CHECKS)/spares/$${name}_spares.tsv $(SPARE_LEFS) \
 	    > $(CHECKS)/spares/$$name.txt || status=1; \
 	  cat $(CHECKS)/spares/$$name.txt; \
 	done; exit $$status
@@ -134,6 +138,13 @@ build/%/spares.png: build/%/final.odb scripts/spare_picture.py
 check-spares-case:
 	@mkdir -p $(CHECKS)/spares
 	! scripts/spare_report.py tests/cases/spare_output_used.def $(CHECKS)/spares/case.tsv $(SPARE_LEFS)
+
+# On the metal fix's top, a used spare left out of its list must fail.
+check-spares-used-case:
+	@mkdir -p $(CHECKS)/spares
+	@grep -v '^spare_03_mux_0	' $(SPARES_USED) > $(CHECKS)/spares/used_short.tsv
+	! scripts/spare_report.py --used $(CHECKS)/spares/used_short.tsv $(CHECK_TOP)/final.def \
+	  $(CHECKS)/spares/case_used.tsv $(SPARE_LEFS)
 
 # Clock tree
 # The slice's mean insertion at SS is held to 200 ps, as the plan derives it

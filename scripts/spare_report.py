@@ -9,11 +9,17 @@ output of a spare gate or flop is connected, and each cluster has its
 tie-high and tie-low cell.
 
 Writes the spare list (instance, master, function, location, orientation,
-tie cells) and prints, for each function, the largest distance from a
-function cell of the level to the nearest spare of that function.
+tie cells, use) and prints, for each function, the largest distance from a
+function cell of the level to the nearest free spare of that function.
 
-    scripts/spare_report.py LEVEL.def LIST.tsv LEF...
+With --used, the list of the spares that a metal-only fix put to use (the
+spare, the net its output drives and its input pins' nets), each listed spare
+must be wired exactly so, and every other spare must be tied and open as
+before: a used spare left out of the list fails.
+
+    scripts/spare_report.py [--used USED.tsv] LEVEL.def LIST.tsv LEF...
 """
+import argparse
 import math
 import re
 import sys
@@ -68,10 +74,30 @@ def read_def(path):
     return components, nets
 
 
+def read_used(path):
+    used = {}
+    lines = [line.rstrip("\n") for line in open(path) if line.strip() and not line.startswith("#")]
+    header = lines[0].split("\t")
+    for line in lines[1:]:
+        row = dict(zip(header, line.split("\t")))
+        if not {"spare", "output", "inputs", "gate", "port"} <= set(row):
+            raise ValueError(f"unreadable line in {path}: {line}")
+        pins = dict(item.split("=", 1) for item in row["inputs"].split(","))
+        used[row["spare"]] = dict(output=row["output"], pins=pins, serves=f"port {row['port']} {row['gate']}")
+    if not used:
+        raise ValueError(f"{path} lists no spares")
+    return used
+
+
 def main():
-    if len(sys.argv) < 4:
-        raise ValueError("usage: spare_report.py LEVEL.def LIST.tsv LEF...")
-    def_path, list_path, lef_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_path")
+    parser.add_argument("list_path")
+    parser.add_argument("lef_paths", nargs="+")
+    parser.add_argument("--used")
+    args = parser.parse_args()
+    def_path, list_path, lef_paths = args.def_path, args.list_path, args.lef_paths
+    used = read_used(args.used) if args.used else {}
     masters = read_lefs(lef_paths)
     components, nets = read_def(def_path)
     faults = []
@@ -91,8 +117,11 @@ def main():
             faults.append(f"{name} is {status}, not FIXED")
     if not spares:
         raise ValueError(f"no spare cell in {def_path}")
+    for name in sorted(set(used) - set(spares)):
+        faults.append(f"{name} is listed as used but is no spare of {def_path}")
 
-    # Wiring: inputs on the own cluster's tie nets, gate and flop outputs open
+    # Wiring: inputs on the own cluster's tie nets, gate and flop outputs open;
+    # a used spare wired as its list says
     pin_nets = {}
     for net, pins in nets.items():
         for inst, pin in pins:
@@ -105,6 +134,13 @@ def main():
                 faults.append(f"cluster {cluster} has no {tie} cell")
     for name, spare in spares.items():
         own = {f"spare_{spare['cluster']}_one", f"spare_{spare['cluster']}_zero"}
+        if name in used:
+            for pin, direction in masters[spare["master"]][1].items():
+                net = pin_nets.get((name, pin))
+                expected = used[name]["output"] if direction == "OUTPUT" else used[name]["pins"].get(pin)
+                if net is None or net != expected:
+                    faults.append(f"{name}/{pin} is on {net}, the list of used spares says {expected}")
+            continue
         for pin, direction in masters[spare["master"]][1].items():
             net = pin_nets.get((name, pin))
             if spare["function"] in ("tiehi", "tielo"):
@@ -113,20 +149,22 @@ def main():
                     faults.append(f"{name}/{pin} drives {net}, not {expected}")
             elif direction == "OUTPUT":
                 if net is not None:
-                    faults.append(f"{name}/{pin} is connected to {net}")
+                    faults.append(f"{name}/{pin} is connected to {net}" +
+                                  (", but the spare is not in the list of used spares" if args.used else ""))
             elif net not in own:
                 faults.append(f"{name}/{pin} is on {net}, not on its cluster's tie nets")
 
     # List
     with open(list_path, "w") as handle:
         handle.write("# Spare cells of the level, from its routed DEF (scripts/spare_report.py)\n")
-        handle.write("instance\tmaster\tfunction\tx_um\ty_um\torientation\ttie_high\ttie_low\n")
+        handle.write("instance\tmaster\tfunction\tx_um\ty_um\torientation\ttie_high\ttie_low\tuse\n")
         for name in sorted(spares):
             spare = spares[name]
             handle.write(f"{name}\t{spare['master']}\t{spare['function']}\t{spare['x']:.3f}\t{spare['y']:.3f}\t"
-                         f"{spare['orient']}\tspare_{spare['cluster']}_tiehi\tspare_{spare['cluster']}_tielo\n")
+                         f"{spare['orient']}\tspare_{spare['cluster']}_tiehi\tspare_{spare['cluster']}_tielo\t"
+                         f"{'used: ' + used[name]['serves'] + ', drives ' + used[name]['output'] if name in used else 'free'}\n")
 
-    # Reach: for each function, the function cell farthest from its nearest spare
+    # Reach: for each function, the function cell farthest from its nearest free spare
     cells = []
     for name, (master, status, x, y, orient) in components.items():
         if name in spares or not STANDARD.search(master) or LEFT_OUT.search(master):
@@ -137,11 +175,14 @@ def main():
         raise ValueError(f"no function cell in {def_path}")
     functions = sorted({spare["function"] for spare in spares.values()})
     print(f"spares: {len(spares)} cells in {len(clusters)} clusters, {len(cells)} function cells "
-          f"({100.0 * len(spares) / len(cells):.2f}%)")
+          f"({100.0 * len(spares) / len(cells):.2f}%)" + (f"; {len(used)} used, reach of the free ones" if used else ""))
     print(f"{'function':10s} {'master':24s} {'spares':>6s} {'largest distance (um)':>22s}  farthest cell")
     for function in functions:
-        points = [(s["cx"], s["cy"]) for s in spares.values() if s["function"] == function]
+        points = [(s["cx"], s["cy"]) for n, s in spares.items() if s["function"] == function and n not in used]
         master = sorted({s["master"] for s in spares.values() if s["function"] == function})
+        if not points:
+            print(f"{function:10s} {','.join(master):24s} {0:6d} {'none free':>22s}")
+            continue
         worst, worst_cell = -1.0, ""
         for name, x, y in cells:
             nearest = min(math.hypot(x - px, y - py) for px, py in points)
@@ -164,6 +205,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (OSError, ValueError, AttributeError, IndexError) as error:
+    except (OSError, ValueError, AttributeError, IndexError, KeyError) as error:
         print(f"spares: FAIL {error}")
         sys.exit(1)
