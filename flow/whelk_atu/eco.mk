@@ -87,6 +87,7 @@ $(ECO)/12_metal_eco.odb: $(ECO)/12_metal_eco.inputs
 	python3 flow/whelk_atu/eco_splice.py $(ECO)/12_metal_eco.edited.def $(ECO)/12_metal_eco.routed.def \
 	  $(ECO)/changed_nets.txt $(ECO)/12_metal_eco.spliced.def
 	$(eco_env) $(call layout,flow/whelk_atu/eco/load.tcl,$(ECO)/12_metal_eco_load.log)
+	cp $(TOP)/scan_chains.txt $(ECO)/scan_chains.txt
 
 metal-eco: $(ECO)/12_metal_eco.odb
 
@@ -106,3 +107,36 @@ $(ECO)/final.png: $(ECO)/final.odb flow/whelk_atu/picture.tcl
 	  IMAGE_FILE=$(abspath $@) openroad -no_splash -gui -exit flow/whelk_atu/picture.tcl > $(ECO)/final_picture.log 2>&1
 
 finish-eco: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/final.png
+
+# Flat timing of the ECO top
+eco-flat-timing: FLAT_LEVEL = $(ECO)
+eco-flat-timing: $(ECO)/final.odb
+	@status=0; for run in $(FLAT_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  $(call flat_timing,$${mode},$${corner},constraints/whelk_atu.sdc,$(ECO)/flat); \
+	  scripts/verdict.sh flat-timing $(ECO)/flat/$${mode}_$$corner.log || status=1; \
+	done; exit $$status
+
+# Sign-off of the ECO top
+signoff-eco: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/1_synth.v $(TOP)/final.def
+	signoff run signoff/whelk_atu_eco.toml -j 4 $(SIGNOFF_FLAGS) $(SIGNOFF_TOP_FLAGS) --out build/so_eco > $(ECO)/signoff.log 2>&1 || true
+	tail -n 40 $(ECO)/signoff.log
+	grep -q '^SIGNOFF PASS' $(ECO)/signoff.log
+
+# Project checks on the ECO top
+# The cell count takes the base's placement with the used spares counted as
+# function cells; reset-known reads the patched RTL; the spare check holds the
+# used spares to their list.
+checks-eco:
+	$(MAKE) checks-slice CHECK_STAGE=final CLOCK_STAGE=final
+	$(MAKE) checks-top check-spares-used-case CHECK_TOP=$(ECO) CHECK_STAGE=final CLOCK_STAGE=final \
+	  CHECK_RTL_FILES="$(ECO_RTL)" IR_REPORTS="build/so_slice/report.json build/so_eco/report.json" \
+	  SPARES_USED=flow/whelk_atu/eco/spares_used.tsv
+	$(MAKE) drop-saturation drop-saturation-base
+	$(MAKE) drop-saturation-gates SATURATION_NETLIST=$(ECO)/final.v
+	$(MAKE) mask-report
+
+risk-slack-eco:
+	$(MAKE) risk-slack RISK_TOP_NETLIST=$(ECO)/final.v CHECK_TOP=$(ECO)
+
+.PHONY: eco-flat-timing signoff-eco checks-eco risk-slack-eco
