@@ -816,3 +816,72 @@ and the bank access (the bank logic and crossbar into the SRAM's address and con
 bank's read registers are placed with the logic they feed; in the release 1.4 development layout
 bank 3's stand up to 289 um from its bank.
 
+
+Release 1.5: saturating drop counters by a metal-only fix
+---------------------------------------------------------
+
+From release 1.5 each per-port drop counter stops at 0xFFFFFFFF (interface specification, Register
+map). The base layers of release 1.4 are made, so the change is made with its spare cells, rewired
+on metal and vias alone, with every cell of the base in its place. The RTL, model and bench change
+is a patch in ``eco/`` that make applies to a copy of release 1.4's sources, and the resynthesized
+copy is the netlist that equivalence holds the fix to.
+
+The logic
+~~~~~~~~~
+
+A count is 0xFFFFFFFF when the seven lower nibble flags are set and the top nibble is all ones. A
+drop reaches the lower four nibbles directly and the upper four through the first carry, the drop
+AND full[3:0]. We gate both where they enter the rest of the counter, with the rest term R, the AND
+of full[6:4] and value[31:28] (seven bits):
+
+- The cell where the drop meets full[3:0] (the AND5 or OR5 of the first carry) has its drop input
+  tied to the value that a drop gives, so its output becomes full[3:0] alone, early and drop-free.
+- The inverted drop of the lower nibbles becomes drop_n = NOT drop OR (full[3:0] AND R), one AND-OR
+  cell. Where the lower nibbles also take the true drop, an inverter of drop_n feeds them.
+- The first carry becomes NOT (drop_n OR NOT full[3:0]), one NOR, and an inverter of it where the
+  counter takes the inverted carry.
+- R is a NOR3 (AOI211 with one input high) of two inverted pairs (NAND2 of the bits' true values)
+  and one inverted triple (a NAND2 of a NOR-type pair of the inverted values and a third bit).
+
+So each counter takes 9 or 10 gates: one AO22, one AOI211, three NAND-type gates, one or two
+NOR-type gates and one or two inverters, and a spare BUFx4 where its entries lie over 30 um from the
+gate that drives them. An 11-input AND of every flag and the top nibble, gating the drop alone,
+needs about 36 gates, more than the five clusters within 60 um of the counters hold, and the
+first layouts of that form missed by up to 1.2 ns on the wires to the farther clusters.
+
+Spares chosen
+~~~~~~~~~~~~~
+
+``flow/whelk_atu/eco_plan.py`` finds the entries by function in release 1.4's netlist, gives each
+counter a home cluster (least total distance) and takes for each gate the nearest spare of a
+function that can make it, from the home cluster first. Its output, committed as
+``flow/whelk_atu/eco/spares_used.tsv``, is:
+
+=======  ============  ==============================================================
+Counter  Home cluster  Spares
+=======  ============  ==============================================================
+0        03            8 in cluster 03 (AO22, AOI211, NOR2, OAI22, 2 NAND2, 2 INV),
+                       NAND2 in 02
+1        07            9 in cluster 07 (AO22, AOI211, NOR2, OAI22, 2 NAND2, 2 INV, BUFx4),
+                       NAND2 in 01
+2        04            8 in cluster 04 (AO22, AOI211, NOR2, OAI22, 2 NAND2, INV, BUFx4),
+                       NAND2 in 01
+3        02            8 in cluster 02 (AO22, AOI211, NOR2, OAI22, NAND2, 2 INV, BUFx4),
+                       AO22 and OAI22 in 01
+=======  ============  ==============================================================
+
+That is 38 of the top's 126 spares, from clusters 01, 02, 03, 04 and 07, with no flop used. The
+estimate of nets rerouted is 92: 38 new nets (the spares' outputs), the 44 existing nets that gain a spare
+input or lose an entry (bit values, drop and carry nets) and the 10 tie nets whose spare inputs
+move. The ECO configuration's goal is twice that, 184, with no cell added, removed, moved or
+resized.
+
+Routing
+~~~~~~~
+
+The router moves neighbouring wires to make way, which in a first try rerouted 50 nets that the fix
+does not touch. The stage therefore holds every other net as fixed wiring of its own shapes while
+it routes the changed nets on M2 to M7, and takes only their new wires into the DEF. A via from M2
+onto each joined pin is unavoidable, since every pin of the kit's cells lies on M1; the frozen
+check counts those vias as changes on M1, so the changed nets are excepted there, and the
+changed-mask report shows whether the M1 mask itself changes.
