@@ -140,3 +140,13 @@ risk-slack-eco:
 	$(MAKE) risk-slack RISK_TOP_NETLIST=$(ECO)/final.v CHECK_TOP=$(ECO)
 
 .PHONY: eco-flat-timing signoff-eco checks-eco risk-slack-eco
+
+# Picture of the fix: its routed nets, the spares it uses and the counters
+eco-picture: $(ECO)/eco.png
+
+$(ECO)/eco.png: $(ECO)/final.odb scripts/eco_picture.py flow/whelk_atu/eco/spares_used.tsv
+	scripts/eco_picture.py $(ECO)/final.def flow/whelk_atu/eco/spares_used.tsv $(ECO)/changed_nets.txt u_drop_count. \
+	  $(ECO)/eco.svg $(KIT)/lef/cells_R.lef $(KIT)/lef/cells_L.lef
+	convert $(ECO)/eco.svg $@
+
+.PHONY: eco-picture
