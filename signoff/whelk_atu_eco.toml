@@ -12,8 +12,8 @@ gds = "build/whelk_atu_eco/final.gds"
 
 # The fix starts from the routed top of release 1.4 and may change no cell,
 # no clock tree cell or sink, port, pin or outline, and no wire, via or fill
-# on M1. The nets whose pins it changes are excepted on M1 in the included
-# list, written with the plan.
+# on M1. The nets whose vias onto pins differ are excepted on M1 in the
+# included list, written from the routed result by flow/whelk_atu/eco_frozen.py.
 [frozen]
 start = "build/whelk_atu/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]

@@ -60,18 +60,15 @@ eco-base: $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds
 
 # The plan: gates of each counter mapped onto the nearest spares of the base.
 # The committed list of used spares must be the one the plan gives.
-$(ECO)/plan.tcl $(ECO)/spares_used.tsv $(ECO)/frozen_except.toml &: $(TOP)/final.v $(TOP)/final.def \
-  flow/whelk_atu/eco_plan.py scripts/netlist.py
+$(ECO)/plan.tcl $(ECO)/spares_used.tsv &: $(TOP)/final.v $(TOP)/final.def flow/whelk_atu/eco_plan.py scripts/netlist.py
 	mkdir -p $(ECO)
 	python3 flow/whelk_atu/eco_plan.py $(TOP)/final.v $(TOP)/final.def $(ECO)/plan.tcl $(ECO)/spares_used.tsv \
-	  $(ECO)/frozen_except.toml \
 	  --liberty $$(cat $(KIT)/lib_SS.list) | tee $(ECO)/plan.log
 
 eco-plan: $(ECO)/plan.tcl
 
-check-eco-plan: $(ECO)/spares_used.tsv $(ECO)/frozen_except.toml
+check-eco-plan: $(ECO)/spares_used.tsv
 	diff flow/whelk_atu/eco/spares_used.tsv $(ECO)/spares_used.tsv
-	diff signoff/whelk_atu_eco.frozen.toml $(ECO)/frozen_except.toml
 
 eco_inputs = flow/whelk_atu/eco/metal.tcl flow/whelk_atu/eco/load.tcl flow/whelk_atu/eco_splice.py \
   $(call backend_inputs,whelk_atu)
@@ -117,8 +114,16 @@ eco-flat-timing: $(ECO)/final.odb
 	  scripts/verdict.sh flat-timing $(ECO)/flat/$${mode}_$$corner.log || status=1; \
 	done; exit $$status
 
+# The frozen check's exceptions on M1: the changed nets whose vias onto pins
+# differ, from the routed result, which must be the committed list.
+$(ECO)/frozen_except.toml: $(ECO)/final.def $(TOP)/final.def flow/whelk_atu/eco_frozen.py
+	python3 flow/whelk_atu/eco_frozen.py $(TOP)/final.def $(ECO)/final.def $(ECO)/changed_nets.txt $@
+
+check-eco-frozen: $(ECO)/frozen_except.toml
+	diff signoff/whelk_atu_eco.frozen.toml $<
+
 # Sign-off of the ECO top
-signoff-eco: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/1_synth.v $(TOP)/final.def
+signoff-eco: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/1_synth.v $(TOP)/final.def check-eco-frozen
 	signoff run signoff/whelk_atu_eco.toml -j 4 $(SIGNOFF_FLAGS) $(SIGNOFF_TOP_FLAGS) --out build/so_eco > $(ECO)/signoff.log 2>&1 || true
 	tail -n 40 $(ECO)/signoff.log
 	grep -q '^SIGNOFF PASS' $(ECO)/signoff.log
@@ -139,7 +144,7 @@ checks-eco:
 risk-slack-eco:
 	$(MAKE) risk-slack RISK_TOP_NETLIST=$(ECO)/final.v CHECK_TOP=$(ECO)
 
-.PHONY: eco-flat-timing signoff-eco checks-eco risk-slack-eco
+.PHONY: eco-flat-timing signoff-eco checks-eco risk-slack-eco check-eco-frozen
 
 # Picture of the fix: its routed nets, the spares it uses and the counters
 eco-picture: $(ECO)/eco.png
