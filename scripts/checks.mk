@@ -109,7 +109,7 @@ check-spares:
 	@mkdir -p $(CHECKS)/spares
 	@status=0; for level in $(CHECK_SLICE) $(CHECK_TOP); do \
 	  name=$$(basename $$level); \
-	  used=$$([ -n "$(SPARES_USED)" ] && [ $$level = $(CHECK_TOP) ] && echo "--used $(SPARES_USED)"); \
+	  used=$$(if [ -n "$(SPARES_USED)" ] && [ $$level = $(CHECK_TOP) ]; then echo "--used $(SPARES_USED)"; fi); \
 	  scripts/spare_report.py $$used $$level/$(CHECK_STAGE).def $(CHECKS)/spares/$${name}_spares.tsv $(SPARE_LEFS) \
 	    > $(CHECKS)/spares/$$name.txt || status=1; \
 	  cat $(CHECKS)/spares/$$name.txt; \

@@ -136,7 +136,7 @@ checks-eco:
 	$(MAKE) checks-slice CHECK_STAGE=final CLOCK_STAGE=final
 	$(MAKE) checks-top check-spares-used-case CHECK_TOP=$(ECO) CHECK_STAGE=final CLOCK_STAGE=final \
 	  CHECK_RTL_FILES="$(ECO_RTL)" IR_REPORTS="build/so_slice/report.json build/so_eco/report.json" \
-	  SPARES_USED=flow/whelk_atu/eco/spares_used.tsv
+	  SPARES_USED=flow/whelk_atu/eco/spares_used.tsv CELL_PLACED="$(SLICE)/7_place.def:4 $(TOP)/7_place.def:1"
 	$(MAKE) drop-saturation drop-saturation-base
 	$(MAKE) drop-saturation-gates SATURATION_NETLIST=$(ECO)/final.v
 	$(MAKE) mask-report
