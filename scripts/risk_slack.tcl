@@ -126,6 +126,13 @@ if {$level eq "whelk_atu"} {
       -to [data_pins u_dir_bank*.u_sram.u_macro]]
   risk "configuration bus" \
     [list -through [named pins u_slice*/cfg_*]]
+  risk "drop counters" \
+    [list -to [data_pins u_drop_count.*]]
+  # The nets of release 1.5's metal fix, where the database has them
+  if {[llength [get_nets -quiet eco_drop*]] > 0} {
+    risk "metal fix nets" \
+      [list -through [get_nets eco_drop*]]
+  }
   # Read data and drop addresses cross half the strip on unregistered chains.
   risk "return chains" \
     [list -from [named cells g_stage*.u_slice_stage.result* u_dir_bank*.read_data*] \
