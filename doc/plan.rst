@@ -883,5 +883,6 @@ The router moves neighbouring wires to make way, which in a first try rerouted 5
 does not touch. The stage therefore holds every other net as fixed wiring of its own shapes while
 it routes the changed nets on M2 to M7, and takes only their new wires into the DEF. A via from M2
 onto each joined pin is unavoidable, since every pin of the kit's cells lies on M1; the frozen
-check counts those vias as changes on M1, so the changed nets are excepted there, and the
+check counts those vias as changes on M1, so the changed nets whose vias differ are excepted there
+(a list written from the routed result and checked against the committed one), and the
 changed-mask report shows whether the M1 mask itself changes.

@@ -12,6 +12,16 @@ with extracted parasitics and the built tree, and the row marked final gives
 the flow's own timing after extraction. Overflow is that left after global
 route, and DRC counts the violations of the router and of the DRC deck.
 
+The finish rows of release 1.5 give the fixed top's own timing after extraction, from the metal
+fix's development tries.
+
+``runs/signoff.csv`` holds the figures that the sign-off command records with ``--record``, one
+row a configuration and figure, replaced by each recorded run of that configuration. The
+atu_slice rows come from release 1.5's run (the slice of releases 1.4 and 1.5 is the same), the
+whelk_atu rows from release 1.4's run, and the whelk_atu_eco rows from release 1.5's run of the
+fixed top; release 1.3's rows of that name were replaced then, and its figures are in its
+record.
+
 ==================================  =============  ========  ========  =========  ========  =====  ===========================
 Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area
 ==================================  =============  ========  ========  =========  ========  =====  ===========================
@@ -73,6 +83,10 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 `release 1.4`_ (g1)                 global route   n/a       n/a       n/a        6         n/a    521.96 x 183.87 um
 `release 1.4`_, atu_slice           sign-off       +8.7      0         +9.4       0         0      118.04 x 113.67 um, 54.9%
 `release 1.4`_, whelk_atu           sign-off       +19.3     0         +7.6       0         0      521.96 x 183.87 um, 62.3%
+`release 1.5`_ (e1)                 finish         -1223.2   n/a       +10.7      n/a       0      521.96 x 183.87 um
+`release 1.5`_ (e6)                 finish         +21.8     0         +10.7      n/a       0      521.96 x 183.87 um
+`release 1.5`_, atu_slice           sign-off       +8.7      0         +9.4       0         0      118.04 x 113.67 um, 54.9%
+`release 1.5`_, whelk_atu_eco       sign-off       +16.5     0         +9.0       n/a       0      521.96 x 183.87 um, 62.3%
 ==================================  =============  ========  ========  =========  ========  =====  ===========================
 
 .. _atu_slice first placement: atu_slice_first_placement.rst
@@ -91,3 +105,4 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 .. _whelk_atu functional ECO: whelk_atu_eco.rst
 .. _release 1.3: release_1_3.rst
 .. _release 1.4: release_1_4.rst
+.. _release 1.5: release_1_5.rst

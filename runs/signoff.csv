@@ -30,16 +30,16 @@ whelk_atu,timed_endpoints,15562
 whelk_atu,wire_length_um,385909
 whelk_atu_eco,bench_lookup_latency_cycles,13
 whelk_atu_eco,bench_slots_per_port_cycle,1
-whelk_atu_eco,cell_area_um2,2067.94
+whelk_atu_eco,cell_area_um2,2084.24
 whelk_atu_eco,core_area_um2,94453.6
 whelk_atu_eco,die_area_um2,95973.5
 whelk_atu_eco,excepted_endpoints,8
 whelk_atu_eco,exceptions,7
-whelk_atu_eco,hold_slack_ns,0.011035
+whelk_atu_eco,hold_slack_ns,0.009019
 whelk_atu_eco,max_delays_ns,0.3
 whelk_atu_eco,period_ns,1.111
-whelk_atu_eco,power_mw,116.714
-whelk_atu_eco,setup_slack_ns,0.02152
-whelk_atu_eco,synth_cells,8726
+whelk_atu_eco,power_mw,117.076
+whelk_atu_eco,setup_slack_ns,0.016547
+whelk_atu_eco,synth_cells,8409
 whelk_atu_eco,timed_endpoints,15562
-whelk_atu_eco,wire_length_um,385262
+whelk_atu_eco,wire_length_um,388323
