@@ -94,6 +94,15 @@ byte those of the development build.
     drop-saturation-gates: PASS (the fixed top's routed netlist)
     mask-diff: 12 of 45 layers differ: M2, V1, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
 
+The drc check of the fixed top ran once more on the release build with ``--seed 13``, on other
+windows of the same GDS, and passed:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1536 s
+            note: the deck ran on 202 of the die's 1007 windows; --seed draws others
+            note: 128427 markers lie in 16 rules that stock blocks break too, and are not judged
+
 Scan shift through all 36 chains, reset-known on the patched RTL and the fixed netlist, the clock
 tree check, SLVT, the spare check with its bad case and risk slack also pass on the fixed top.
 
@@ -123,6 +132,24 @@ The changed-mask report finds M2 to M7 and V1 to V6 changed (XOR areas from 0.07
 38.2 um2 on M6) and the other 33 layers the same, M1 among them: M1 counts 34 more shapes, the
 vias' landings, all inside pins already drawn, so its merged layer does not change. Twelve masks
 re-spin.
+
+The report was seen to fail its bad case once, in the development build: a copy of the release
+1.4 GDS with one BUFx2 moved three sites, on which it names exactly that cell's 16 layers (well,
+fin, gate, active, select, LIG and the rest, and M1), and a file in another database unit, which
+it refuses.
+
+After the fix the spare check reads, for the free spares alone (the reach from any cell of the
+top to the nearest free spare of each function):
+
+::
+
+    spares: 126 cells in 9 clusters, 14608 function cells (0.86%); 38 used, reach of the free ones
+    aoi        AOI211x1_ASAP7_75t_R          5                  164.5  input441
+    flop       SDFHx1_ASAP7_75t_R           18                  164.2  input441
+    mux        AO22x1_ASAP7_75t_R            4                  205.6  input182
+    nand       NAND2x1_ASAP7_75t_R           8                  205.3  input182
+    oai        OAI22x1_ASAP7_75t_R           4                  205.8  input182
+    spares: PASS build/whelk_atu_eco/final.def
 
 Slack of the changed nets (risk slack, flat): setup +27.3 ps at SS (counter 1, full[0] to
 value[31]), hold +82.4 ps at FF; the paths into the counters as a whole keep +27.3 and +48.0 ps.
