@@ -125,7 +125,7 @@ signoff-quick-%:
 
 # Continuous integration
 # Every check runs, each prints one line, and any failure fails the run.
-CI_CHECKS := signoff-quick-atu_slice signoff-quick-whelk_atu signoff-quick-whelk_atu_eco check-slvt-case check-log-case place-slice check-spares-case \
+CI_CHECKS := signoff-quick-atu_slice signoff-quick-whelk_atu check-slvt-case check-log-case place-slice check-spares-case \
   check-floorplan check-slvt equivalence-slice signoff-early-slice signoff-early-top
 
 ci:
@@ -147,21 +147,18 @@ clean-slice:
 
 # Top level
 include flow/whelk_atu/top.mk
-include flow/whelk_atu/eco.mk
 include flow/whelk_atu/saturation.mk
-include flow/whelk_atu/masks.mk
 include flow/handoff.mk
 
-# Every level to GDS, the sign-off runs of the slice and of the top with the
-# metal-only fix of release 1.5, then the project's own checks on them. Each
-# sign-off target fails unless its run ends in SIGNOFF PASS. The release 1.4
-# top is the fix's base; make signoff-top signs it off alone. Releases 1.3 and
-# 1.4 are built from their own commits (README, Releases).
+# Every level to GDS, the sign-off runs of both levels, then the project's
+# own checks on them, the saturation runs among them.
+# Each sign-off target fails unless its run ends in SIGNOFF PASS. Releases 1.3
+# and 1.5, the fixes on the tops of releases 1.2 and 1.4, are built from their
+# own commits (README, Releases).
 signoff:
 	$(MAKE) signoff-slice
-	$(MAKE) finish-top
-	$(MAKE) signoff-eco
-	$(MAKE) eco-flat-timing
-	$(MAKE) checks-eco
-	$(MAKE) risk-slack-eco
+	$(MAKE) signoff-top
+	$(MAKE) flat-timing checks CHECK_STAGE=final CLOCK_STAGE=final
+	$(MAKE) drop-saturation drop-saturation-base drop-saturation-gates
+	$(MAKE) risk-slack
 .PHONY: signoff

@@ -7,7 +7,7 @@ SIGNED_OFF := $(CURDIR)/build
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_SCRIPTS := flow/common/handoff.tcl flow/common/views.tcl flow/common/pin_order.tcl scripts/handoff_manifest.py \
-  scripts/spare_report.py flow/whelk_atu/eco/spares_used.tsv
+  scripts/spare_report.py
 
 .PHONY: handoff
 
@@ -15,13 +15,11 @@ handoff: $(HANDOFF)/atu_slice/MANIFEST.tsv $(HANDOFF)/whelk_atu/MANIFEST.tsv
 
 # Build folder of each level's signed-off layout
 handoff_source_atu_slice := atu_slice
-handoff_source_whelk_atu := whelk_atu_eco
+handoff_source_whelk_atu := whelk_atu
 
 # Sign-off run of each level, and the slice models that the top was signed off with
 $(HANDOFF)/atu_slice/MANIFEST.tsv: $(SIGNED_OFF)/so_slice/report.json
-# The top is release 1.5's: release 1.4's top with the metal fix, its used
-# spares marked in the spare list, and the masks that the fix changes.
-$(HANDOFF)/whelk_atu/MANIFEST.tsv: $(SIGNED_OFF)/so_eco/report.json $(SIGNED_OFF)/whelk_atu_eco/mask_diff.txt \
+$(HANDOFF)/whelk_atu/MANIFEST.tsv: $(SIGNED_OFF)/so_top/report.json \
   $(addprefix $(SIGNED_OFF)/atu_slice/views/,atu_slice_SS.lib atu_slice_TT.lib atu_slice_FF.lib)
 
 # $(call handoff_session,CORNER,MODE,SDC,LOG), in the recipe of a level
@@ -48,12 +46,10 @@ $(HANDOFF)/%/MANIFEST.tsv: $(addprefix $(SIGNED_OFF)/$$(handoff_source_$$*)/,fin
 	VIEW_DB=$(SIGNED_OFF)/$(handoff_source_$*)/final.odb PIN_ORDER_FILE=$(HANDOFF)/$*/$*_pin_order.tsv \
 	  $(call layout,flow/common/pin_order.tcl,$(HANDOFF_WORK)/$*/pin_order.log)
 	cp $(SIGNED_OFF)/$(handoff_source_$*)/scan_chains.txt $(HANDOFF)/$*/$*_scan_chains.txt
-	scripts/spare_report.py $(if $(filter whelk_atu,$*),--used flow/whelk_atu/eco/spares_used.tsv) \
-	  $(SIGNED_OFF)/$(handoff_source_$*)/final.def $(HANDOFF)/$*/$*_spares.tsv \
+	scripts/spare_report.py $(SIGNED_OFF)/$(handoff_source_$*)/final.def $(HANDOFF)/$*/$*_spares.tsv \
 	  $(KIT)/lef/cells_R.lef $(KIT)/lef/cells_L.lef > $(HANDOFF_WORK)/$*/spares.log
 	cp $(SIGNED_OFF)/$(handoff_source_$*)/final.gds $(HANDOFF)/$*/$*.gds
 	cp $(SIGNED_OFF)/$(handoff_source_$*)/final.spef $(HANDOFF)/$*/$*.spef
-	$(if $(filter whelk_atu,$*),cp $(SIGNED_OFF)/whelk_atu_eco/mask_diff.txt $(HANDOFF)/$*/$*_masks.txt)
 
 	scripts/handoff_manifest.py $(HANDOFF)/$* $(SIGNED_OFF)/$(handoff_source_$*)/final.odb $(filter %/report.json,$^) \
 	  build/$(handoff_source_$*)/final.gds

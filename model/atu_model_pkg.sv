@@ -826,14 +826,24 @@ package atu_model_pkg;
       drops_port_open[port] = 1'b0;
     endfunction
 
+    // Counts that the bench has deposited in the design
+    function void deposit_drops(bit [SLICES-1:0][31:0] port_count, bit [31:0] total);
+      for (int s = 0; s < SLICES; s++) begin
+        count_drops_port[s] = port_count[s];
+        drops_port_open[s] = 1'b0;
+      end
+      count_drops = total;
+    endfunction
+
     // Side effects of a piece that left egress. Each argument set holds what
     // the results that matched the piece give.
     function void piece_left(int slice, bit drop, bit memory, bit [7:0] classes, int corrected_min,
                              int corrected_max, bit [63:0] err_addr);
       count_pieces++;
+      // a port's own count stops at 0xFFFFFFFF, while CNT_DROPS wraps
       if (drop) begin
         count_drops++;
-        count_drops_port[slice]++;
+        if (count_drops_port[slice] != 32'hFFFF_FFFF) count_drops_port[slice]++;
       end
       corrected_low += 32'(corrected_min);
       corrected_high += 32'(corrected_max);

@@ -13,7 +13,7 @@ CLOCK_STAGE ?= 8_cts
 .PHONY: checks checks-slice checks-top check-cases \
   check-scan-slice check-scan-top check-reset-slice check-reset-top check-cells check-clock-slice \
   check-clock-top check-ir check-slvt-levels check-scan-case check-scan-trace-case check-reset-case check-cells-case \
-  check-clock-case check-ir-case risk-slack check-risk-slack-case check-spares check-spares-case check-spares-used-case spare-pictures clock-chain
+  check-clock-case check-ir-case risk-slack check-risk-slack-case check-spares check-spares-case spare-pictures clock-chain
 
 checks: checks-slice checks-top
 checks-slice: check-scan-slice check-reset-slice check-clock-slice
@@ -138,13 +138,6 @@ build/%/spares.png: build/%/final.odb scripts/spare_picture.py
 check-spares-case:
 	@mkdir -p $(CHECKS)/spares
 	! scripts/spare_report.py tests/cases/spare_output_used.def $(CHECKS)/spares/case.tsv $(SPARE_LEFS)
-
-# On the metal fix's top, a used spare left out of its list must fail.
-check-spares-used-case:
-	@mkdir -p $(CHECKS)/spares
-	@grep -v '^spare_03_mux_0	' $(SPARES_USED) > $(CHECKS)/spares/used_short.tsv
-	! scripts/spare_report.py --used $(CHECKS)/spares/used_short.tsv $(CHECK_TOP)/final.def \
-	  $(CHECKS)/spares/case_used.tsv $(SPARE_LEFS)
 
 # Clock tree
 # The slice's mean insertion at SS is held to 200 ps, as the plan derives it

@@ -56,15 +56,6 @@ instance, as our flat timing does:
 For LVS the flat netlist is whelk_atu.pg.v with ../atu_slice/atu_slice.pg.v.
 The GDS already holds the slice layout.
 
-Release 1.5
-
-This top is release 1.4's with a metal-only fix that makes the per-port
-drop counters saturate. whelk_atu_spares.tsv marks each spare that the fix
-uses with the counter and gate it serves and the net it drives; the free
-spares remain for later fixes. whelk_atu_masks.txt compares the release 1.4
-GDS with this one layer by layer. Each drawing layer marked "differs" is a
-mask that the fix re-spins; pin and label datatypes are not masks.
-
 Note that the top's SDC files were written as sign-off timed the top,
 with each slice as its timing model. The register named in -reference_pin
 is therefore one of the top's own, and its clock arrival is not the mean
@@ -90,7 +81,6 @@ def view_names(level):
     names += [f"{level}_{corner}.lib" for corner in CORNERS]
     names += [f"{level}_{corner}.insertion" for corner in CORNERS]
     names += [f"{level}.{mode}.sdc" for mode in MODES]
-    names += [f"{level}_masks.txt"] if level == "whelk_atu" else []
     return names + [f"{level}_pin_order.tsv", f"{level}_scan_chains.txt", f"{level}_spares.tsv", "README.txt"]
 
 
@@ -114,8 +104,6 @@ def readme(level):
         (f"{level}_scan_chains.txt", "flops of every scan chain, scan_in to scan_out"),
         (f"{level}_spares.tsv", "spare cells: instance, master, function, location, tie cells, used or free"),
     ]
-    if top:
-        rows.append((f"{level}_masks.txt", "layers that the release 1.5 metal fix changes against release 1.4"))
     table = "\n".join(f"{name:<25}{content}" for name, content in rows)
     text = README.format(level=level, purpose=PURPOSE[level], table=table)
     return text + TOP_README if top else text

@@ -164,6 +164,16 @@ package atu_bench_pkg;
     endfunction
   endclass
 
+  // Backdoor deposit into the drop counters. The runs of the design
+  // description reach nothing inside the design, so the handle stays null
+  // there, and only the project's own saturation run binds a preloader.
+  virtual class drop_preloader;
+    // Each port's count and CNT_DROPS take these values at the next core_clk edge.
+    pure virtual task deposit(bit [3:0][31:0] port_count, bit [31:0] total);
+  endclass
+
+  drop_preloader preloader = null;
+
   // Requests and random numbers. The generator is a plain xorshift, so that
   // every simulator draws the same sequence for a seed.
   class stimulus;

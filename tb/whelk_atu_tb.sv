@@ -2303,6 +2303,143 @@ module whelk_atu_tb;
     for (int p = 0; p < 4; p++) ready_percent[p] = 100;
   endtask
 
+  // Saturation of the per-port drop counters
+  // No run can drop 2^32 pieces, so the counts are deposited a few drops
+  // below 0xFFFFFFFF by the preloader that the saturation run binds. The
+  // runs of the design description have none and leave this test out.
+
+  // Unbroken runs of dropped pieces at each egress port, which show that a
+  // clearing cycle had a drop of its port in it
+  longint drop_run_first [4] = '{default: -10};
+  longint drop_run_last [4] = '{default: -10};
+
+  for (genvar p = 0; p < 4; p++) begin : g_drop_run
+    always @(posedge core_clk) begin
+      if (egr_valid[p] === 1'b1 && egr_ready[p] === 1'b1 && egr_payload[p][21] === 1'b1) begin
+        if (drop_run_last[p] != cycle - 1) drop_run_first[p] = cycle;
+        drop_run_last[p] = cycle;
+      end
+    end
+  end
+
+  task automatic preload_drops(input bit [3:0][31:0] port_count, input bit [31:0] total);
+    axi_sync();
+    preloader.deposit(port_count, total);
+    model.deposit_drops(port_count, total);
+  endtask
+
+  // A count that is all ones but in nibble k (k < 7) or in one bit of the
+  // top nibble (k = 7 to 10)
+  function automatic bit [31:0] near_miss(int k);
+    if (k < 7) return ~(32'hF << (4 * k)) | (32'hE << (4 * k));
+    return ~(32'h1 << (28 + k - 7));
+  endfunction
+
+  task automatic run_drop_saturation();
+    bit [3:0][31:0] start;
+    bit [31:0] value;
+    bit [31:0] lost;
+    longint started;
+    longint answered;
+    int other;
+    int needed;
+    logic [1:0] resp;
+
+    if (preloader == null) begin
+      fail("drop_saturation needs the drop counter preloader (tb/drop_preload.sv), which this build lacks");
+      return;
+    end
+    for (int p = 0; p < 4; p++) ready_percent[p] = 100;
+    check_drop_counters();
+
+    // Every port to 0xFFFFFFFF and on. Port p then gets 200 drops more, read
+    // at saturation while they leave, and the other ports and CNT_DROPS,
+    // which wraps on the way, go on counting.
+    start = {32'hFFFF_FFFD, 32'hFFFF_F000, 32'hFFFF_FF00, 32'hFFFF_FFF0};
+    preload_drops(start, 32'hFFFF_FF00);
+    for (int p = 0; p < 4; p++) begin
+      needed = int'(32'hFFFF_FFFF - model.count_drops_port[p]);
+      send_drops(p, needed + 200);
+      for (int q = 0; q < 4; q++) begin
+        if (q != p) send_drops(q, 8 + 2 * q);
+      end
+      started = cycle;
+      while (model.count_drops_port[p] != 32'hFFFF_FFFF) begin
+        @(posedge core_clk);
+        if (cycle - started > 20000) fail($sformatf("port %0d never reached 0xFFFFFFFF", p));
+      end
+      rd_check(drops_port(p));
+      for (int q = 0; q < p; q++) rd_check(drops_port(q));
+      rd_check(drops_port(p));
+      axi_sync();
+      if (drop_run_last[p] < cycle - 2) fail($sformatf("port %0d stopped dropping before its reads at saturation", p));
+      wait_quiet();
+      check_drop_counters();
+    end
+
+    // A clear at 0xFFFFFFFF while its port drops a piece every cycle, so
+    // that the clearing cycle has a drop in it, whichever cycle between the
+    // write's transfer and its response that is. The count restarts from 0
+    // and the neighbouring port stays at 0xFFFFFFFF.
+    for (int p = 0; p < 4; p++) begin
+      other = (p + 1) % 4;
+      preload_drops({4{32'hFFFF_FFFF}}, model.count_drops);
+      send_drops(p, 400);
+      send_drops(other, 400);
+      cycles(40);
+      model.drops_port_open[p] = 1'b1;
+      axi_write(drops_port(p), rnd(), 4'hF, resp);
+      answered = cycle;
+      if (resp !== RESP_OKAY) fail($sformatf("clear of CNT_DROPS_PORT%0d answered %b", p, resp));
+      lost = model.count_drops_port[p];
+      cycles(1);
+      if (drop_run_first[p] > command_accept || drop_run_last[p] < answered) begin
+        fail($sformatf("port %0d missed a drop between edges %0d and %0d of its clear", p, command_accept, answered));
+      end
+      wait_quiet();
+      rd(drops_port(p), value);
+      if (value > model.count_drops_port[p] || value + lost < model.count_drops_port[p]) begin
+        fail($sformatf("CNT_DROPS_PORT%0d reads %h after a clear at 0xFFFFFFFF, expected %0d less at most %0d",
+                       p, value, model.count_drops_port[p], lost));
+      end
+      model.settle_drops_port(p, value);
+      check_drop_counters();
+      send_drops(p, 30);
+      wait_quiet();
+      check_drop_counters();
+    end
+
+    // A clear at rest at 0xFFFFFFFF, then a core reset at 0xFFFFFFFF
+    preload_drops({4{32'hFFFF_FFFF}}, 32'hFFFF_FFFF);
+    wr(drops_port(0), 32'd0);
+    wr(drops_port(2), 32'd0);
+    check_drop_counters();
+    for (int p = 0; p < 4; p++) send_drops(p, 3 + p);
+    wait_quiet();
+    check_drop_counters();
+    preload_drops({4{32'hFFFF_FFFF}}, 32'hFFFF_FFFF);
+    check_drop_counters();
+    #(period_ns * 0.3);
+    core_reset_fall();
+    cycles(8);
+    #(period_ns * 0.6);
+    core_reset_rise();
+    cycles(8);
+    check_drop_counters();
+
+    // Near misses: all ones but in one nibble or in one bit of the top
+    // nibble, so a count that stops there on a flag or bit it ignores shows.
+    // Port p takes case (r + 3 p) mod 11 in round r, so every port takes
+    // every case.
+    for (int r = 0; r < 11; r++) begin
+      for (int p = 0; p < 4; p++) start[p] = near_miss((r + 3 * p) % 11);
+      preload_drops(start, 32'hFFFF_FFFE - 32'(r));
+      for (int p = 0; p < 4; p++) send_drops(p, 1 + p);
+      wait_quiet();
+      check_drop_counters();
+    end
+  endtask
+
   // Register port reset alone, with lookups going on
 
   task automatic run_axi_reset();
@@ -2548,6 +2685,7 @@ module whelk_atu_tb;
       "errors": run_errors();
       "registers": run_registers();
       "drop_ports": run_drop_ports();
+      "drop_saturation": run_drop_saturation();
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
       "pause": run_pause();

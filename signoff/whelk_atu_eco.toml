@@ -1,109 +1,0 @@
-# whelk_atu release 1.5: saturating per-port drop counters, made on release
-# 1.4's top by rewiring its spare cells on metal and vias alone
-include = ["signoff/whelk_atu.limits.toml", "signoff/whelk_atu_eco.frozen.toml"]
-design = "designs/whelk_atu_eco.json"
-patience = 3
-
-# Equivalence proves the ECO's netlist against the patched RTL resynthesized.
-[files]
-synth = "build/whelk_atu_eco/1_synth.v"
-def = "build/whelk_atu_eco/final.def"
-gds = "build/whelk_atu_eco/final.gds"
-
-# The fix starts from the routed top of release 1.4 and may change no cell,
-# no clock tree cell or sink, port, pin or outline, and no wire, via or fill
-# on M1. The nets whose vias onto pins differ are excepted on M1 in the
-# included list, written from the routed result by flow/whelk_atu/eco_frozen.py.
-[frozen]
-start = "build/whelk_atu/final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M1"]
-reason = "release 1.5 is a metal-only change of release 1.4's top: spare cells are rewired and every base layer stays"
-
-# The fix's own targets: no cell added, removed, moved or resized, and at
-# most twice the 92 nets of the plan rerouted
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 184
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/whelk_atu.sdc"]
-vars = { SIGNOFF_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/whelk_atu.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
-
-# Scan ports in func mode, where scan_en holds the chains off but the last
-# flop of each chain still drives its scan_out
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
-
-# macros
-[[macro]]
-name = "fakeram_256x64"
-model = ["model/fakeram_256x64.sv"]
-
-[[macro]]
-name = "atu_slice"
-lef = "build/atu_slice/views/atu_slice.lef"
-gds = "build/atu_slice/final.gds"
-report = "build/so_slice/report.json"
-lib = { slow = "build/atu_slice/views/atu_slice_SS.lib", typical = "build/atu_slice/views/atu_slice_TT.lib", fast = "build/atu_slice/views/atu_slice_FF.lib" }
-
-# The register port ignores the byte address within a word.
-[[allow]]
-what = "unread_input"
-names = ["s_axil_awaddr[1]", "s_axil_awaddr[0]", "s_axil_araddr[1]", "s_axil_araddr[0]"]
-reason = "registers are 32 bits wide, so address bits 1 and 0 select nothing"
-
-# resets
-# The slices take the synchronized core reset as a synchronous input and
-# register it on core_clk; the slice's own run judges what lies behind the pin.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-to = ["u_slice0.core_rst_n", "u_slice1.core_rst_n", "u_slice2.core_rst_n", "u_slice3.core_rst_n"]
-modes = ["func"]
-reason = "output of u_core_reset_sync, synchronous to core_clk; each slice registers it in its first flop"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["func"]
-reason = "outside pins, each synchronized by reset_sync in its own domain"
-
-# scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by location in the layout flow; test_mode only opens the clock gates and bypasses the reset synchronizers for scan, and the scan shift simulation covers it"
-
-# Spare cells (flow/common/spares.tcl): inputs tied to their cluster's tie
-# cells, outputs open. The structure check judges nets, and an open output has
-# none, so it finds no constant output on a spare; an [[allow]] naming them
-# fails as a name that matches no finding (tried on the release 1.4 slice), so
-# none is listed.
