@@ -16,19 +16,24 @@ build/%/9_global_route.inputs: build/%/8_cts.odb FORCE
 build/%/10_route.inputs: build/%/9_global_route.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common/route.tcl $(call backend_inputs,$*)
 
+build/%/11_vt.inputs: build/%/10_route.odb FORCE
+	@scripts/stamp.sh $@ $< flow/common/vt_recovery.tcl $(call backend_inputs,$*)
+
 build/%/8_cts.odb: build/%/8_cts.inputs
 	$(call layout_env,$*) $(call layout,flow/common/cts.tcl,build/$*/8_cts.log)
 build/%/9_global_route.odb: build/%/9_global_route.inputs
 	$(call layout_env,$*) $(call layout,flow/common/global_route.tcl,build/$*/9_global_route.log)
 build/%/10_route.odb: build/%/10_route.inputs
 	$(call layout_env,$*) $(call layout,flow/common/route.tcl,build/$*/10_route.log)
+build/%/11_vt.odb: build/%/11_vt.inputs
+	$(call layout_env,$*) VT_FROM=10_route VT_STAGE=11_vt $(call layout,flow/common/vt_recovery.tcl,build/$*/11_vt.log)
 
 # Finish
-# The final database comes from the routed one, or from the ECO's when
-# FINAL_FROM=11_eco is given. Later rules name the database and not the DEF
+# The final database comes from the threshold recovery on the routed one, or
+# from another stage that FINAL_FROM names. Later rules name the database and not the DEF
 # that the same recipe writes: make remade a second target of the group that
 # another rule reached, whenever the stamp before it had been checked.
-FINAL_FROM ?= 10_route
+FINAL_FROM ?= 11_vt
 
 build/%/final.inputs: build/%/$(FINAL_FROM).odb FORCE
 	@scripts/stamp.sh $@ $< flow/common/finish.tcl $(call backend_inputs,$*)
@@ -95,8 +100,8 @@ signoff-slice: build/atu_slice/final.odb build/atu_slice/final.gds
 	tail -n 40 build/atu_slice/signoff.log
 	grep -q '^SIGNOFF PASS' build/atu_slice/signoff.log
 
-# ECO on the routed database, with the parasitics of the last sign-off run
-build/atu_slice/11_eco.odb: build/atu_slice/10_route.odb build/so_slice/report.json flow/common/eco.tcl
+# ECO on the recovered database, with the parasitics of the last sign-off run
+build/atu_slice/11_eco.odb: build/atu_slice/11_vt.odb build/so_slice/report.json flow/common/eco.tcl
 	$(call layout_env,atu_slice) SPEF_DIR=build/so_slice/parasitics $(call layout,flow/common/eco.tcl,build/atu_slice/11_eco.log)
 
 eco-slice: build/atu_slice/11_eco.odb

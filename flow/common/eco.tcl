@@ -4,7 +4,7 @@ source flow/common/setup.tcl
 source flow/common/corners.tcl
 source flow/$level/backend/settings.tcl
 set ::clock_tree_built 1
-load_corners $out/10_route.odb
+load_corners $out/11_vt.odb
 
 foreach corner {SS FF} {
   read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef

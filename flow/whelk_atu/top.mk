@@ -62,11 +62,18 @@ $(TOP)/11_eco.odb: $(TOP)/11_eco.inputs
 	$(call layout_env,whelk_atu) ECO_FROM=11_eco SIGNOFF_MODE=shift \
 	  $(call layout,flow/whelk_atu/backend/eco.tcl,$(TOP)/11_eco_shift.log)
 
-$(TOP)/final.inputs: $(TOP)/11_eco.odb FORCE
+# Threshold recovery on the repaired top
+$(TOP)/12_vt.inputs: $(TOP)/11_eco.odb FORCE
+	@scripts/stamp.sh $@ $< flow/common/vt_recovery.tcl $(call backend_inputs,whelk_atu)
+
+$(TOP)/12_vt.odb: $(TOP)/12_vt.inputs
+	$(call layout_env,whelk_atu) VT_FROM=11_eco VT_STAGE=12_vt $(call layout,flow/common/vt_recovery.tcl,$(TOP)/12_vt.log)
+
+$(TOP)/final.inputs: $(TOP)/12_vt.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common/finish.tcl $(call backend_inputs,whelk_atu)
 
 $(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.inputs
-	$(call layout_env,whelk_atu) FINAL_FROM=11_eco $(call layout,flow/common/finish.tcl,$(TOP)/final.log)
+	$(call layout_env,whelk_atu) FINAL_FROM=12_vt $(call layout,flow/common/finish.tcl,$(TOP)/final.log)
 
 eco-top: $(TOP)/11_eco.odb
 

@@ -48,3 +48,10 @@ set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.2}
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Threshold recovery
+# Cells with this much setup slack over the floor, in ps, go to RVT tier by
+# tier, the most slack first, so that each tier's take-backs stay few. Below
+# 15 ps the take-backs outnumber the swaps (on release 1.5's routed slice a
+# tier of 8 ps swapped 213 cells and took 214 back).
+set vt_recovery_tiers {60 30 15}

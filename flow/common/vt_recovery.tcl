@@ -1,0 +1,254 @@
+# Threshold recovery on the routed database: LVT cells that the paths through
+# them do not need become RVT
+
+source flow/common/setup.tcl
+source flow/common/corners.tcl
+source flow/$level/backend/settings.tcl
+set ::clock_tree_built 1
+set from $::env(VT_FROM)
+set stage $::env(VT_STAGE)
+load_corners $out/$from.odb
+
+# An RVT twin has the LVT cell's outline and pins, so the wiring stays as it
+# is and the extraction holds for both.
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $out/$stage.input.spef
+read_spef $out/$stage.input.spef
+report_corners "routed, extracted, before threshold recovery"
+
+set block [ord::get_db_block]
+
+# Candidates
+# Cells that drive clocks stay as the tree was balanced with them. An RVT
+# clock gate also sets up its enable 30 to 40 ps later at SS, and its later
+# clock would take hold in scan shift, which this functional session does not
+# time. The spares stay as the spare stage placed them, and a cell whose twin
+# is barred stays too.
+proc twin {master} {
+  if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} rvt]} {
+    return ""
+  }
+  if {[get_lib_cells -quiet */$rvt] eq ""} {
+    return ""
+  }
+  return $rvt
+}
+
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set candidates {}
+set left_clock 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_L $master]} continue
+  if {[string match ICG* $master] || [drives_clock $inst]} {
+    incr left_clock
+    continue
+  }
+  if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch]} continue
+  set rvt [twin $master]
+  if {$rvt eq ""} continue
+  lappend candidates [list [$inst getName] $master $rvt]
+}
+puts "vt: [llength $candidates] LVT cells are candidates, $left_clock that drive clocks stay"
+
+# Worst setup slack at SS over every pin of a cell
+proc cell_slack {name} {
+  set worst 1e9
+  foreach pin [get_pins -quiet $name/*] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Endpoints under the floor, with their slack
+proc ends_under {floor {delay max} {corner SS}} {
+  set ends [dict create]
+  foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $floor] {
+    dict set ends [get_full_name [get_property $end endpoint]] [list [get_property $end slack] $end]
+  }
+  return $ends
+}
+
+# Endpoints that fell under their floor: setup at SS, hold at FF
+proc failing_ends {} {
+  set failing {}
+  foreach {delay corner floor before} [list max SS $::floor $::before min FF $::hold_floor $::hold_before] {
+    dict for {pin entry} [ends_under $floor $delay $corner] {
+      lassign $entry slack end
+      if {[dict exists $before $pin] && $slack >= [lindex [dict get $before $pin] 0] - 0.5} continue
+      lappend failing $end
+    }
+  }
+  return $failing
+}
+
+# Cells on a path and beside it
+# A swap also changes the load on the nets that a cell reads, and a swapped
+# register or clock gate moves the clock of the registers behind it. So the
+# cells on every net of the path count as the path's, with the clock path of
+# its registers. A port's budget counts from the reference register that the
+# constraints chose, whose clock path counts for every port path.
+proc clock_path_cells {inst} {
+  set cells {}
+  set iterm [$inst findITerm CLK]
+  for {set level 0} {$level < 16 && $iterm ne "NULL"} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach pin [$net getITerms] {
+      lappend cells [[$pin getInst] getName]
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm CLK]
+    }
+  }
+  return $cells
+}
+
+proc path_cells {end} {
+  set block [ord::get_db_block]
+  set on {}
+  set nets {}
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    lappend on [get_full_name [get_cells -of_objects $pin]]
+    lappend nets {*}[get_nets -quiet -of_objects $pin]
+  }
+  set beside {}
+  foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
+    if {[get_property $pin is_port]} {
+      set inst $::reference_register
+    } else {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    }
+    if {$inst ne "NULL" && $inst ne ""} {
+      lappend beside {*}[clock_path_cells $inst]
+    }
+  }
+  foreach net $nets {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      lappend beside [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  list [lsort -unique $on] [lsort -unique $beside]
+}
+
+# Cells to take back for a failing endpoint: the swaps of this tier on its
+# path, else those beside it, else any earlier swap on or beside it
+proc take_back {end batch} {
+  lassign [path_cells $end] on beside
+  foreach group [list $on $beside] {
+    set found [lmap name $group {expr {[dict exists $batch $name] && [dict exists $::swapped $name] ? $name : [continue]}}]
+    if {[llength $found]} {
+      return $found
+    }
+  }
+  lmap name [concat $on $beside] {expr {[dict exists $::swapped $name] ? $name : [continue]}}
+}
+
+# The reference register of the port budgets, as the constraints name it
+write_sdc $out/$stage.sdc
+set handle [open $out/$stage.sdc]
+set sdc_text [read $handle]
+close $handle
+if {![regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $sdc_text -> reference_pin]} {
+  error "vt: no reference pin in the port delays"
+}
+set reference_register [$block findInst [file dirname [string map {\\ {}} $reference_pin]]]
+if {$reference_register eq "NULL"} {
+  error "vt: reference register of $reference_pin not found"
+}
+puts "vt: port budgets count from $reference_pin"
+
+# Floors
+# Setup at SS and hold at FF keep the repairs' own margins, or an endpoint's
+# slack before the stage where that was less.
+set floor $setup_margin
+set hold_floor $hold_margin
+set before [ends_under $floor]
+set hold_before [ends_under $hold_floor min FF]
+set worst_hold_before [worst_slack -corner FF -min]
+puts "vt: setup floor $floor ps at SS, [dict size $before] endpoints under it before;\
+  hold floor $hold_floor ps at FF, [dict size $hold_before] under it before"
+
+# Swaps in tiers of slack over the floor
+# Each tier swaps every candidate with that much slack in hand. Then, for
+# every endpoint that fell under its floor, the tier's swaps on its worst
+# path go back, or failing those the ones beside it, until none is left.
+set swapped [dict create]
+set kept [dict create]
+foreach tier $vt_recovery_tiers {
+  set batch [dict create]
+  foreach candidate $candidates {
+    lassign $candidate name lvt rvt
+    if {[dict exists $swapped $name] || [dict exists $kept $name]} continue
+    if {[cell_slack $name] >= $floor + $tier} {
+      replace_cell [get_cells $name] $rvt
+      dict set swapped $name $lvt
+      dict set batch $name 1
+    }
+  }
+  set reverted 0
+  for {set round 0} {$round < 8} {incr round} {
+    set failing [failing_ends]
+    if {[llength $failing] == 0} break
+    set found 0
+    foreach end $failing {
+      foreach name [take_back $end $batch] {
+        if {![dict exists $swapped $name]} continue
+        replace_cell [get_cells $name] [dict get $swapped $name]
+        dict unset swapped $name
+        dict set kept $name 1
+        incr reverted
+        incr found
+      }
+    }
+    if {$found == 0} {
+      foreach end $failing {
+        puts "vt: [get_full_name [get_property $end startpoint]] to [get_full_name [get_property $end endpoint]]\
+          [format %.1f [get_property $end slack]] ps"
+      }
+      error "vt: [llength $failing] endpoints under their floor with no swapped cell on or beside their paths"
+    }
+  }
+  puts "vt: tier $tier ps: [dict size $batch] swapped, $reverted taken back, [dict size $swapped] swapped in all"
+}
+
+# Every endpoint must end at or over its floor.
+set under 0
+foreach end [failing_ends] {
+  puts "vt: [format %.1f [get_property $end slack]] ps at [get_full_name [get_property $end endpoint]], under its floor"
+  incr under
+}
+stop_on $under "endpoints under their floor after threshold recovery"
+
+puts [format "vt: %d cells to RVT, %d kept LVT; worst hold at FF %.1f ps before, %.1f after" \
+  [dict size $swapped] [dict size $kept] $worst_hold_before [worst_slack -corner FF -min]]
+report_corners "after threshold recovery"
+
+# Reports
+report_checks -path_delay max -corner SS -group_path_count 5 -digits 1
+report_checks -path_delay min -corner FF -group_path_count 5 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage $stage
