@@ -17,7 +17,11 @@ foreach lib $libs {
 # Flops map to DFFHQN, whose scan twin SDFH the flow swaps in later. Scan flops
 # and clock gates are barred so that synthesis infers none; the instantiated
 # ICG of clock_gate stays.
-set_dont_use {*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
+# Mapping is RVT alone, which leaks about a seventh of LVT; the layout's
+# repairs take LVT where a path needs it. On the slice this left 10,660 LVT
+# cells in place of 16,652 after threshold recovery, and the routed setup
+# slack at SS went from -5.0 to +2.2 ps.
+set_dont_use {*_ASAP7_75t_SL *_ASAP7_75t_L *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
 
 # Registers as written
 set_register_policy keep
