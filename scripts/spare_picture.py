@@ -12,6 +12,7 @@ COLOURS = {
     "flop": "#d62728", "inverter": "#1f77b4", "nand": "#2ca02c", "nor": "#ff7f0e",
     "aoi": "#9467bd", "oai": "#8c564b", "xor": "#e377c2", "mux": "#17becf",
     "buffer": "#bcbd22", "tiehi": "#000000", "tielo": "#7f7f7f",
+    "and": "#98df8a", "and_wide": "#ffbb78", "and_or": "#c5b0d5",
 }
 NAME = re.compile(r"^spare_(\d+)_(\w+?)(?:_(\d+))?$")
 

@@ -10,7 +10,8 @@ tie-high and tie-low cell.
 
 Writes the spare list (instance, master, function, location, orientation,
 tie cells, use) and prints, for each function, the largest distance from a
-function cell of the level to the nearest free spare of that function.
+function cell of the level to the nearest free spare of that function, and
+where the level has drop counters, the free AND-type spares near each.
 
 With --used, the list of the spares that a metal-only fix put to use (the
 spare, the net its output drives and its input pins' nets), each listed spare
@@ -27,6 +28,12 @@ import sys
 NAME = re.compile(r"^spare_(\d+)_(\w+?)(?:_(\d+))?$")
 LEFT_OUT = re.compile(r"TAPCELL|FILLER|DECAP")
 STANDARD = re.compile(r"_ASAP7_75t_[RL]$")
+# Functions of every level, and those that only some targets' clusters add
+REQUIRED = {"flop", "inverter", "nand", "nor", "aoi", "oai", "xor", "mux", "buffer", "tiehi", "tielo"}
+EXTRA = {"and", "and_wide", "and_or"}
+AND_TYPE = ("and", "and_wide", "and_or", "mux", "aoi")
+COUNTER = re.compile(r"^u_drop_count\.g_port\[(\d+)\]\.")
+NEAR = 30.0
 
 
 def read_lefs(paths):
@@ -108,6 +115,8 @@ def main():
         if not match:
             continue
         cluster, function = match.group(1), match.group(2)
+        if function not in REQUIRED | EXTRA:
+            faults.append(f"{name} is of a function that the check does not know ({function})")
         if master not in masters:
             raise ValueError(f"no LEF for {master}")
         (width, height), _ = masters[master]
@@ -189,9 +198,26 @@ def main():
             if nearest > worst:
                 worst, worst_cell = nearest, name
         print(f"{function:10s} {','.join(master):24s} {len(points):6d} {worst:22.1f}  {worst_cell}")
-    wanted = {"flop", "inverter", "nand", "nor", "aoi", "oai", "xor", "mux", "buffer", "tiehi", "tielo"}
-    for function in sorted(wanted - set(functions)):
+    for function in sorted(REQUIRED - set(functions)):
         faults.append(f"no spare {function}")
+
+    # Free AND-type spares within reach of the centre of each drop counter
+    counters = {}
+    for name, x, y in cells:
+        match = COUNTER.match(name)
+        if match:
+            counters.setdefault(int(match.group(1)), []).append((x, y))
+    for counter, points in sorted(counters.items()):
+        centre_x = sum(x for x, _ in points) / len(points)
+        centre_y = sum(y for _, y in points) / len(points)
+        near = {}
+        for name, spare in spares.items():
+            if spare["function"] in AND_TYPE and name not in used and \
+                    math.hypot(spare["cx"] - centre_x, spare["cy"] - centre_y) <= NEAR:
+                near[spare["function"]] = near.get(spare["function"], 0) + 1
+        print(f"drop counter {counter} ({len(points)} cells about {centre_x:.1f} {centre_y:.1f}): "
+              f"{sum(near.values())} free AND-type spares within {NEAR:.0f} um "
+              f"({', '.join(f'{function} {near.get(function, 0)}' for function in AND_TYPE)})")
 
     for fault in faults[:20]:
         print(f"  {fault}")

@@ -12,7 +12,8 @@
 # lands is found by a trial global placement in this stage, which is then
 # undone, since the placement that counts comes after the spares.
 # Settings (flow/LEVEL/settings.tcl): spare_mix, spare_pitch, spare_reach,
-# spare_targets, spare_gap.
+# spare_targets, spare_gap, and where a level has them spare_target_clusters
+# and spare_target_mix.
 
 source flow/common/setup.tcl
 load_design $out/4_scan_swap.odb
@@ -33,14 +34,29 @@ set categories {
   xor      {^XN?OR2x}
   mux      {^AO2?22x}
   buffer   {^BUFx}
+  and      {^AND[23]x}
+  and_wide {^AND[45]x}
+  and_or   {^AO21x}
 }
 # What a category takes when the netlist holds none of it
 set fallback {
   flop SDFHx1 inverter INVx1 nand NAND2x1 nor NOR2x1 aoi AOI22x1 oai OAI22x1 xor XOR2x1 mux AO22x1 buffer BUFx2
+  and AND2x2 and_wide AND4x1 and_or AO21x1
 }
 # Inputs of these categories go to the cluster's tie-high net, the rest to
-# its tie-low net, which shares the load between the two tie cells.
-set tied_high {nand aoi oai mux}
+# its tie-low net, which shares the load between the two tie cells. The wide
+# AND is tied high and AO21 low, the level at which an input that a fix
+# leaves on its tie keeps the gate's function (an AND4 then serves as an
+# AND3, an AO21 as an AND2).
+set tied_high {nand aoi oai mux and_wide}
+
+# Targets' extra cells and cluster counts, none by default
+if {![info exists spare_target_mix]} {
+  set spare_target_mix {}
+}
+if {![info exists spare_target_clusters]} {
+  set spare_target_clusters {}
+}
 
 proc signal_pin {iterm direction} {
   expr {[$iterm getIoType] eq $direction && [$iterm getSigType] ni {POWER GROUND}}
@@ -55,7 +71,12 @@ proc barred {name} {
   return 0
 }
 
-# The mix: in each category, the master that the netlist uses most, as RVT
+# The mix: in each category that a cluster takes, the master that the
+# netlist uses most, as RVT
+set wanted [dict keys $spare_mix]
+foreach extra [dict values $spare_target_mix] {
+  lappend wanted {*}[dict keys $extra]
+}
 set usage [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -64,6 +85,7 @@ foreach inst [$block getInsts] {
 }
 set mix {}
 foreach {category pattern} $categories {
+  if {$category ni $wanted} continue
   set best ""
   set best_count 0
   dict for {stem count} $usage {
@@ -82,38 +104,43 @@ foreach {category pattern} $categories {
   puts [format "spares: %-8s %-24s %5d in the netlist" $category ${best}_ASAP7_75t_R $best_count]
 }
 
-# Cells of one cluster: category, master, count; the ties last
-set cluster_cells {}
-foreach {category count} $spare_mix {
-  lappend cluster_cells [list $category [dict get $mix $category] $count]
-}
 set tie_high_master [$db findMaster TIEHIx1_ASAP7_75t_R]
 set tie_low_master [$db findMaster TIELOx1_ASAP7_75t_R]
 
-# Trial placement: the centre of each target's cells
+# Trial placement: the centre of each target's cells. A target of several
+# clusters is cut in x into as many groups of equal count, one cluster each.
 global_placement -density $place_density
 set targets {}
 foreach {label prefixes} $spare_targets {
-  set sum_x 0.0
-  set sum_y 0.0
-  set found 0
+  set points {}
   foreach inst [$block getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
     set name [$inst getName]
     foreach prefix $prefixes {
       if {[string match $prefix $name]} {
         set box [$inst getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-        incr found
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
         break
       }
     }
   }
-  if {$found == 0} {
+  if {[llength $points] == 0} {
     error "spare target $label: no cell matches $prefixes"
   }
-  lappend targets [list $label [expr {round($sum_x / $found)}] [expr {round($sum_y / $found)}] $found]
+  set parts [expr {[dict exists $spare_target_clusters $label] ? [dict get $spare_target_clusters $label] : 1}]
+  set points [lsort -real -index 0 $points]
+  for {set part 0} {$part < $parts} {incr part} {
+    set group [lrange $points [expr {$part * [llength $points] / $parts}] \
+      [expr {($part + 1) * [llength $points] / $parts - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $group {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set found [llength $group]
+    lappend targets [list $label [expr {round($sum_x / $found)}] [expr {round($sum_y / $found)}] $found]
+  }
 }
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
@@ -186,32 +213,36 @@ proc free_intervals {row_entry obstacles} {
   return $free
 }
 
-# Cluster shape: the cells in two rows, widest first into the shorter row
-set shape_cells {}
-set index 0
-foreach entry $cluster_cells {
-  lassign $entry category master_name count
-  set master [$db findMaster $master_name]
-  for {set k 0} {$k < $count} {incr k} {
-    lappend shape_cells [list ${category}_$k $master [$master getWidth] $category]
+# Cluster shape of a mix (category and count pairs): the cells and the ties
+# in two rows, widest first into the shorter row. Returns the rows and width.
+proc cluster_shape {cluster_mix} {
+  global db mix tie_high_master tie_low_master
+  set shape_cells {}
+  dict for {category count} $cluster_mix {
+    set master [$db findMaster [dict get $mix $category]]
+    for {set k 0} {$k < $count} {incr k} {
+      lappend shape_cells [list ${category}_$k $master [$master getWidth] $category]
+    }
   }
+  lappend shape_cells [list tiehi $tie_high_master [$tie_high_master getWidth] tie]
+  lappend shape_cells [list tielo $tie_low_master [$tie_low_master getWidth] tie]
+  set lines {{} {}}
+  set line_width {0 0}
+  foreach cell [lsort -integer -decreasing -index 2 $shape_cells] {
+    set line [expr {[lindex $line_width 0] <= [lindex $line_width 1] ? 0 : 1}]
+    lset lines $line [concat [lindex $lines $line] [list $cell]]
+    lset line_width $line [expr {[lindex $line_width $line] + [lindex $cell 2]}]
+  }
+  return [list $lines [tcl::mathfunc::max {*}$line_width]]
 }
-lappend shape_cells [list tiehi $tie_high_master [$tie_high_master getWidth] tie]
-lappend shape_cells [list tielo $tie_low_master [$tie_low_master getWidth] tie]
-set lines {{} {}}
-set line_width {0 0}
-foreach cell [lsort -integer -decreasing -index 2 $shape_cells] {
-  set line [expr {[lindex $line_width 0] <= [lindex $line_width 1] ? 0 : 1}]
-  lset lines $line [concat [lindex $lines $line] [list $cell]]
-  lset line_width $line [expr {[lindex $line_width $line] + [lindex $cell 2]}]
-}
-set cluster_width [tcl::mathfunc::max {*}$line_width]
+set shape [cluster_shape $spare_mix]
 set gap [expr {round($spare_gap * $unit)}]
 
-# Best free spot for a cluster near (x, y) within reach: two adjacent rows
-# whose free intervals share the cluster's width. Returns x and row index.
-proc find_spot {x y reach} {
-  global rows obstacles cluster_width site_width row_height
+# Best free spot for a cluster of the given width near (x, y) within reach:
+# two adjacent rows whose free intervals share that width. Returns x and row
+# index.
+proc find_spot {x y reach cluster_width} {
+  global rows obstacles site_width row_height
   set best ""
   set best_cost ""
   for {set index 0} {$index < [llength $rows] - 1} {incr index} {
@@ -251,8 +282,9 @@ proc find_spot {x y reach} {
 
 set clusters 0
 set spare_cells 0
-proc place_cluster {left row_index label} {
-  global block rows lines cluster_width gap obstacles clusters spare_cells unit tied_high row_height
+proc place_cluster {left row_index label shape} {
+  global block rows gap obstacles clusters spare_cells unit tied_high row_height
+  lassign $shape lines cluster_width
   incr clusters
   set id [format %02d $clusters]
   set one [odb::dbNet_create $block spare_${id}_one]
@@ -303,14 +335,23 @@ proc place_cluster {left row_index label} {
     [expr {double($left) / $unit}] [expr {double($bottom) / $unit}]]
 }
 
-# Beside the targets first, then the regular pitch
+# Beside the targets first, then the regular pitch. A target's extra cells
+# come on top of the mix.
 foreach target $targets {
   lassign $target label x y found
-  set spot [find_spot $x $y [expr {100000 * $unit}]]
+  set target_shape $shape
+  if {[dict exists $spare_target_mix $label]} {
+    set target_mix $spare_mix
+    dict for {category count} [dict get $spare_target_mix $label] {
+      dict incr target_mix $category $count
+    }
+    set target_shape [cluster_shape $target_mix]
+  }
+  set spot [find_spot $x $y [expr {100000 * $unit}] [lindex $target_shape 1]]
   if {$spot eq ""} {
     error "spare target $label: no free spot"
   }
-  place_cluster {*}$spot "$label"
+  place_cluster {*}$spot "$label" $target_shape
   puts [format "spares: target %s, %d cells about %.1f %.1f" $label $found \
     [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
 }
@@ -321,12 +362,12 @@ set reach [expr {round($spare_reach * $unit)}]
 set dropped 0
 for {set y [expr {[$core yMin] + $pitch_y / 2}]} {$y < [$core yMax]} {incr y $pitch_y} {
   for {set x [expr {[$core xMin] + $pitch_x / 2}]} {$x < [$core xMax]} {incr x $pitch_x} {
-    set spot [find_spot $x $y $reach]
+    set spot [find_spot $x $y $reach [lindex $shape 1]]
     if {$spot eq ""} {
       incr dropped
       continue
     }
-    place_cluster {*}$spot pitch
+    place_cluster {*}$spot pitch $shape
   }
 }
 global_connect
@@ -349,7 +390,7 @@ foreach inst [$block getInsts] {
   }
 }
 stop_on $faults "spare inputs left open"
-puts [format "spares: %d clusters of %d cells, %d spare cells against %d function cells (%.2f%%), %d pitch points without room" \
-  $clusters [llength $shape_cells] $spare_cells $standard [expr {100.0 * $spare_cells / $standard}] $dropped]
+puts [format "spares: %d clusters, %d spare cells against %d function cells (%.2f%%), %d pitch points without room" \
+  $clusters $spare_cells $standard [expr {100.0 * $spare_cells / $standard}] $dropped]
 
 save_stage 4_1_spares

@@ -107,10 +107,11 @@ set place_repair_timing 1
 # The slice's cluster of 14 cells, each category as the top's netlist uses it
 # most. The standard-cell area that takes them is the north strip above the
 # bands, between the banks. A pitch of 100 um puts one row of five points
-# there; with a cluster beside each of the five targets that makes 10
-# clusters, 140 cells, about 1% of the top's 12,653 placed cells of release
-# 1.3. The slices, the bands and the rows kept free under and beside the
-# banks are keep-outs of the stage.
+# there, of which the banks and bands leave room for four; with a cluster
+# beside each of the five targets and a second beside the drop counters
+# (below) that made 10 clusters and 160 cells on release 1.4's netlist, about
+# 1.2% of the top's 13,744 placed cells. The slices, the bands and the
+# rows kept free under and beside the banks are keep-outs of the stage.
 set spare_mix {flop 2 inverter 2 nand 2 nor 1 aoi 1 oai 1 xor 1 mux 1 buffer 1}
 set spare_pitch {100.0 44.0}
 set spare_reach 8.0
@@ -121,6 +122,17 @@ set spare_targets {
   drop_counters {u_drop_count.*}
   crossbar_arbiters {u_dir_crossbar.g_bank*}
   register_port {u_axi_frontend.*}
+}
+
+# The drop counters take two clusters, each beside half of their cells in x,
+# with AND-type gates on top of the mix. Release 1.5's fix built each
+# counter's entry gate of the drop and first carry and its 7-input rest term
+# from 9 or 10 spares (38 in all), NAND2 and inverter pairs and each
+# cluster's one AOI211 and AO22 among them. In AND gates that is two AND4, two
+# AND2 and an AO21 a counter, so each cluster takes those of two counters.
+set spare_target_clusters {drop_counters 2}
+set spare_target_mix {
+  drop_counters {and 4 and_wide 4 and_or 2}
 }
 
 # Cells barred from every stage
