@@ -96,6 +96,11 @@ name = ["ing_*", "egr_*", "dir_*", "cfg_*", "core_rst_n", "scan_*", "test_mode"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Release 1.6 spends less power than release 1.5 (23.53 mW on this workload)
+[[goal]]
+figure = "power_mw"
+max = 23.53
+
 # macros
 [[macro]]
 name = "fakeram_256x64"

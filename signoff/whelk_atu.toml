@@ -27,6 +27,11 @@ modes = ["func"]
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
 
+# Release 1.6 spends less power than release 1.5 (117.08 mW on this workload)
+[[goal]]
+figure = "power_mw"
+max = 117.08
+
 # macros
 [[macro]]
 name = "fakeram_256x64"
