@@ -17,11 +17,18 @@ foreach lib $libs {
 # Flops map to DFFHQN, whose scan twin SDFH the flow swaps in later. Scan flops
 # and clock gates are barred so that synthesis infers none; the instantiated
 # ICG of clock_gate stays.
-# Mapping is RVT alone, which leaks about a seventh of LVT; the layout's
-# repairs take LVT where a path needs it. On the slice this left 10,660 LVT
-# cells in place of 16,652 after threshold recovery, and the routed setup
-# slack at SS went from -5.0 to +2.2 ps.
-set_dont_use {*_ASAP7_75t_SL *_ASAP7_75t_L *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
+set barred {*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
+
+# The slice maps to RVT alone, which leaks about a seventh of LVT, and its
+# layout repairs take LVT where a path needs it. With threshold recovery this
+# left 10,660 LVT cells in place of 16,652, and the routed setup slack at SS
+# went from -5.0 to +2.2 ps. The top keeps both: mapped to RVT alone, its ECC
+# trees from the banks to the slices missed by 3.5 ps on global routes where
+# release 1.5 had +28.8, and the repair left 2 tracks of overflow.
+if {$top eq "atu_slice"} {
+  lappend barred *_ASAP7_75t_L
+}
+set_dont_use $barred
 
 # Registers as written
 set_register_policy keep
