@@ -44,7 +44,11 @@ set eco_header_hold_margin 5
 set shift_hold_margin -0.01
 
 # Global route
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.2}
+# M2 carries most of the horizontal tracks of the channel under each bank.
+# At 0.5 the release 1.6 base read 1 track over at bank 1's bottom edge after
+# the repair (9 of 8 at x = 254.8 um), and M6 at 0.05 left it so; at 0.45
+# the route has none.
+set layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.2}
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
