@@ -43,6 +43,37 @@ foreach inst $flops {
   }
   [$scan_inst findITerm SE] connect $enable_net
 }
+
+# Clock gates that synthesis added from register enables
+# Their test enable comes tied low. test_mode opens them for scan, as it
+# opens the gates of the RTL.
+set test_net [[$block findBTerm test_mode] getNet]
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq "NULL" || $net eq $test_net} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+    }
+  }
+  if {$driver eq "" || ![string match TIELO* [$driver getName]]} {
+    error "clock gate [$inst getName]: test enable on [$net getName], not a tie-low"
+  }
+  $test_pin disconnect
+  $test_pin connect $test_net
+  incr opened
+  # A tie cell left without loads goes, with its net.
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan: $opened inferred clock gates opened by test_mode"
+
 global_connect
 
 set left [llength [lmap inst [$block getInsts] {
