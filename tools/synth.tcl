@@ -25,8 +25,17 @@ set barred {*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG
 # went from -5.0 to +2.2 ps. The top keeps both: mapped to RVT alone, its ECC
 # trees from the banks to the slices missed by 3.5 ps on global routes where
 # release 1.5 had +28.8, and the repair left 2 tracks of overflow.
+#
+# The slice also turns the enables of register sets of 16 bits or more into
+# clock gates (ICGx1 RVT, whose test enable the layout's scan stage connects
+# to test_mode). On the workload the slice's registers then drew 0.77 mW in
+# place of 1.61, and the slice 22.64 mW in place of 23.57. From 4 bits on the
+# tree builder made 539 gate copies whose clock pins ate most of that, and
+# enables from the registered ports missed setup by 17 ps.
 if {$top eq "atu_slice"} {
   lappend barred *_ASAP7_75t_L
+  set barred [lsearch -all -inline -not -exact $barred ICG*]
+  lappend barred ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 }
 set_dont_use $barred
 
@@ -45,6 +54,9 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 read_rtl -top $top {*}$rtl_files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
+if {$top eq "atu_slice"} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+}
 
 synthesize -stages $out_dir/stages
 
