@@ -27,6 +27,8 @@ build/%/10_route.odb: build/%/10_route.inputs
 	$(call layout_env,$*) $(call layout,flow/common/route.tcl,build/$*/10_route.log)
 build/%/11_vt.odb: build/%/11_vt.inputs
 	$(call layout_env,$*) VT_FROM=10_route VT_STAGE=11_vt $(call layout,flow/common/vt_recovery.tcl,build/$*/11_vt.log)
+	$(call layout_env,$*) VT_FROM=10_route VT_STAGE=11_vt SIGNOFF_MODE=shift \
+	  $(call layout,flow/common/vt_recovery.tcl,build/$*/11_vt_shift.log)
 
 # Finish
 # The final database comes from the threshold recovery on the routed one, or

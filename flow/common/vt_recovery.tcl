@@ -1,5 +1,8 @@
 # Threshold recovery on the routed database: LVT cells that the paths through
 # them do not need become RVT
+# The functional session chooses the swaps against setup at SS and hold at
+# FF. A second session in scan shift starts again from the routed database,
+# makes the same swaps and takes back those that cost hold in shift.
 
 source flow/common/setup.tcl
 source flow/common/corners.tcl
@@ -7,23 +10,26 @@ source flow/$level/backend/settings.tcl
 set ::clock_tree_built 1
 set from $::env(VT_FROM)
 set stage $::env(VT_STAGE)
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
 load_corners $out/$from.odb
 
 # An RVT twin has the LVT cell's outline and pins, so the wiring stays as it
 # is and the extraction holds for both.
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $out/$stage.input.spef
+if {$mode eq "func"} {
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $out/$stage.input.spef
+}
 read_spef $out/$stage.input.spef
-report_corners "routed, extracted, before threshold recovery"
+report_corners "$mode, routed, extracted, before threshold recovery"
 
 set block [ord::get_db_block]
 
 # Candidates
-# Cells that drive clocks stay as the tree was balanced with them. An RVT
-# clock gate also sets up its enable 30 to 40 ps later at SS, and its later
-# clock would take hold in scan shift, which this functional session does not
-# time. The spares stay as the spare stage placed them, and a cell whose twin
-# is barred stays too.
+# Buffers and inverters that drive clocks stay as the tree was balanced with
+# them. A clock gate is a candidate by the slack of its enable, since an RVT
+# gate sets it up 30 to 40 ps later at SS; its later clock is then judged at
+# the registers behind it. The spares stay as the spare stage placed them,
+# and a cell whose twin is barred stays too.
 proc twin {master} {
   if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} rvt]} {
     return ""
@@ -50,7 +56,7 @@ set left_clock 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match *_ASAP7_75t_L $master]} continue
-  if {[string match ICG* $master] || [drives_clock $inst]} {
+  if {![string match ICG* $master] && [drives_clock $inst]} {
     incr left_clock
     continue
   }
@@ -59,12 +65,17 @@ foreach inst [$block getInsts] {
   if {$rvt eq ""} continue
   lappend candidates [list [$inst getName] $master $rvt]
 }
-puts "vt: [llength $candidates] LVT cells are candidates, $left_clock that drive clocks stay"
+puts "vt: [llength $candidates] LVT cells are candidates, $left_clock clock buffers and inverters stay"
 
-# Worst setup slack at SS over every pin of a cell
+# Worst setup slack at SS over every pin of a cell, or of a clock gate's
+# enable
 proc cell_slack {name} {
   set worst 1e9
-  foreach pin [get_pins -quiet $name/*] {
+  set pins [get_pins -quiet $name/*]
+  if {[string match ICG* [get_property [get_cells $name] ref_name]]} {
+    set pins [get_pins -quiet $name/ENA]
+  }
+  foreach pin $pins {
     set slack [get_property $pin slack_max]
     if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
       set worst $slack
@@ -86,10 +97,14 @@ proc ends_under {floor {delay max} {corner SS}} {
 # Endpoints that fell under their floor: setup at SS, hold at FF
 proc failing_ends {} {
   set failing {}
-  foreach {delay corner floor before} [list max SS $::floor $::before min FF $::hold_floor $::hold_before] {
+  set checks [list min FF $::hold_floor $::hold_before]
+  if {$::mode eq "func"} {
+    lappend checks max SS $::floor $::before
+  }
+  foreach {delay corner floor before} $checks {
     dict for {pin entry} [ends_under $floor $delay $corner] {
       lassign $entry slack end
-      if {[dict exists $before $pin] && $slack >= [lindex [dict get $before $pin] 0] - 0.5} continue
+      if {[dict exists $before $pin] && $slack >= [lindex [dict get $before $pin] 0] - 0.1} continue
       lappend failing $end
     }
   }
@@ -191,23 +206,8 @@ set worst_hold_before [worst_slack -corner FF -min]
 puts "vt: setup floor $floor ps at SS, [dict size $before] endpoints under it before;\
   hold floor $hold_floor ps at FF, [dict size $hold_before] under it before"
 
-# Swaps in tiers of slack over the floor
-# Each tier swaps every candidate with that much slack in hand. Then, for
-# every endpoint that fell under its floor, the tier's swaps on its worst
-# path go back, or failing those the ones beside it, until none is left.
-set swapped [dict create]
-set kept [dict create]
-foreach tier $vt_recovery_tiers {
-  set batch [dict create]
-  foreach candidate $candidates {
-    lassign $candidate name lvt rvt
-    if {[dict exists $swapped $name] || [dict exists $kept $name]} continue
-    if {[cell_slack $name] >= $floor + $tier} {
-      replace_cell [get_cells $name] $rvt
-      dict set swapped $name $lvt
-      dict set batch $name 1
-    }
-  }
+# Taking back swaps until no endpoint is under its floor
+proc take_back_failing {batch} {
   set reverted 0
   for {set round 0} {$round < 8} {incr round} {
     set failing [failing_ends]
@@ -215,10 +215,10 @@ foreach tier $vt_recovery_tiers {
     set found 0
     foreach end $failing {
       foreach name [take_back $end $batch] {
-        if {![dict exists $swapped $name]} continue
-        replace_cell [get_cells $name] [dict get $swapped $name]
-        dict unset swapped $name
-        dict set kept $name 1
+        if {![dict exists $::swapped $name]} continue
+        replace_cell [get_cells $name] [dict get $::swapped $name]
+        dict unset ::swapped $name
+        dict set ::kept $name 1
         incr reverted
         incr found
       }
@@ -231,7 +231,44 @@ foreach tier $vt_recovery_tiers {
       error "vt: [llength $failing] endpoints under their floor with no swapped cell on or beside their paths"
     }
   }
-  puts "vt: tier $tier ps: [dict size $batch] swapped, $reverted taken back, [dict size $swapped] swapped in all"
+  return $reverted
+}
+
+set swapped [dict create]
+set kept [dict create]
+set swap_list $out/$stage.swaps
+if {$mode eq "func"} {
+  # Swaps in tiers of slack over the floor
+  # Each tier swaps every candidate with that much slack in hand. Then, for
+  # every endpoint that fell under its floor, the tier's swaps on its worst
+  # path go back, or failing those the ones beside it, until none is left.
+  foreach tier $vt_recovery_tiers {
+    set batch [dict create]
+    foreach candidate $candidates {
+      lassign $candidate name lvt rvt
+      if {[dict exists $swapped $name] || [dict exists $kept $name]} continue
+      if {[cell_slack $name] >= $floor + $tier} {
+        replace_cell [get_cells $name] $rvt
+        dict set swapped $name $lvt
+        dict set batch $name 1
+      }
+    }
+    set reverted [take_back_failing $batch]
+    puts "vt: tier $tier ps: [dict size $batch] swapped, $reverted taken back, [dict size $swapped] swapped in all"
+  }
+} else {
+  # The functional session's swaps, then take-backs for hold in shift
+  set handle [open $swap_list]
+  set batch [dict create]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    lassign $line name lvt rvt
+    replace_cell [get_cells $name] $rvt
+    dict set swapped $name $lvt
+    dict set batch $name 1
+  }
+  close $handle
+  set reverted [take_back_failing $batch]
+  puts "vt: [dict size $batch] swaps of the functional session, $reverted taken back for hold in shift"
 }
 
 # Every endpoint must end at or over its floor.
@@ -242,9 +279,16 @@ foreach end [failing_ends] {
 }
 stop_on $under "endpoints under their floor after threshold recovery"
 
-puts [format "vt: %d cells to RVT, %d kept LVT; worst hold at FF %.1f ps before, %.1f after" \
-  [dict size $swapped] [dict size $kept] $worst_hold_before [worst_slack -corner FF -min]]
-report_corners "after threshold recovery"
+puts [format "vt: %s: %d cells to RVT, %d kept LVT; worst hold at FF %.1f ps before, %.1f after" \
+  $mode [dict size $swapped] [dict size $kept] $worst_hold_before [worst_slack -corner FF -min]]
+report_corners "$mode, after threshold recovery"
+
+# The swaps, one a line: instance, LVT master, RVT master
+set handle [open $swap_list w]
+dict for {name lvt} $swapped {
+  puts $handle [list $name $lvt [get_property [get_cells $name] ref_name]]
+}
+close $handle
 
 # Reports
 report_checks -path_delay max -corner SS -group_path_count 5 -digits 1

@@ -68,6 +68,8 @@ $(TOP)/12_vt.inputs: $(TOP)/11_eco.odb FORCE
 
 $(TOP)/12_vt.odb: $(TOP)/12_vt.inputs
 	$(call layout_env,whelk_atu) VT_FROM=11_eco VT_STAGE=12_vt $(call layout,flow/common/vt_recovery.tcl,$(TOP)/12_vt.log)
+	$(call layout_env,whelk_atu) VT_FROM=11_eco VT_STAGE=12_vt SIGNOFF_MODE=shift \
+	  $(call layout,flow/common/vt_recovery.tcl,$(TOP)/12_vt_shift.log)
 
 $(TOP)/final.inputs: $(TOP)/12_vt.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common/finish.tcl $(call backend_inputs,whelk_atu)
