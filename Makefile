@@ -149,9 +149,10 @@ clean-slice:
 include flow/whelk_atu/top.mk
 include flow/whelk_atu/saturation.mk
 include flow/handoff.mk
+include flow/power.mk
 
 # Every level to GDS, the sign-off runs of both levels, then the project's
-# own checks on them, the saturation runs among them.
+# own checks on them, the saturation runs and the power report among them.
 # Each sign-off target fails unless its run ends in SIGNOFF PASS. Releases 1.3
 # and 1.5, the fixes on the tops of releases 1.2 and 1.4, are built from their
 # own commits (README, Releases).
@@ -161,4 +162,5 @@ signoff:
 	$(MAKE) flat-timing checks CHECK_STAGE=final CLOCK_STAGE=final
 	$(MAKE) drop-saturation drop-saturation-base drop-saturation-gates
 	$(MAKE) risk-slack
+	$(MAKE) power-report check-power-report-case
 .PHONY: signoff
