@@ -13,7 +13,7 @@ CLOCK_STAGE ?= 8_cts
 .PHONY: checks checks-slice checks-top check-cases \
   check-scan-slice check-scan-top check-reset-slice check-reset-top check-cells check-clock-slice \
   check-clock-top check-ir check-slvt-levels check-scan-case check-scan-trace-case check-reset-case check-cells-case \
-  check-clock-case check-ir-case risk-slack check-risk-slack-case check-spares check-spares-case spare-pictures clock-chain
+  check-clock-case check-ir-case risk-slack check-risk-slack-case check-spares check-spares-case spare-pictures vt-pictures clock-chain
 
 checks: checks-slice checks-top
 checks-slice: check-scan-slice check-reset-slice check-clock-slice
@@ -134,6 +134,14 @@ build/%/spares.png: build/%/final.odb scripts/spare_picture.py
 	scripts/spare_picture.py build/$*/final.def build/$*/spares.svg $(SPARE_LEFS) $(CHECK_KIT)/lef/fakeram_256x64.lef \
 	  $(wildcard build/$*/slice_views/atu_slice.lef)
 	convert build/$*/spares.svg $@
+
+# Picture of each level's cells, RVT and LVT in their own colours
+vt-pictures: build/atu_slice/vt.png build/whelk_atu/vt.png
+
+build/%/vt.png: build/%/final.odb scripts/vt_picture.py
+	scripts/vt_picture.py build/$*/final.def build/$*/vt.svg $(SPARE_LEFS) $(CHECK_KIT)/lef/fakeram_256x64.lef \
+	  $(wildcard build/$*/slice_views/atu_slice.lef)
+	convert build/$*/vt.svg $@
 
 check-spares-case:
 	@mkdir -p $(CHECKS)/spares
