@@ -886,3 +886,118 @@ onto each joined pin is unavoidable, since every pin of the kit's cells lies on 
 check counts those vias as changes on M1, so the changed nets whose vias differ are excepted there
 (a list written from the routed result and checked against the committed one), and the
 changed-mask report shows whether the M1 mask itself changes.
+
+
+Release 1.6: power recovery on a new base
+-----------------------------------------
+
+Release 1.6 is a new base whose RTL carries release 1.5's saturating drop counters (the patches of
+release 1.5 applied to ``rtl/``, ``model/`` and ``tb/``), and whose layout takes power out of both
+levels without giving timing margin away. RVT and LVT stay free to use, SLVT stays out.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The project's power report (``make power-report``) reads each routed level in the layout tool
+with its extracted parasitics and the activity of sign-off's workload run, and splits the power
+by group and the leakage by threshold voltage and role. On release 1.5's release build
+(``runs/power/release_1_5/report.txt``) it gives, for the flat block of the top's own cells and
+four slices:
+
+==============================  ===========  ==========================================
+Group, TT, workload             Power (mW)   Note
+==============================  ===========  ==========================================
+SRAM macros                     51.15        the model, before the 2.5 mW allowance a bank
+Register clock pins             7.45         27,561 registers, every one clocked each cycle
+Clock tree and its nets         6.63         1,157 buffers, all LVT
+Clock gates                     0.42         642 gates, 567 of them LVT
+Rest of the registers           0.61
+Combinational logic             1.24
+Outside the SRAM macros         16.41        the figure that release 1.6 is judged on
+==============================  ===========  ==========================================
+
+Standard-cell leakage at SS 0.63 V 100 C is 502.3 uW, 286.7 uW of it in the 125,005 LVT cells
+(6% of the cells). By role the largest parts are the other logic (195.0 uW, 119.1 of it LVT), the
+registers (115.5 uW, 90.0 RVT), the clock tree buffers (59.4 uW, all LVT), the repair buffers
+(59.8 uW) and the clock gates (34.3 uW). The registers' RVT leakage and the hold buffers (13.4 uW,
+all RVT) stay whatever we do, since the kit has no slower flavour.
+
+Targets
+~~~~~~~
+
+Each target is measured by the same report on the release run and set against release 1.5's.
+
+==================================================  ================  ================
+Figure                                              Release 1.5       Release 1.6
+==================================================  ================  ================
+Block standard-cell leakage, SS 0.63 V 100 C        502.3 uW          at most 351.6 uW
+Block power on the workload, TT, outside the SRAMs  16.41 mW          at most 15.59 mW
+Sign-off's power figure, slice                      23.53 mW          below, as a goal
+Sign-off's power figure, block                      117.08 mW         below, as a goal
+==================================================  ================  ================
+
+Every bar of release 1.5 still holds: both levels SIGNOFF PASS on the locked limits, flat timing
+in func and shift at SS and FF with every slice boundary group at its minimum, the IR split, about
+97,000 placed instances and no SLVT.
+
+The banks are reported apart and are not part of the targets. The kit's SRAM model charges the
+same clock energy on every edge whether a bank is selected or not, where a compiled memory gates
+its own clock on its select, so a saving from gating the banks' clocks would be the model's alone.
+Their clocks stay as they are.
+
+Floors
+~~~~~~
+
+Power is not bought with margin. Each recovery step keeps every endpoint at or over a floor, or at
+its slack before the step where that was less:
+
+=========  ===============  ===============  ================================================
+Level      Setup, SS        Hold, FF         Reason
+=========  ===============  ===============  ================================================
+atu_slice  5 ps             10 ps            the slice's repair margins; flat timing reads
+                                             hold inside a block a few ps worse than the
+                                             block alone
+whelk_atu  20 ps            10 ps            flat timing counts the port budgets from the mean
+                                             of every register and reads the header inputs up
+                                             to 20 ps later than the top on the slice model
+=========  ===============  ===============  ================================================
+
+The slice's boundary groups are timed in its own constraints against their budgets, so the floor
+covers them too. Hold is kept in both modes: a step that may change a clock is checked in scan
+shift as well. The record gives the worst setup, hold and boundary margins beside release 1.5's
+(flat setup +2.6 ps, flat shift hold at FF +1.7 ps, boundary +1.3 ps at FF).
+
+Measures
+~~~~~~~~
+
+The estimates come from trial runs of the slice on the new RTL.
+
+=====================================  ==========================  ===================================
+Measure                                Justified by                Estimated saving
+=====================================  ==========================  ===================================
+Clock gates from register enables in   register clock pins, 7.45   slice 0.9 mW on the workload, block
+the slice, sets of 16 bits and more    mW of the 16.41             3.6 mW (trial: 22.64 against 23.57
+(synthesis)                                                        mW at sign-off)
+Slice mapped to RVT alone, LVT left    LVT other logic, 119.1 uW   slice leakage about a quarter
+to the layout's repairs                                            (trial: 78.6 to 55.5 uW by a
+                                                                   plain Liberty sum)
+Threshold recovery on the routed       the LVT left behind paths   slice 15%, top 14% (trials on
+database, both levels                  with slack                  release 1.5's databases)
+RVT buffers at the slice tree's        clock tree buffers, 59.4    about 5 uW a slice at SS, tree 5
+leaves                                 uW, all LVT                 ps later
+=====================================  ==========================  ===================================
+
+The top keeps its mapping to RVT and LVT: mapped to RVT alone, its ECC trees from the banks to the
+slices missed setup on global routes (-3.5 ps against +28.8 ps in release 1.5). The top's clock
+tree keeps its LVT buffers, since its delay chains are matched to the tree's flavour from corner to
+corner and shift hold at FF has 1.7 ps. Hold buffers are counted in the record; they are RVT
+already and 2.7% of the leakage, so short paths keep their buffers. The upper half of each tree's
+levels already has the tree builder's rule of double width and double spacing, which also keeps
+neighbouring wires off the core_clk trunks of the north strip; it stays as it is.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare stage runs as in release 1.4. The drop counters take two clusters, each beside half of
+their cells, with four AND2, four AND4 and two AO21 on top of the mix: release 1.5's fix needed
+gates from five clusters, and its 11-input form missed from seven.
