@@ -49,6 +49,16 @@ PYTHON
 
 cp -r "$(realpath "$level_dir")/synth/stages" "$work/in/stages"
 
+# Clock gates that synthesis made from register enables stand for those
+# enables, which the reference keeps. Their test enable is test_mode, which
+# the reference lacks, so it is held off as scan_en is.
+gates_rule=""
+constants="{scan_en: 0}"
+if grep -q 'clockgate\$_' "$work/in/netlist.v"; then
+  gates_rule="clock_gates: as_enables"
+  constants="{scan_en: 0, test_mode: 0}"
+fi
+
 cat > "$work/job.yaml" <<YAML
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -61,7 +71,8 @@ golden_x: free
 coarse_cells: true
 clock: [${clock_yaml%, }]
 ${control_rule}
-constants: {scan_en: 0}
+${gates_rule}
+constants: ${constants}
 hints: ['in/stages']
 budget_wall_s: 1200
 report_json: 'report.json'
