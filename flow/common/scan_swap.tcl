@@ -46,7 +46,7 @@ foreach inst $flops {
 
 # Clock gates that synthesis added from register enables
 # Their test enable comes tied low. test_mode opens them for scan, as it
-# opens the gates of the RTL.
+# opens the gates of the RTL, whose test enables are left as they are.
 set test_net [[$block findBTerm test_mode] getNet]
 set opened 0
 foreach inst [$block getInsts] {
@@ -60,9 +60,7 @@ foreach inst [$block getInsts] {
       set driver [[$iterm getInst] getMaster]
     }
   }
-  if {$driver eq "" || ![string match TIELO* [$driver getName]]} {
-    error "clock gate [$inst getName]: test enable on [$net getName], not a tie-low"
-  }
+  if {$driver eq "" || ![string match TIELO* [$driver getName]]} continue
   $test_pin disconnect
   $test_pin connect $test_net
   incr opened
