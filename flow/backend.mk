@@ -3,7 +3,7 @@
 # The Makefile includes this file ahead of its own first target.
 .DEFAULT_GOAL := all
 
-.PHONY: cts-slice route-slice finish-slice views-slice views-slice-placed signoff-slice eco-slice
+.PHONY: cts-slice route-slice finish-slice views-slice views-slice-placed signoff-slice
 
 backend_inputs = flow/common/setup.tcl flow/common/corners.tcl $(wildcard flow/$(1)/backend/*.tcl) \
   constraints/$(1).sdc build/kit.stamp $(wildcard $(LAYOUT_HOOKS)/estimates.tcl $(LAYOUT_HOOKS)/repair.tcl $(LAYOUT_HOOKS)/clock_tree.tcl $(LAYOUT_HOOKS)/$(1)_*.tcl) $(block_views_$(1))
@@ -18,6 +18,8 @@ build/%/10_route.inputs: build/%/9_global_route.odb FORCE
 
 build/%/11_vt.inputs: build/%/10_route.odb FORCE
 	@scripts/stamp.sh $@ $< flow/common/vt_recovery.tcl $(call backend_inputs,$*)
+build/%/12_eco.inputs: build/%/11_vt.odb FORCE
+	@scripts/stamp.sh $@ $< flow/common/eco.tcl $(call backend_inputs,$*)
 
 build/%/8_cts.odb: build/%/8_cts.inputs
 	$(call layout_env,$*) $(call layout,flow/common/cts.tcl,build/$*/8_cts.log)
@@ -29,13 +31,15 @@ build/%/11_vt.odb: build/%/11_vt.inputs
 	$(call layout_env,$*) VT_FROM=10_route VT_STAGE=11_vt $(call layout,flow/common/vt_recovery.tcl,build/$*/11_vt.log)
 	$(call layout_env,$*) VT_FROM=10_route VT_STAGE=11_vt SIGNOFF_MODE=shift \
 	  $(call layout,flow/common/vt_recovery.tcl,build/$*/11_vt_shift.log)
+build/%/12_eco.odb: build/%/12_eco.inputs
+	$(call layout_env,$*) $(call layout,flow/common/eco.tcl,build/$*/12_eco.log)
 
 # Finish
-# The final database comes from the threshold recovery on the routed one, or
-# from another stage that FINAL_FROM names. Later rules name the database and not the DEF
+# The final database comes from the ECO after threshold recovery, or from
+# another stage that FINAL_FROM names. Later rules name the database and not the DEF
 # that the same recipe writes: make remade a second target of the group that
 # another rule reached, whenever the stamp before it had been checked.
-FINAL_FROM ?= 11_vt
+FINAL_FROM ?= 12_eco
 
 build/%/final.inputs: build/%/$(FINAL_FROM).odb FORCE
 	@scripts/stamp.sh $@ $< flow/common/finish.tcl $(call backend_inputs,$*)
@@ -102,9 +106,3 @@ signoff-slice: build/atu_slice/final.odb build/atu_slice/final.gds
 	tail -n 40 build/atu_slice/signoff.log
 	grep -q '^SIGNOFF PASS' build/atu_slice/signoff.log
 
-# ECO on the recovered database, with the parasitics of the last sign-off run
-build/atu_slice/11_eco.odb: build/atu_slice/11_vt.odb build/so_slice/report.json flow/common/eco.tcl
-	$(call layout_env,atu_slice) SPEF_DIR=build/so_slice/parasitics $(call layout,flow/common/eco.tcl,build/atu_slice/11_eco.log)
-
-eco-slice: build/atu_slice/11_eco.odb
-	$(MAKE) finish-slice views-slice FINAL_FROM=11_eco

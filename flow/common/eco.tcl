@@ -1,4 +1,6 @@
-# Timing and electrical ECO on the routed database, with sign-off parasitics
+# Timing and electrical ECO on the routed database after threshold recovery
+# It mends only what misses, on extracted wires, or on a sign-off run's
+# parasitics where SPEF_DIR names them.
 
 source flow/common/setup.tcl
 source flow/common/corners.tcl
@@ -6,10 +8,16 @@ source flow/$level/backend/settings.tcl
 set ::clock_tree_built 1
 load_corners $out/11_vt.odb
 
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
+if {[info exists ::env(SPEF_DIR)]} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
+  }
+} else {
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $out/12_eco.input.spef
+  read_spef $out/12_eco.input.spef
 }
-report_corners "routed, sign-off parasitics"
+report_corners "routed, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Net signatures
@@ -72,19 +80,19 @@ puts "eco: $changed nets changed by the repair"
 global_route -end_incremental
 
 # Route and fill again
-detailed_route -output_drc $out/11_eco.drc.rpt -verbose 1
+detailed_route -output_drc $out/12_eco.drc.rpt -verbose 1
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-set antenna_violations [check_antennas -report_file $out/11_eco.antenna.rpt]
+set antenna_violations [check_antennas -report_file $out/12_eco.antenna.rpt]
 puts "eco: $antenna_violations antenna violations"
 
-save_stage 11_eco
+save_stage 12_eco
 
 # Timing of the result, after the database is written because the
 # extraction drops the router's patches
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $out/11_eco.spef
-read_spef $out/11_eco.spef
+write_spef $out/12_eco.spef
+read_spef $out/12_eco.spef
 report_corners "after the ECO, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

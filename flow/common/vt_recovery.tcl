@@ -200,6 +200,12 @@ puts "vt: port budgets count from $reference_pin"
 # slack before the stage where that was less.
 set floor $setup_margin
 set hold_floor $hold_margin
+# Scan shift is held to sign-off's bar: a cell swap there only adds delay to
+# data paths, and a clock gate that goes to LVT is held to zero in the
+# functional session too.
+if {$mode eq "shift"} {
+  set hold_floor 0
+}
 set before [ends_under $floor]
 set hold_before [ends_under $hold_floor min FF]
 set worst_hold_before [worst_slack -corner FF -min]
@@ -236,8 +242,55 @@ proc take_back_failing {batch} {
 
 set swapped [dict create]
 set kept [dict create]
+set promoted [dict create]
 set swap_list $out/$stage.swaps
 if {$mode eq "func"} {
+  # Clock gates that miss at their enable
+  # The tree builder makes some gate copies RVT, and an RVT gate sets up its
+  # enable 30 to 40 ps later than its LVT twin: on the slice's egress slot
+  # gates, whose enables come from egr_ready late in the cycle, that left up
+  # to 8 ps missing on routed wires. A gate whose enable is under the floor
+  # takes the LVT twin where that gains. Its earlier clock takes time from
+  # the paths into its registers, so these swaps are held to zero slack: no
+  # endpoint may go under zero, or further under it than it was. The floors
+  # of the recovery then count from the result.
+  lassign [list $floor $hold_floor] setup_floor kept_hold_floor
+  set floor 0
+  set hold_floor 0
+  set before [ends_under 0]
+  set hold_before [ends_under 0 min FF]
+  set batch [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG*_ASAP7_75t_R $master] || [string match spare_* [$inst getName]]} continue
+    set name [$inst getName]
+    set slack [cell_slack $name]
+    if {$slack >= $setup_floor} continue
+    set lvt [string map {_ASAP7_75t_R _ASAP7_75t_L} $master]
+    if {[get_lib_cells -quiet */$lvt] eq ""} continue
+    replace_cell [get_cells $name] $lvt
+    if {[cell_slack $name] <= $slack} {
+      replace_cell [get_cells $name] $master
+      continue
+    }
+    dict set swapped $name $master
+    dict set batch $name 1
+  }
+  set reverted [take_back_failing $batch]
+  puts "vt: [dict size $batch] clock gates to LVT at enables under the floor, $reverted taken back"
+  # The swaps that stand are no longer the recovery's to take back.
+  dict for {name -} $batch {
+    if {[dict exists $swapped $name]} {
+      dict set promoted $name [dict get $swapped $name]
+      dict unset swapped $name
+    }
+    dict set kept $name 1
+  }
+  set floor $setup_floor
+  set hold_floor $kept_hold_floor
+  set before [ends_under $floor]
+  set hold_before [ends_under $hold_floor min FF]
+
   # Swaps in tiers of slack over the floor
   # Each tier swaps every candidate with that much slack in hand. Then, for
   # every endpoint that fell under its floor, the tier's swaps on its worst
@@ -261,10 +314,14 @@ if {$mode eq "func"} {
   set handle [open $swap_list]
   set batch [dict create]
   foreach line [split [string trim [read $handle]] "\n"] {
-    lassign $line name lvt rvt
-    replace_cell [get_cells $name] $rvt
-    dict set swapped $name $lvt
-    dict set batch $name 1
+    lassign $line name before_master after_master kind
+    replace_cell [get_cells $name] $after_master
+    if {$kind eq "gate"} {
+      dict set promoted $name $before_master
+    } else {
+      dict set swapped $name $before_master
+      dict set batch $name 1
+    }
   }
   close $handle
   set reverted [take_back_failing $batch]
@@ -279,14 +336,18 @@ foreach end [failing_ends] {
 }
 stop_on $under "endpoints under their floor after threshold recovery"
 
-puts [format "vt: %s: %d cells to RVT, %d kept LVT; worst hold at FF %.1f ps before, %.1f after" \
-  $mode [dict size $swapped] [dict size $kept] $worst_hold_before [worst_slack -corner FF -min]]
+puts [format "vt: %s: %d cells to RVT, %d clock gates to LVT; worst hold at FF %.1f ps before, %.1f after" \
+  $mode [dict size $swapped] [dict size $promoted] $worst_hold_before [worst_slack -corner FF -min]]
 report_corners "$mode, after threshold recovery"
 
-# The swaps, one a line: instance, LVT master, RVT master
+# The swaps, one a line: instance, master before, master after, and gate
+# for a clock gate made LVT
 set handle [open $swap_list w]
-dict for {name lvt} $swapped {
-  puts $handle [list $name $lvt [get_property [get_cells $name] ref_name]]
+dict for {name before_master} $swapped {
+  puts $handle [list $name $before_master [get_property [get_cells $name] ref_name] cell]
+}
+dict for {name before_master} $promoted {
+  puts $handle [list $name $before_master [get_property [get_cells $name] ref_name] gate]
 }
 close $handle
 
