@@ -15,29 +15,15 @@ foreach lib $libs {
   read_liberty $lib
 }
 # Flops map to DFFHQN, whose scan twin SDFH the flow swaps in later. Scan flops
-# and clock gates are barred so that synthesis infers none; the instantiated
-# ICG of clock_gate stays.
-set barred {*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG*}
-
-# The slice maps to RVT alone, which leaks about a seventh of LVT, and its
-# layout repairs take LVT where a path needs it. With threshold recovery this
-# left 10,660 LVT cells in place of 16,652, and the routed setup slack at SS
-# went from -5.0 to +2.2 ps. The top keeps both: mapped to RVT alone, its ECC
-# trees from the banks to the slices missed by 3.5 ps on global routes where
-# release 1.5 had +28.8, and the repair left 2 tracks of overflow.
+# and clock gates are barred, but for the gate that the slice's clock gating
+# takes; the instantiated ICG of clock_gate stays.
 #
-# The slice also turns the enables of register sets of 16 bits or more into
-# clock gates (ICGx1 RVT, whose test enable the layout's scan stage connects
-# to test_mode). On the workload the slice's registers then drew 0.77 mW in
-# place of 1.61, and the slice 22.64 mW in place of 23.57. From 4 bits on the
-# tree builder made 539 gate copies whose clock pins ate most of that, and
-# enables from the registered ports missed setup by 17 ps.
-if {$top eq "atu_slice"} {
-  lappend barred *_ASAP7_75t_L
-  set barred [lsearch -all -inline -not -exact $barred ICG*]
-  lappend barred ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
-}
-set_dont_use $barred
+# Both levels map to RVT alone, which leaks about a seventh of LVT, and the
+# layout's repairs take LVT where a path needs it. On the slice this left
+# 10,660 LVT cells in place of 16,652 after threshold recovery, and the routed
+# setup slack at SS went from -5.0 to +2.2 ps. The top mapped so missed by 3.5
+# ps on its global routes with M2 adjusted by 0.5, and met with 0.45.
+set_dont_use {*_ASAP7_75t_SL *_ASAP7_75t_L *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L}
 
 # Registers as written
 set_register_policy keep
@@ -54,8 +40,18 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 read_rtl -top $top {*}$rtl_files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
+
+# Clock gates from register enables, in the slice
+# The register sets that the workload leaves idle get ICGx1 gates, whose test
+# enable the layout's scan stage connects to test_mode: the configuration
+# read data and probe registers and the error capture, with the match stage's
+# hit flags. Each gated bit saves its enable multiplexer, and so a cell. With
+# every set of 16 bits or more gated the slice drew 22.64 mW in place of
+# 23.57, and the block fell to 93,947 placed cells against about 97,000.
 if {$top eq "atu_slice"} {
-  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16 {u_config.cfg_rdata* u_rewrite.err_address*
+    u_rewrite.err_class* u_config.new_size* u_config.probe_base* u_config.probe_limit* u_match.select_hit*
+    u_match.select_too_far*}
 }
 
 synthesize -stages $out_dir/stages
