@@ -970,29 +970,39 @@ shift as well. The record gives the worst setup, hold and boundary margins besid
 Measures
 ~~~~~~~~
 
-The estimates come from trial runs of the slice on the new RTL.
+The estimates come from trial runs of the slice on the new RTL, measured by the power report's
+method where the trial had a sign-off workload run.
 
 =====================================  ==========================  ===================================
 Measure                                Justified by                Estimated saving
 =====================================  ==========================  ===================================
-Clock gates from register enables in   register clock pins, 7.45   slice 0.9 mW on the workload, block
-the slice, sets of 16 bits and more    mW of the 16.41             3.6 mW (trial: 22.64 against 23.57
-(synthesis)                                                        mW at sign-off)
-Slice mapped to RVT alone, LVT left    LVT other logic, 119.1 uW   slice leakage about a quarter
-to the layout's repairs                                            (trial: 78.6 to 55.5 uW by a
-                                                                   plain Liberty sum)
+Both levels mapped to RVT alone, LVT   LVT other logic, 119.1 uW   slice leakage at SS 113.1 to 74.8
+left to the layout's repairs                                       uW with recovery (trial)
 Threshold recovery on the routed       the LVT left behind paths   slice 15%, top 14% (trials on
 database, both levels                  with slack                  release 1.5's databases)
-RVT buffers at the slice tree's        clock tree buffers, 59.4    about 5 uW a slice at SS, tree 5
-leaves                                 uW, all LVT                 ps later
+Clock gates from the enables of the    register clock pins, 7.45   slice 0.34 mW on the workload, block
+slice's idle register sets             mW of the 16.41             1.4 mW (trial: 23.19 against 23.53
+(synthesis, 291 bits)                                              mW at sign-off)
 =====================================  ==========================  ===================================
 
-The top keeps its mapping to RVT and LVT: mapped to RVT alone, its ECC trees from the banks to the
-slices missed setup on global routes (-3.5 ps against +28.8 ps in release 1.5). The top's clock
-tree keeps its LVT buffers, since its delay chains are matched to the tree's flavour from corner to
-corner and shift hold at FF has 1.7 ps. Hold buffers are counted in the record; they are RVT
-already and 2.7% of the leakage, so short paths keep their buffers. The upper half of each tree's
-levels already has the tree builder's rule of double width and double spacing, which also keeps
+Clock gating is limited to the register sets that the workload leaves idle (the configuration
+read data, probe and size registers, the error capture, and the match stage's hit flags), for two
+reasons found in the trials. Each gated bit drops its enable multiplexer, so gating every set of 16
+bits or more (927 bits, 0.9 mW a slice) took the block to 93,947 placed cells, which the 97,000 bar
+does not allow. And the new gates deepen the slice's tree, which makes the registers' mean arrival
+later while the copies of the RTL's egress slot gates stay early, so their enables from egr_ready
+lose what the mean gains.
+
+The slice's tree keeps its LVT buffers. RVT buffers at its leaves saved about 2 uW a slice at SS,
+but made the registers' mean 5 to 7 ps later, and with the new gates the egress slot gates' enables
+missed by up to 8 ps. A slice ECO stage after the recovery mends what still misses on extracted
+wires, at zero margin.
+
+The top's clock tree keeps its LVT buffers, since its delay chains are matched to the tree's
+flavour from corner to corner and shift hold at FF has 1.7 ps; with RVT leaf buffers a trial left
+5 tracks of global-route overflow. Hold buffers are counted in the record; they are RVT already and
+2.7% of the leakage, so short paths keep their buffers. The upper half of each tree's levels
+already has the tree builder's rule of double width and double spacing, which also keeps
 neighbouring wires off the core_clk trunks of the north strip; it stays as it is.
 
 Spare cells
