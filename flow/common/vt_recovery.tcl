@@ -51,6 +51,45 @@ proc drives_clock {inst} {
   return 0
 }
 
+# Logic behind the header inputs
+# Flat timing reads the header inputs up to 20 ps later than a level's own
+# timing does, since it counts their budgets from the mean of every register.
+# Cells between those ports and the first registers or clock gates stay as
+# they are, and the promotions below keep that much more in hand there.
+proc sequential {inst} {
+  regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]
+}
+set header_cone [dict create]
+if {[info exists vt_header_ports]} {
+  set front {}
+  foreach port [get_ports $vt_header_ports] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend front [$bterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 24 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[dict exists $header_cone $name]} continue
+        dict set header_cone $name 1
+        if {[sequential $inst] || [string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  puts "vt: [dict size $header_cone] cells behind the header inputs stay as they are"
+}
+
 set candidates {}
 set left_clock 0
 foreach inst [$block getInsts] {
@@ -60,7 +99,7 @@ foreach inst [$block getInsts] {
     incr left_clock
     continue
   }
-  if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch]} continue
+  if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch] || [dict exists $header_cone [$inst getName]]} continue
   set rvt [twin $master]
   if {$rvt eq ""} continue
   lappend candidates [list [$inst getName] $master $rvt]
@@ -245,7 +284,8 @@ set kept [dict create]
 set promoted [dict create]
 set swap_list $out/$stage.swaps
 if {$mode eq "func"} {
-  # Clock gates that miss at their enable
+  # Clock gates that miss at their enable, and the logic behind the header
+  # inputs that has less in hand than the floor and the 20 ps above
   # The tree builder makes some gate copies RVT, and an RVT gate sets up its
   # enable 30 to 40 ps later than its LVT twin: on the slice's egress slot
   # gates, whose enables come from egr_ready late in the cycle, that left up
@@ -260,12 +300,20 @@ if {$mode eq "func"} {
   set before [ends_under 0]
   set hold_before [ends_under 0 min FF]
   set batch [dict create]
+  set header_extra [expr {[info exists vt_header_extra] ? $vt_header_extra : 0}]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match ICG*_ASAP7_75t_R $master] || [string match spare_* [$inst getName]]} continue
+    if {![string match *_ASAP7_75t_R $master] || [string match spare_* [$inst getName]]} continue
     set name [$inst getName]
+    if {[string match ICG* $master]} {
+      set wanted $setup_floor
+    } elseif {[dict exists $header_cone $name] && ![sequential $inst]} {
+      set wanted [expr {$setup_floor + $header_extra}]
+    } else {
+      continue
+    }
     set slack [cell_slack $name]
-    if {$slack >= $setup_floor} continue
+    if {$slack >= $wanted} continue
     set lvt [string map {_ASAP7_75t_R _ASAP7_75t_L} $master]
     if {[get_lib_cells -quiet */$lvt] eq ""} continue
     replace_cell [get_cells $name] $lvt
@@ -277,7 +325,7 @@ if {$mode eq "func"} {
     dict set batch $name 1
   }
   set reverted [take_back_failing $batch]
-  puts "vt: [dict size $batch] clock gates to LVT at enables under the floor, $reverted taken back"
+  puts "vt: [dict size $batch] clock gates and header cells to LVT under their floors, $reverted taken back"
   # The swaps that stand are no longer the recovery's to take back.
   dict for {name -} $batch {
     if {[dict exists $swapped $name]} {
@@ -336,7 +384,7 @@ foreach end [failing_ends] {
 }
 stop_on $under "endpoints under their floor after threshold recovery"
 
-puts [format "vt: %s: %d cells to RVT, %d clock gates to LVT; worst hold at FF %.1f ps before, %.1f after" \
+puts [format "vt: %s: %d cells to RVT, %d cells to LVT; worst hold at FF %.1f ps before, %.1f after" \
   $mode [dict size $swapped] [dict size $promoted] $worst_hold_before [worst_slack -corner FF -min]]
 report_corners "$mode, after threshold recovery"
 

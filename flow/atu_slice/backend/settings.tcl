@@ -35,3 +35,8 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # 15 ps the take-backs outnumber the swaps (on release 1.5's routed slice a
 # tier of 8 ps swapped 213 cells and took 214 back).
 set vt_recovery_tiers {60 30 15}
+# Flat timing reads the header inputs up to 20 ps later than the slice's own
+# timing (see flow/whelk_atu/backend/settings.tcl); on release 1.6's first
+# base ing1_valid into slice 1's input gate read -3.8 ps there.
+set vt_header_ports {ing_valid ing_hdr* ing_sideband* egr_ready}
+set vt_header_extra 20
