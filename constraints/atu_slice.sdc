@@ -36,7 +36,7 @@ set shift_ps 4500
 # their setup has room, so that the top's repair needs no hold buffers in its
 # 40 ps share of the header budget.
 set header_min_in_ps -10
-set directory_min_in_ps 55
+set directory_min_in_ps 45
 set configuration_min_in_ps 10
 set reset_min_in_ps 35
 set directory_min_out_ps 10

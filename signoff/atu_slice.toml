@@ -35,7 +35,7 @@ output_ns = [0.0, 0.800]
 [[timing.port]]
 name = ["dir_*"]
 modes = ["func"]
-input_ns = [0.055, 0.861]
+input_ns = [0.045, 0.861]
 output_ns = [0.010, 0.861]
 
 [[timing.port]]
@@ -65,7 +65,7 @@ output_ns = [0.0, 4.500]
 [[timing.port]]
 name = ["dir_*"]
 modes = ["shift"]
-input_ns = [0.055, 4.500]
+input_ns = [0.045, 4.500]
 output_ns = [0.010, 4.500]
 
 [[timing.port]]
