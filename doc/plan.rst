@@ -470,7 +470,7 @@ all three. In ps, each figure the worst of FF and SS:
 Group                       Other side              Boundary  Release  Run g  Budget  Release
                                                     run       1.0                     1.2
 ==========================  ======================  ========  =======  =====  ======  =======
-dir_rsp_* (in)              response registers,     63.8      67.2     71.8   55      63.4
+dir_rsp_* (in)              response registers,     63.8      67.2     71.8   45      63.4
                             ECC
 cfg_* (in)                  stage registers         15.4      20.0     15.9   10      16.6
 core_rst_n (in)             stage register          72.8      88.4     44.6   35      71.5
@@ -998,12 +998,28 @@ but made the registers' mean 5 to 7 ps later, and with the new gates the egress 
 missed by up to 8 ps. A slice ECO stage after the recovery mends what still misses on extracted
 wires, at zero margin.
 
+Flat timing reads the header inputs up to 20 ps later than the slice's own timing (see Clock
+insertion at the header ports), so the slice's floor does not cover them. On the first full base,
+ing1_valid into slice 1's input gate read -3.8 ps in flat timing, with one of its gates made RVT by
+the recovery. The cells between the header inputs and the first registers or gates therefore stay
+as the layout's repairs left them, and where their slack in the slice is under the floor and the
+20 ps, they take their LVT twins, held to zero slack as the gates are.
+
 The top's clock tree keeps its LVT buffers, since its delay chains are matched to the tree's
 flavour from corner to corner and shift hold at FF has 1.7 ps; with RVT leaf buffers a trial left
 5 tracks of global-route overflow. Hold buffers are counted in the record; they are RVT already and
 2.7% of the leakage, so short paths keep their buffers. The upper half of each tree's levels
 already has the tree builder's rule of double width and double spacing, which also keeps
 neighbouring wires off the core_clk trunks of the north strip; it stays as it is.
+
+Directory input budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first full base of release 1.6 brought the earliest directory response at slice 1 to 52.5 ps
+after its registers' mean at FF, under the 55 ps budget (see Minimum delays at the slice boundary),
+while the slice's own hold slack on those paths is +58.3 ps at FF against that budget. By the
+plan's rule, the worst figure of every routed top on record less 5 ps, rounded down to 5, the
+budget is 45 ps from release 1.6, and the slice is signed off against it.
 
 Spare cells
 ~~~~~~~~~~~
