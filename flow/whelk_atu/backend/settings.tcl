@@ -44,11 +44,13 @@ set eco_header_hold_margin 5
 set shift_hold_margin -0.01
 
 # Global route
-# M2 carries most of the horizontal tracks of the channel under each bank.
-# At 0.5 the release 1.6 base read 1 track over at bank 1's bottom edge after
-# the repair (9 of 8 at x = 254.8 um), and M6 at 0.05 left it so; at 0.45
-# the route has none.
-set layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.2}
+# M2 carries most of the horizontal tracks of the channel under each bank,
+# and over a bank only M6 runs horizontally, so the gcells that a bank's
+# bottom edge half covers have little of either. With M2 at 0.5 and M6 at 0.1
+# the release 1.6 bases read 1 to 4 tracks over at bank 1's bottom corners
+# after the repair (11 of 8 at x = 254.8 um); M2 at 0.4 left 3 of them, and
+# M6 with no reserve none.
+set layer_adjustments {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.0 M7 0.2}
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
