@@ -120,7 +120,7 @@ proc axi_gap {} {
 proc slice_gap {pin} {
   legalize
   estimate_parasitics -placement
-  expr {[core_mean] - [get_property $pin arrival_max_rise] - [slice_insertion SS]}
+  expr {[core_mean] + $::slice_trim_offset - [get_property $pin arrival_max_rise] - [slice_insertion SS]}
 }
 
 # axi_clk brought to core_clk
@@ -153,7 +153,27 @@ foreach slice [get_cells -filter "ref_name == $slice_master" *] {
       -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
     [[$stage findITerm Y] getNet] setSigType CLOCK
   }] count gap
-  puts [format "cts: %s clock delayed by %d buffers, %.0f ps from the top's registers" $name $count $gap]
+  # The last stage takes the size of the tree's flavour that leaves the
+  # smallest gap, since one whole stage is about as wide as the window.
+  set last ""
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set last [get_cells -of_objects $driver]
+  }
+  if {$count > 0 && $last ne "" && [string match *_clock_delay* [get_full_name $last]]} {
+    set best [get_property $last ref_name]
+    set best_gap $gap
+    foreach size $slice_trim_sizes {
+      replace_cell $last $size
+      set trial [slice_gap $pin]
+      if {abs($trial) < abs($best_gap)} {
+        set best $size
+        set best_gap $trial
+      }
+    }
+    replace_cell $last $best
+    set gap [slice_gap $pin]
+  }
+  puts [format "cts: %s clock delayed by %d buffers, %.0f ps from its aim" $name $count $gap]
 }
 legalize
 # Keeping the tree with a skew limit lets timing repair move its leaves a

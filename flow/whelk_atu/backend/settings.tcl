@@ -13,6 +13,15 @@ set clock_ports {core_clk axi_clk}
 # load makes up most of each stage, and the estimate of the short wires
 # between stages, 10% low with BUFx4f, then matters less.
 set clock_delay_buffer BUFx12f_ASAP7_75t_L
+# Each slice's registers are aimed 5 ps past the top's register mean. Its
+# header inputs want it no later and its header outputs no earlier: with the
+# aim at the mean a slice 2 ps early left its egress outputs 0.6 ps under
+# their minimum in flat timing, with the aim 8 ps past it a slice 14 ps late
+# missed setup at the top's egress ports by 7 ps. A stage of BUFx12f is 16 ps
+# at SS, about the width of that window, so the last stage of each trim takes
+# the size that lands nearest.
+set slice_trim_offset 5
+set slice_trim_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # The axi_clk chain only has to be slow, and it ends on one pin, the axi
 # tree's root buffer, so its cell is chosen for the longest stage that still
 # follows the core tree from SS to FF. In a chain of its own cell
