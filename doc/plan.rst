@@ -1012,6 +1012,18 @@ flavour from corner to corner and shift hold at FF has 1.7 ps; with RVT leaf buf
 already has the tree builder's rule of double width and double spacing, which also keeps
 neighbouring wires off the core_clk trunks of the north strip; it stays as it is.
 
+Slice clock trims
+~~~~~~~~~~~~~~~~~
+
+The new base moves each slice's clock against the top's registers, and the boundary groups leave
+a narrow window for it: the header inputs and the egress outputs' setup at the top want a slice
+no later, the header outputs' minimums no earlier. In the first full bases a slice 2 ps early read
+its egress outputs 0.6 ps under their minimum in flat timing, and with the aim 8 ps past the mean a
+slice 14 ps late missed setup at the top's egress ports by 7 ps. A trim stage of BUFx12f is 16 ps
+at SS, about that window, so the tree stage now aims each slice's registers 5 ps past the top's
+register mean and gives the last stage of each trim the size, BUFx4f to BUFx16f, that lands
+nearest.
+
 Directory input budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
