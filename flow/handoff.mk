@@ -17,16 +17,17 @@ handoff: $(HANDOFF)/atu_slice/MANIFEST.tsv $(HANDOFF)/whelk_atu/MANIFEST.tsv
 handoff_source_atu_slice := atu_slice
 handoff_source_whelk_atu := whelk_atu
 
-# Sign-off run of each level, and the slice models that the top was signed off with
+# Sign-off run of each level, and the slice's hand-off models, which time as
+# those that the top was signed off with and carry the slice's leakage too
 $(HANDOFF)/atu_slice/MANIFEST.tsv: $(SIGNED_OFF)/so_slice/report.json
-$(HANDOFF)/whelk_atu/MANIFEST.tsv: $(SIGNED_OFF)/so_top/report.json \
-  $(addprefix $(SIGNED_OFF)/atu_slice/views/,atu_slice_SS.lib atu_slice_TT.lib atu_slice_FF.lib)
+$(HANDOFF)/whelk_atu/MANIFEST.tsv: $(SIGNED_OFF)/so_top/report.json $(HANDOFF)/atu_slice/MANIFEST.tsv
 
 # $(call handoff_session,CORNER,MODE,SDC,LOG), in the recipe of a level
 # A session without a mode writes the abstract and timing model of its corner.
 handoff_session = LEVEL=$* KIT_DIR=$(KIT) VIEW_DB=$(SIGNED_OFF)/$(handoff_source_$*)/final.odb \
   VIEW_SPEF=$(SIGNED_OFF)/$(handoff_source_$*)/final.spef \
-  VIEW_DIR=$(HANDOFF)/$* CORNER=$(1) MODE=$(2) VIEW_SDC=$(3) BLOCK_LIBS="$(filter %_$(1).lib,$^)" \
+  VIEW_DIR=$(HANDOFF)/$* CORNER=$(1) MODE=$(2) VIEW_SDC=$(3) VIEW_LEAKAGE=1 \
+  BLOCK_LIBS="$(if $(filter whelk_atu,$*),$(HANDOFF)/atu_slice/atu_slice_$(1).lib)" \
   $(call layout,flow/common/handoff.tcl,$(HANDOFF_WORK)/$*/$(4).log)
 
 # Each folder is written afresh. Its GDS copy is checked against the hash

@@ -45,30 +45,34 @@ close $handle
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 
-# Leakage of the level at this corner
+# Leakage of the level at this corner, in the hand-off's models
 # The model carries none of its own. Every cell counts, the banks and, at the
-# top, the slices by their own models; leakage depends on the state of each
-# cell's inputs, taken here at the tool's default activity.
-report_power -digits 6 -format json > $out/${level}_$corner.power.json
-set handle [open $out/${level}_$corner.power.json]
-set report [read $handle]
-close $handle
-set start [string first {"Total"} $report]
-if {$start < 0 || ![regexp -start $start {"leakage":\s*([-0-9.eE+]+)} $report -> leakage_w]} {
-  error "views: no total leakage in $out/${level}_$corner.power.json"
+# top, the slices by their own hand-off models; leakage depends on the state
+# of each cell's inputs, taken here at the tool's default activity. The
+# models that the top is built and signed off with carry none, since
+# sign-off adds each slice's power from its own run.
+if {[info exists ::env(VIEW_LEAKAGE)]} {
+  report_power -digits 6 -format json > $out/${level}_$corner.power.json
+  set handle [open $out/${level}_$corner.power.json]
+  set report [read $handle]
+  close $handle
+  set start [string first {"Total"} $report]
+  if {$start < 0 || ![regexp -start $start {"leakage":\s*([-0-9.eE+]+)} $report -> leakage_w]} {
+    error "views: no total leakage in $out/${level}_$corner.power.json"
+  }
+  set leakage_pw [format %.1f [expr {$leakage_w * 1e12}]]
+  set handle [open $out/${level}_$corner.lib]
+  set model [read $handle]
+  close $handle
+  set cell_start [format {(\n\s*cell\s*\(\s*"?%s"?\s*\)\s*\{)} $level]
+  if {![regsub $cell_start $model "\\1\n    cell_leakage_power : $leakage_pw;" model]} {
+    error "views: no cell $level in $out/${level}_$corner.lib"
+  }
+  set handle [open $out/${level}_$corner.lib w]
+  puts -nonewline $handle $model
+  close $handle
+  puts "views: $level leaks [format %.3f [expr {$leakage_w * 1e6}]] uW at $corner"
 }
-set leakage_pw [format %.1f [expr {$leakage_w * 1e12}]]
-set handle [open $out/${level}_$corner.lib]
-set model [read $handle]
-close $handle
-set cell_start [format {(\n\s*cell\s*\(\s*"?%s"?\s*\)\s*\{)} $level]
-if {![regsub $cell_start $model "\\1\n    cell_leakage_power : $leakage_pw;" model]} {
-  error "views: no cell $level in $out/${level}_$corner.lib"
-}
-set handle [open $out/${level}_$corner.lib w]
-puts -nonewline $handle $model
-close $handle
-puts "views: $level leaks [format %.3f [expr {$leakage_w * 1e6}]] uW at $corner"
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
 }
