@@ -103,10 +103,11 @@ if {$mode eq "func"} {
 remove_fillers
 global_route -start_incremental
 if {$mode eq "func"} {
-  # The repair of slew takes the test-enable nets too (the hook's option),
-  # since their routed wires can read slower than the tree stage's estimate:
-  # one base gave slice 0's test_mode pin 347 ps against its 311 ps limit.
-  repair_design {*}$::repair_margins {*}$::repair_design_tool_options
+  repair_design {*}$::repair_margins
+  # The test-enable nets are repaired apart on the extracted wires, with
+  # their case analysis lifted: under it the timer read 106 ps of slew at
+  # slice 0's test_mode pin, where sign-off read 347 ps against 311.
+  repair_test_nets
   repair_timing -setup -setup_margin $setup_margin
   repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
   # Misses on the header-input nets, which only extracted wires show. The
