@@ -110,6 +110,32 @@ A metal-only fix uses them so, as release 1.5 did:
   layer are the same. Pin and label datatypes are not masks.
 * A fix inside the slice changes all four copies, since they share one layout.
 
+Power
+-----
+
+From release 1.6 the project's power report gives the block's power on sign-off's workload at TT
+and its leakage at SS 0.63 V 100 C and at TT (``make power-report``). The figures of release 1.6
+below come from the development build of its release run (runs/release_1_6.rst), against release
+1.5's release run.
+
+=================================================  ===============  ===============
+Figure                                             Release 1.5      Release 1.6
+=================================================  ===============  ===============
+Slice, workload at TT (tool, banks' model)         13.62 mW         13.27 mW
+Slice, sign-off's figure (2.5 mW a bank added)     23.53 mW         23.19 mW
+Block outside the SRAMs, workload at TT            16.41 mW         15.03 mW
+Block SRAM model, workload at TT                   51.15 mW         51.14 mW
+Block standard-cell leakage, SS 0.63 V 100 C       502.3 uW         377.4 uW
+Block standard-cell leakage, TT                    45.1 uW          31.5 uW
+=================================================  ===============  ===============
+
+The banks' figure rests on the kit's SRAM model, which charges the same clock energy on every
+edge whether a bank is selected or not and has typical views only; a compiled memory that gates
+its own clock on its select would draw less, so the banks are reported apart. The hand-off's
+Liberty views give each level's leakage at their corner (cell_leakage_power), the banks' and at
+the top the slices' included; the views that the top is built and signed off with carry none,
+since sign-off adds each slice's own run.
+
 Sign-off state
 --------------
 
