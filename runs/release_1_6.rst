@@ -236,6 +236,14 @@ Not checked
 
 The clean release run of 2293d8c, the top's full sign-off on the fixed top (and so its sign-off
 power figure against the 117.08 mW goal), ``make handoff`` and the drc check of the top with
-another seed did not run before this record was written. The routed picture and the pictures by
-threshold voltage were not drawn. SRAM views stay typical only, the SRAM cells empty, and
+another seed did not run before this record was written. The routed picture was not drawn; the pictures by threshold voltage (``make vt-pictures``) are of
+the build above, after the ECO fix.
+
+.. image:: atu_slice_1_6_vt.png
+   :width: 500
+
+.. image:: whelk_atu_1_6_vt.png
+   :width: 700
+
+SRAM views stay typical only, the SRAM cells empty, and
 antennas unchecked.
