@@ -134,8 +134,12 @@ State of the release
 --------------------
 
 The release commit is 2293d8c. Its clean ``make signoff SIGNOFF_FLAGS=--record`` from an empty
-build folder was started at 10:05 and had not ended when this record was written, so the figures
-below come from the build of the release run before it, at commit c80d850 with the top's ECO
+build folder, started at 10:05, signed off both levels: atu_slice SIGNOFF PASS (28 checks) and
+whelk_atu SIGNOFF PASS (29 checks, setup +11.7 ps, hold +10.3 ps, power 115.72 mW against the
+117.08 mW goal), flat timing passed in both modes at both corners (setup +0.5 ps, shift hold at FF
++8.9 ps), the cell count read 96,148, and the saturation runs passed; it was in its risk slack and
+power report steps when this record was last written, and ``make handoff`` and the top's drc check
+with another seed did not run. The figures below come from the build of the release run before it, at commit c80d850 with the top's ECO
 stage of 2293d8c run on it (``make finish-top``, then sign-off's electrical and slack checks and
 flat timing). The slice of that build is the one that 2293d8c builds (same inputs), and its
 sign-off run ended in SIGNOFF PASS. The top's full sign-off ran once, on the top before the ECO
@@ -182,7 +186,7 @@ Block standard-cell leakage, SS 0.63 V 100 C        502.3 uW     377.4 uW     35
 Block power on the workload, TT, outside the SRAMs  16.41 mW     15.03 mW     15.59 mW    met
                                                                  (-8.4%)      (-5%)
 Sign-off's power figure, slice                      23.53 mW     23.19 mW     below       met
-Sign-off's power figure, block                      117.08 mW    not run      below       open
+Sign-off's power figure, block                      117.08 mW    115.72 mW    below       met
 ==================================================  ===========  ===========  ==========  ========
 
 The slice's standard cells leak 82.5 uW at SS (113.1 in release 1.5), 24.1 of it in LVT cells;
