@@ -56,9 +56,12 @@ if {[info exists ::env(VIEW_LEAKAGE)]} {
   set handle [open $out/${level}_$corner.power.json]
   set report [read $handle]
   close $handle
+  # The report is read here and is no file of the hand-off, whose manifest
+  # admits only its own.
+  file delete $out/${level}_$corner.power.json
   set start [string first {"Total"} $report]
   if {$start < 0 || ![regexp -start $start {"leakage":\s*([-0-9.eE+]+)} $report -> leakage_w]} {
-    error "views: no total leakage in $out/${level}_$corner.power.json"
+    error "views: no total leakage in the power report of $level at $corner"
   }
   set leakage_pw [format %.1f [expr {$leakage_w * 1e12}]]
   set handle [open $out/${level}_$corner.lib]
