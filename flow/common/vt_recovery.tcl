@@ -7,6 +7,10 @@
 source flow/common/setup.tcl
 source flow/common/corners.tcl
 source flow/$level/backend/settings.tcl
+# A level's own settings for this stage alone, if it has any
+if {[file exists flow/$level/vt/settings.tcl]} {
+  source flow/$level/vt/settings.tcl
+}
 set ::clock_tree_built 1
 set from $::env(VT_FROM)
 set stage $::env(VT_STAGE)

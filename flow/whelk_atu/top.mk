@@ -64,7 +64,7 @@ $(TOP)/11_eco.odb: $(TOP)/11_eco.inputs
 
 # Threshold recovery on the repaired top
 $(TOP)/12_vt.inputs: $(TOP)/11_eco.odb FORCE
-	@scripts/stamp.sh $@ $< flow/common/vt_recovery.tcl $(call backend_inputs,whelk_atu)
+	@scripts/stamp.sh $@ $< flow/common/vt_recovery.tcl flow/whelk_atu/vt/settings.tcl $(call backend_inputs,whelk_atu)
 
 $(TOP)/12_vt.odb: $(TOP)/12_vt.inputs
 	$(call layout_env,whelk_atu) VT_FROM=11_eco VT_STAGE=12_vt $(call layout,flow/common/vt_recovery.tcl,$(TOP)/12_vt.log)
