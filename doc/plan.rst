@@ -1005,6 +1005,15 @@ the recovery. The cells between the header inputs and the first registers or gat
 as the layout's repairs left them, and where their slack in the slice is under the floor and the
 20 ps, they take their LVT twins, held to zero slack as the gates are.
 
+The top's recovery first had no such rule, and the release run at 2293d8c read flat setup at
++0.5 ps (-0.9 ps in OpenSTA alone, whose register mean picked another reference register):
+ing0_valid reaches slice 0's input gate through the top's port buffer, which the top's ECO had
+made a BUFx4 RVT, while the top on the slice model read 16.6 ps on that path. The top now keeps
+the cells between its header input ports and the slices as they are, and gives those under its
+floor and 20 ps their LVT twins (332 cells on that build); flat setup then read +5.4 ps, with flat
+hold and the boundary groups unchanged, and the top's sign-off hold fell from +10.3 to +8.4 ps
+(runs/release_1_6.rst, t14).
+
 The top's clock tree keeps its LVT buffers, since its delay chains are matched to the tree's
 flavour from corner to corner and shift hold at FF has 1.7 ps; with RVT leaf buffers a trial left
 5 tracks of global-route overflow. Hold buffers are counted in the record; they are RVT already and

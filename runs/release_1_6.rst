@@ -121,6 +121,10 @@ t12  t10 with the aim 4 ps past it                                   slice 1's i
                                                                      minimum at FF
 t13  t10 with the aim 5 ps past it and a sized last trim stage       flat timing passes, top
                                                                      +4.5 ps
+t14  the 2293d8c release run's top, with the cells behind the        flat setup +0.5 to
+     header inputs kept and promoted in the top's recovery as in     +5.4 ps, header inputs
+     the slice (332 to LVT)                                          +0.5 to +10.1 ps; hold
+                                                                     and boundary unchanged
 ===  ==============================================================  =====================
 
 The global route of the top fails at the gcells that the banks' bottom edges half cover: M1 to M4
@@ -130,72 +134,156 @@ reserve gave those gcells the tracks that the route needed in every later run. F
 showed that the header groups leave each slice's clock a window about as wide as one trim stage
 (t10 to t12), so the trims aim the middle of it and size their last stage (t13).
 
-State of the release
---------------------
+The release run at 2293d8c (below) read flat setup at +0.5 ps, and the risk slack table, which
+times the same netlists in OpenSTA alone, -0.9 ps on the same path: ing0_valid through the top's
+port buffer input151 into slice 0's input gate copy. The two timers pick different registers at
+the mean clock arrival to count the port budgets from, 1.4 ps apart. The top on the slice model
+read 16.6 ps on that path, under its 20 ps floor, but the top's ECO had resized input151 from a
+BUFx3 LVT to a BUFx4 RVT, and the top's recovery, which turns LVT cells into RVT, gave LVT back
+to clock gates alone: it had no rule for the logic behind its header inputs, which the slice's
+recovery has. With it (t14, ``flow/whelk_atu/vt/settings.tcl``,
+a setting that only the recovery stage reads), that stage alone ran again on that run's build: 332 cells took their LVT twins, flat setup read +5.4 ps (+7.4 ps in OpenSTA alone) and
+the header inputs +10.1 ps, and hold and every boundary group stayed as they were.
 
-The release commit is 2293d8c. Its clean ``make signoff SIGNOFF_FLAGS=--record`` from an empty
-build folder, started at 10:05, signed off both levels: atu_slice SIGNOFF PASS (28 checks) and
-whelk_atu SIGNOFF PASS (29 checks, setup +11.7 ps, hold +10.3 ps, power 115.72 mW against the
-117.08 mW goal), flat timing passed in both modes at both corners (setup +0.5 ps, shift hold at FF
-+8.9 ps), the cell count read 96,148, and the saturation runs passed; it was in its risk slack and
-power report steps when this record was last written, and ``make handoff`` and the top's drc check
-with another seed did not run. The figures below come from the build of the release run before it, at commit c80d850 with the top's ECO
-stage of 2293d8c run on it (``make finish-top``, then sign-off's electrical and slack checks and
-flat timing). The slice of that build is the one that 2293d8c builds (same inputs), and its
-sign-off run ended in SIGNOFF PASS. The top's full sign-off ran once, on the top before the ECO
-fix, and failed only electrical: the routed test_mode net gave slice 0's pin 347 ps of slew
-against 311 ps, which the layout tool had read as 106 ps under the net's case analysis. The ECO
-now repairs the test-enable nets with their case analysis lifted; on the fixed top, electrical
-(13 of 13) and slack (39 of 39) pass. The top's other 27 checks, the hand-off and the drc check
-with another seed at the top have not run on the fixed top, and the README says so.
+Release runs
+------------
+
+Two release runs came before the release's own. The first, on the commits before c80d850, failed
+the top's power goal (117.75 mW, see Power against the targets) and then, on the fixed models,
+the top's electrical check (slice 0's test_mode pin at 347 ps of slew against 311 ps, which the
+layout tool had read as 106 ps under the net's case analysis); c80d850 and 2293d8c mend them.
+
+The second, commit 2293d8c: a clean ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
+folder, 57 minutes, exit 0. Both levels signed off (atu_slice SIGNOFF PASS, 28 checks;
+whelk_atu SIGNOFF PASS, 29 checks, setup +11.7 ps, hold +10.3 ps, 115.72 mW), flat timing passed
+(setup +0.5 ps), and every project check, the saturation runs, the risk slack tables and the power
+report passed. Two findings stopped it from being the release: the flat setup margin of +0.5 ps,
+which the risk slack table read as -0.9 ps (t14 above), and ``make handoff``, which stopped at
+its manifest check on the power reports that the hand-off's leakage step left in the folder
+(``handoff: FAIL atu_slice: unexpected files atu_slice_FF.power.json, ...``). Commit 24b7b7e
+deletes them once read, and b5bab13 adds t14. Neither changes the slice, whose GDS is the same
+byte for byte in both runs and in the first (sha256 92f7bba6...).
+
+Release run, commit b5bab13: a clean ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone
+with an empty build folder, started at 15:10, 57 minutes, exit 0. Its top is the
+one of t14, byte for byte (final DEF sha256 0c4f16e3...). Then ``make handoff`` in the same
+checkout: both hand-off folders passed their manifest checks, 17 files each, "dirty" only for
+``runs/signoff.csv``, which the recorded run rewrites. Each level's Liberty views now carry its
+leakage at their corner: the slice 588.8 uW at SS, 521.6 uW at TT and 519.4 uW at FF, the block
+2,914.7, 2,605.7 and 2,595.2 uW, banks and slices included, at the tool's default input states.
+
+The run's risk slack tables read the flat top at +7.4 ps of setup in OpenSTA alone (the window
+compare inside slice 1), where the run at 2293d8c read -0.9 ps.
 
 ::
 
     SIGNOFF PASS atu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     figures: synth_cells=19591 power_mw=23.193 setup_slack_ns=0.001991 hold_slack_ns=0.009463
-    FAIL  electrical   (top before the ECO fix) worst u_slice0/test_mode 0.3468 ns (at most 0.3113)
-    PASS  electrical   13 of 13 items passed      (top after it)
-    PASS  slack        39 of 39 items passed
-    flat-timing: PASS func SS setup 0.5 ps, hold 30.8 ps
-    flat-timing: PASS func FF setup 175.0 ps, hold 9.3 ps
+    SIGNOFF PASS whelk_atu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: synth_cells=8385 power_mw=115.72 setup_slack_ns=0.011697 hold_slack_ns=0.008358
+    flat-timing: PASS func SS setup 5.4 ps, hold 30.8 ps
+    flat-timing: PASS func FF setup 175.8 ps, hold 9.3 ps
     flat-timing: PASS shift SS setup 5227.6 ps, hold 30.8 ps
     flat-timing: PASS shift FF setup 5597.3 ps, hold 8.9 ps
-    cell-count: PASS 96,123 placed function cells (4 x 20,659 atu_slice + 13,487 whelk_atu)
-    ir-split: PASS 1.28% static drop in all (atu_slice 0.22%, whelk_atu 1.07%), limit 2%
+    scan-shift: PASS 36 chains of 99 to 889 flops shifted through whelk_atu with the traced length and inversion
+    clock-tree: PASS atu_slice core_clk: 6202 registers, insertion 154 to 213 ps (mean 195), spread 59 ps
+    cell-count: PASS 96,148 placed function cells (4 x 20,659 atu_slice + 13,512 whelk_atu), -852 against 97,000
+    ir-split: PASS 1.26% static drop in all (atu_slice 0.22%, whelk_atu 1.04%), limit 2%
+    spares: PASS build/atu_slice/final.def
+    spares: PASS build/whelk_atu/final.def
     drop-saturation: PASS; drop-saturation-base: PASS, release 1.4 refused; drop-saturation-gates: PASS
-    power-report: PASS slice 13.274 mW, block 66.166 mW at TT on the workload
-    PASS  drc (slice, --seed 17)  3 of 3 items passed, 356 s
+    risk slack, whelk_atu flat, setup at SS: whole level 7.4 ps; hold at FF: whole level 9.3 ps
+    power-report: PASS slice 13.274 mW, block 66.167 mW at TT on the workload
+    handoff: PASS atu_slice, 17 files, sign-off PASS, commit b5bab13849cc (dirty)
+    handoff: PASS whelk_atu, 17 files, sign-off PASS, commit b5bab13849cc (dirty)
 
-The checks of ``make signoff`` (scan shift through all 36 chains, reset-known, clock trees, cell
-count, IR split, SLVT, spares, saturation runs, risk slack, the power report and its bad case)
-passed on the c80d850 build before the ECO fix; flat timing and the power report ran again after
-it. CI passed 11 of 11 checks in 786 s on 97deb34; the later commits change the layout scripts and
-documents, which CI does not build.
+The drc check ran once more on each level with another sample of windows: on the slice with
+``--seed 17`` (on the first release run's build, whose slice GDS is this run's) and on this run's
+top with ``--seed 19``:
+
+::
+
+    atu_slice, --seed 17:  PASS  drc  3 of 3 items passed, 356 s
+                           note: the deck ran on 36 of the die's 144 windows; --seed draws others
+    whelk_atu, --seed 19:  PASS  drc  3 of 3 items passed, 1560 s
+                           note: the deck ran on 202 of the die's 1007 windows; --seed draws others
+                           note: 123284 markers lie in 16 rules that stock blocks break too, and are not judged
+
+CI (``make ci``, as ``.ci/run`` calls it with an empty HOME) passed all 11 checks in 754 s on
+b5bab13.
+
+The routed top, and each level by threshold voltage (``make vt-pictures``):
+
+.. image:: whelk_atu_1_6_routed.png
+   :width: 700
+
+.. image:: atu_slice_1_6_vt.png
+   :width: 500
+
+.. image:: whelk_atu_1_6_vt.png
+   :width: 700
 
 Power against the targets
 -------------------------
 
-From ``runs/power/release_1_6/`` against ``runs/power/release_1_5/`` (``compare.txt`` sets them
-side by side):
+From ``runs/power/release_1_6/`` (the release run) against ``runs/power/release_1_5/``
+(``compare.txt`` sets them side by side):
 
 ==================================================  ===========  ===========  ==========  ========
 Figure                                              Release 1.5  Release 1.6  Target      Result
 ==================================================  ===========  ===========  ==========  ========
-Block standard-cell leakage, SS 0.63 V 100 C        502.3 uW     377.4 uW     351.6 uW    missed,
-                                                                 (-24.9%)     (-30%)      see below
+Block standard-cell leakage, SS 0.63 V 100 C        502.3 uW     382.1 uW     351.6 uW    missed,
+                                                                 (-23.9%)     (-30%)      see below
 Block power on the workload, TT, outside the SRAMs  16.41 mW     15.03 mW     15.59 mW    met
                                                                  (-8.4%)      (-5%)
 Sign-off's power figure, slice                      23.53 mW     23.19 mW     below       met
 Sign-off's power figure, block                      117.08 mW    115.72 mW    below       met
 ==================================================  ===========  ===========  ==========  ========
 
-The slice's standard cells leak 82.5 uW at SS (113.1 in release 1.5), 24.1 of it in LVT cells;
-the top's own 47.5 uW (50.0). The register clock pins of the block draw 6.15 mW in place of 7.45,
+The slice's standard cells leak 82.5 uW at SS (113.1 in release 1.5), 29.1 of it in LVT cells;
+the top's own 52.2 uW (50.0). The register clock pins of the block draw 6.15 mW in place of 7.45,
 the clock gates 0.55 mW in place of 0.42, the clock trees 6.49 mW in place of 6.63. By role the
-other logic fell from 195.0 to 112.8 uW, the repair buffers from 59.8 to 42.7 uW, the port
-buffers from 23.5 to 14.8 uW and the clock tree buffers from 59.4 to 48.2 uW; the registers
-(110.3 uW), hold buffers (13.9 uW) and clock gates (33.1 uW) moved little. Hold buffers: 6,147 in
-the block (1,319 a slice, 871 at the top), against 6,395.
+other logic fell from 195.0 to 112.8 uW, the repair buffers from 59.8 to 42.8 uW, the port
+buffers from 23.5 to 17.9 uW and the clock tree buffers from 59.4 to 48.2 uW; the registers
+(110.3 uW), hold buffers (15.6 uW) and clock gates (33.1 uW) moved little. Hold buffers: 6,147 in
+the block (1,319 a slice, 871 at the top), against 6,395; 133 of the top's are LVT since t14.
+The release run at 2293d8c read 377.4 uW (-24.9%) and 15.03 mW; t14's promotions at the top
+cost 4.7 uW of leakage at SS and nothing measurable on the workload.
+
+Threshold voltage counts of the release run (cells with a timing model; fill, tap and decap cells
+left out), from the power report:
+
+==========================  ===============  ===============  ===============
+Level                       RVT              LVT              LVT share
+==========================  ===============  ===============  ===============
+atu_slice, release 1.5      19,506           4,102            17.4%
+atu_slice, release 1.6      22,088           1,227            5.3%
+whelk_atu own, release 1.5  13,474           1,260            8.6%
+whelk_atu own, release 1.6  13,778           914              6.2%
+Block, release 1.5          91,498           17,668           16.2%
+Block, release 1.6          102,130          5,822            5.4%
+==========================  ===============  ===============  ===============
+
+Measured savings of each measure, from the development runs that added them one at a time (slice
+leakage at SS 100 C and sign-off's slice power; the runs of the top were judged on timing and
+overflow, and its recovery's saving is taken from the release run's recovery log):
+
+==============================================  ==================================================
+Measure                                         Measured
+==============================================  ==================================================
+RVT mapping (s1 to s2)                          slice leakage from about 113 uW (release 1.5) to
+                                                74.8 uW after recovery; s1 with mixed mapping
+                                                missed setup by 5 ps
+Threshold recovery                              slice: 10,660 LVT cells left of the mapping's
+                                                repairs in s2; top: 1,352 cells to RVT in the
+                                                release run
+Clock gates on the idle sets (s2 to s8)         slice 23.57 to 23.19 mW at sign-off (-0.38 mW),
+                                                leakage 74.8 to 82.4 uW (+7.6 uW)
+Header-input logic kept and promoted (t14)      top's own standard-cell leakage at SS 47.5 to
+                                                52.2 uW (+4.7 uW: port buffers +3.1, hold
+                                                buffers +1.6); flat setup +0.5 to +5.4 ps; top
+                                                hold at sign-off +10.3 to +8.4 ps
+==============================================  ==================================================
 
 The block's sign-off figure was 117.75 mW in the first release run, over the goal, because the
 slice models then carried the slice's leakage and sign-off also adds each slice's own run: 2.09
@@ -214,40 +302,45 @@ The leakage target is missed. Three attempts, each with its cause:
   The top with RVT leaf buffers (t8) left 5 tracks of overflow.
 
 What remains is the gates' LVT copies (33.1 uW in the block), whose enables have no room for an
-RVT gate's setup, the registers, and the top's cells behind its 20 ps floor.
+RVT gate's setup, the registers, and the top's cells behind its 20 ps floor and its header
+inputs.
 
 Timing against release 1.5
 --------------------------
 
 ============================================  ===========  ==============================
-Margin                                        Release 1.5  Release 1.6 (build above)
+Margin                                        Release 1.5  Release 1.6 (release run)
 ============================================  ===========  ==============================
 Slice setup at SS, sign-off                   +8.7 ps      +2.0 ps
 Slice hold at FF, sign-off                    +9.4 ps      +9.5 ps
-Flat setup at SS                              +2.6 ps      +0.5 ps
+Top setup at SS, sign-off                     +16.5 ps     +11.7 ps
+Top hold, sign-off                            +9.0 ps      +8.4 ps
+Flat setup at SS                              +2.6 ps      +5.4 ps
 Flat hold in shift at FF                      +1.7 ps      +8.9 ps
-Smallest slice boundary margin                +1.3 ps      +3.5 ps (before the ECO fix)
+Smallest slice boundary margin                +1.3 ps FF   +2.0 ps at SS (shift), +2.2 ps
+                                                           at FF
 ============================================  ===========  ==============================
 
 Setup lost margin. The threshold recovery keeps every slice endpoint at 5 ps on the flow's own
 extraction, and sign-off's extraction reads the slice's worst paths about 3 ps later, so the
-slice's sign-off setup fell to +2.0 ps; the flat setup path is the header input into a slice's
-input gate, which the recovery leaves alone but which the RVT mapping made slower. Shift hold and
-the boundary gained, from the trims aimed 5 ps past the top's register mean.
+slice's sign-off setup fell to +2.0 ps (egr_ready into a copied egress clock gate). Flat setup
+is now set by the window compare into the match stage's too-far flags inside each slice, which the
+slice alone reads at +7.4 ps on the same extraction (risk slack table) and flat timing 2 ps worse,
+as it reads paths inside a block; the header inputs, where release 1.5's
+flat setup path was, keep +10.1 ps. Shift hold gained from the trims aimed 5 ps past the top's
+register mean. The top's sign-off hold fell from +10.3 ps in the run at 2293d8c to +8.4 ps
+(ing3_hdr[4] into slice 3 in shift at FF) and +9.0 ps in func: t14's promotions, 133 of them hold
+buffers, make the header inputs earlier. The recovery keeps hold by its own timer on the flow's
+extraction (10.8 ps in func, 11.4 ps in shift after the stage), which reads the top's hold about 2
+ps better than sign-off, as it reads the slice's setup about 3 ps better; by sign-off the top's
+func hold is 1 ps under the 10 ps floor that the recovery holds. The smallest boundary margin is u_slice3's header outputs in shift at SS, whose
+outputs the trims made earlier.
 
 Not checked
 -----------
 
-The clean release run of 2293d8c, the top's full sign-off on the fixed top (and so its sign-off
-power figure against the 117.08 mW goal), ``make handoff`` and the drc check of the top with
-another seed did not run before this record was written. The routed picture was not drawn; the pictures by threshold voltage (``make vt-pictures``) are of
-the build above, after the ECO fix.
-
-.. image:: atu_slice_1_6_vt.png
-   :width: 500
-
-.. image:: whelk_atu_1_6_vt.png
-   :width: 700
-
-SRAM views stay typical only, the SRAM cells empty, and
-antennas unchecked.
+Every item of the release ran. The pictures come from the release run's build (``make
+vt-pictures`` and the routed picture of the top's finish). The leakage in the hand-off's Liberty
+views is the tool's at its default input states and was not checked against the power report's
+workload figure (73.2 uW for the slice's standard cells at SS against 82.5 uW on the workload).
+The SRAM figures of the power report rest on the kit's typical model and are estimates. SRAM views stay typical only, the SRAM cells empty, and antennas unchecked.

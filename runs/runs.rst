@@ -17,10 +17,9 @@ fix's development tries.
 
 ``runs/signoff.csv`` holds the figures that the sign-off command records with ``--record``, one
 row a configuration and figure, replaced by each recorded run of that configuration. The
-atu_slice rows come from release 1.5's run (the slice of releases 1.4 and 1.5 is the same), the
-whelk_atu rows from release 1.4's run, and the whelk_atu_eco rows from release 1.5's run of the
-fixed top; release 1.3's rows of that name were replaced then, and its figures are in its
-record.
+atu_slice and whelk_atu rows come from release 1.6's release run, and the whelk_atu_eco rows from
+release 1.5's run of the fixed top; the rows that earlier releases recorded under those names
+were replaced then, and their figures are in their records.
 
 ==================================  =============  ========  ========  =========  ========  =====  ===========================
 Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area
@@ -87,6 +86,9 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 `release 1.5`_ (e6)                 finish         +21.8     0         +10.7      n/a       0      521.96 x 183.87 um
 `release 1.5`_, atu_slice           sign-off       +8.7      0         +9.4       0         0      118.04 x 113.67 um, 54.9%
 `release 1.5`_, whelk_atu_eco       sign-off       +16.5     0         +9.0       n/a       0      521.96 x 183.87 um, 62.3%
+`release 1.6`_ (2293d8c), top       sign-off       +11.7     0         +10.3      0         0      521.96 x 183.87 um, 62.3%
+`release 1.6`_, atu_slice           sign-off       +2.0      0         +9.5       0         0      118.04 x 113.67 um, 55.0%
+`release 1.6`_, whelk_atu           sign-off       +11.7     0         +8.4       0         0      521.96 x 183.87 um, 62.3%
 ==================================  =============  ========  ========  =========  ========  =====  ===========================
 
 .. _atu_slice first placement: atu_slice_first_placement.rst
@@ -106,3 +108,4 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 .. _release 1.3: release_1_3.rst
 .. _release 1.4: release_1_4.rst
 .. _release 1.5: release_1_5.rst
+.. _release 1.6: release_1_6.rst

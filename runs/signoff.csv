@@ -20,10 +20,10 @@ whelk_atu,core_area_um2,94453.6
 whelk_atu,die_area_um2,95973.5
 whelk_atu,excepted_endpoints,8
 whelk_atu,exceptions,7
-whelk_atu,hold_slack_ns,0.010305
+whelk_atu,hold_slack_ns,0.008358
 whelk_atu,max_delays_ns,0.3
 whelk_atu,period_ns,1.111
-whelk_atu,power_mw,115.723
+whelk_atu,power_mw,115.725
 whelk_atu,setup_slack_ns,0.011697
 whelk_atu,synth_cells,8385
 whelk_atu,timed_endpoints,15562
