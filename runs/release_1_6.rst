@@ -275,8 +275,9 @@ RVT mapping (s1 to s2)                          slice leakage from about 113 uW 
                                                 74.8 uW after recovery; s1 with mixed mapping
                                                 missed setup by 5 ps
 Threshold recovery                              slice: 10,660 LVT cells left of the mapping's
-                                                repairs in s2; top: 1,352 cells to RVT in the
-                                                release run
+                                                repairs in s2, 1,772 cells to RVT in the release
+                                                run; top: 1,352 cells to RVT in the release run
+                                                (tools/log_excerpts/run_records.log)
 Clock gates on the idle sets (s2 to s8)         slice 23.57 to 23.19 mW at sign-off (-0.38 mW),
                                                 leakage 74.8 to 82.4 uW (+7.6 uW)
 Header-input logic kept and promoted (t14)      top's own standard-cell leakage at SS 47.5 to
