@@ -131,8 +131,10 @@ Block standard-cell leakage, TT                    45.1 uW          31.9 uW
 
 Outside the SRAMs the block's power at TT is mostly the clock: in release 1.6 the clock trees draw
 6.49 mW, the registers' clock pins 6.15 mW and the clock gates 0.55 mW, against 1.16 mW for
-the combinational logic. Of the standard-cell leakage at SS, 137.2 uW is in LVT cells; a slice
-leaks 82.5 uW and the top's own cells 52.2 uW.
+the combinational logic. Of the standard-cell leakage at SS, 137.2 uW is in LVT cells; a slice's
+standard cells leak 82.5 uW at SS and 6.9 uW at TT, the top's own 52.2 uW and 4.3 uW. The 20
+banks draw 51.14 mW on the workload at TT by the model, about 2.56 mW each, of which 128.9 uW
+each is the model's leakage, the same at every corner since the model is typical only.
 
 The banks' figure rests on the kit's SRAM model, which charges the same clock energy on every
 edge whether a bank is selected or not and has typical views only; a compiled memory that gates
