@@ -324,7 +324,10 @@ Smallest slice boundary margin                +1.3 ps FF   +2.0 ps at SS (shift)
 
 Setup lost margin. The threshold recovery keeps every slice endpoint at 5 ps on the flow's own
 extraction, and sign-off's extraction reads the slice's worst paths about 3 ps later, so the
-slice's sign-off setup fell to +2.0 ps (egr_ready into a copied egress clock gate). Flat setup
+slice's sign-off setup fell to +2.0 ps (egr_ready into a copied egress clock gate). The top's
+fell from +16.5 to +11.7 ps, on the error log's CNT_PIECES counter (bit 31, from a slice stage's
+handshake register): the top's recovery takes its paths down to the 20 ps floor on its own
+timer, and sign-off's extraction reads that path later. Flat setup
 is now set by the window compare into the match stage's too-far flags inside each slice, which the
 slice alone reads at +7.4 ps on the same extraction (risk slack table) and flat timing 2 ps worse,
 as it reads paths inside a block; the header inputs, where release 1.5's
