@@ -613,12 +613,7 @@ package atu_model_pkg;
       irq_maybe = '0;
       armed = 1'b0;
       inject = '0;
-      stage_base_lo = '0;
-      stage_base_hi = '0;
-      stage_limit_lo = '0;
-      stage_limit_hi = '0;
-      stage_match = '0;
-      table_stage = '0;
+      // the window and table staging registers keep their contents
       count_pieces = '0;
       count_drops = '0;
       for (int s = 0; s < SLICES; s++) begin

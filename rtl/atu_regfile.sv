@@ -381,6 +381,9 @@ module atu_regfile
   end
 
   // staging registers, each behind its own clock gate
+  // The window and table staging registers have no reset: a core reset keeps
+  // what software staged, so a commit repeated after the reset uses it. The
+  // injection registers clear on the reset.
   logic base_lo_clk;
   logic base_hi_clk;
   logic limit_lo_clk;
@@ -392,42 +395,42 @@ module atu_regfile
 
   clock_gate u_base_lo_gate (
     .clk(clk),
-    .enable(load_base_lo || rst),
+    .enable(load_base_lo),
     .test_mode(test_mode),
     .gated_clk(base_lo_clk)
   );
 
   clock_gate u_base_hi_gate (
     .clk(clk),
-    .enable(load_base_hi || rst),
+    .enable(load_base_hi),
     .test_mode(test_mode),
     .gated_clk(base_hi_clk)
   );
 
   clock_gate u_limit_lo_gate (
     .clk(clk),
-    .enable(load_limit_lo || rst),
+    .enable(load_limit_lo),
     .test_mode(test_mode),
     .gated_clk(limit_lo_clk)
   );
 
   clock_gate u_limit_hi_gate (
     .clk(clk),
-    .enable(load_limit_hi || rst),
+    .enable(load_limit_hi),
     .test_mode(test_mode),
     .gated_clk(limit_hi_clk)
   );
 
   clock_gate u_match_gate (
     .clk(clk),
-    .enable(load_match || rst),
+    .enable(load_match),
     .test_mode(test_mode),
     .gated_clk(match_clk)
   );
 
   clock_gate u_table_staging_gate (
     .clk(clk),
-    .enable(load_table_staging || rst),
+    .enable(load_table_staging),
     .test_mode(test_mode),
     .gated_clk(table_staging_clk)
   );
@@ -447,27 +450,27 @@ module atu_regfile
   );
 
   always_ff @(posedge base_lo_clk) begin
-    base_lo <= rst ? 32'd0 : op_wdata;
+    base_lo <= op_wdata;
   end
 
   always_ff @(posedge base_hi_clk) begin
-    base_hi <= rst ? 10'd0 : op_wdata[9:0];
+    base_hi <= op_wdata[9:0];
   end
 
   always_ff @(posedge limit_lo_clk) begin
-    limit_lo <= rst ? 32'd0 : op_wdata;
+    limit_lo <= op_wdata;
   end
 
   always_ff @(posedge limit_hi_clk) begin
-    limit_hi <= rst ? 10'd0 : op_wdata[9:0];
+    limit_hi <= op_wdata[9:0];
   end
 
   always_ff @(posedge match_clk) begin
-    match <= rst ? 32'd0 : op_wdata;
+    match <= op_wdata;
   end
 
   always_ff @(posedge table_staging_clk) begin
-    table_staging <= rst ? 32'd0 : op_wdata;
+    table_staging <= op_wdata;
   end
 
   always_ff @(posedge inject_lo_clk) begin
