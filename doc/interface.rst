@@ -490,19 +490,22 @@ Core reset
 
 A reset of the core domain discards every TLP and piece in the block, holds every ing{p}_ready and
 egr{p}_valid low, disables every window, and clears CTRL, IRQ_STATUS, IRQ_ENABLE, the error log,
-the injection registers, the staging registers and the counters. Window fields other than ENABLE,
-and the contents of the directory and leaf tables, are kept, but no lookup reaches them until a
-window is enabled again. No ingress transfer completes from the edge at which the port's logic
-clears until the reset has ended, and a header offered in the first cycle after the reset ends is
-accepted and translated as usual.
+the injection registers, the staging registers and the counters. egr{p}_valid falls at the same
+edge as the ready outputs, and the piece that it offered is discarded unless it was taken at that
+edge. Window fields other than ENABLE, and the contents of the directory and leaf tables, are kept,
+but no lookup reaches them until a window is enabled again. No ingress transfer completes from the
+edge at which the port's logic clears until the reset has ended. ing{p}_ready is high at the
+fourth rising edge after the pin rises, unless the port is paused, so a header offered in the
+cycle before that edge is accepted at it and translated as usual.
 
 An AXI command in progress when the core domain is reset is answered SLVERR, unless its response is
 already presented on B or R, which then stays as it is. A command is in
 progress from the transfer that completes it (the later of AW and W, or AR) until its response is
 taken. A command that is answered SLVERR in this way may or may not have taken effect, so
-software must repeat it. While the core domain is in reset, the front end holds AWREADY, WREADY and ARREADY low,
-starting no later than the second axi_clk edge after the core logic clears. A command accepted in
-between is answered SLVERR and has no effect.
+software must repeat it. Any effect is complete by the edge at which the core logic clears. While
+the core domain is in reset, the front end holds AWREADY, WREADY and ARREADY low, starting no
+later than the second axi_clk edge after the core logic clears. A command accepted in between is
+answered SLVERR and has no effect, also when the reset has already ended.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
