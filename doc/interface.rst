@@ -359,10 +359,10 @@ Offset   Name        Fields
 
 Writes to BASE_LO, BASE_HI, LIMIT_LO, LIMIT_HI and MATCH go to one set of staging registers that
 every window of every slice shares, whatever window the address names. A write to CONFIG commits the
-staged fields and its own data to window w of slice s. Its write response is sent only once the
-window and its size order are in use, so a following write cannot change the staging registers of a
-commit in progress. Reads return the committed window. Offsets 0x18 and 0x1C, and windows at or above
-NUM_WINDOWS, are unlisted addresses.
+staged fields as last written, with its own data, to window w of slice s. Its write response is
+sent only once the window and its size order are in use, so a following write cannot change the
+staging registers of a commit in progress. Reads return the committed window. Offsets 0x18 and
+0x1C, and windows at or above NUM_WINDOWS, are unlisted addresses.
 
 Directory words
 ~~~~~~~~~~~~~~~
@@ -395,11 +395,12 @@ Table writes
 ~~~~~~~~~~~~
 
 A write to DIR_LO or LEAF_LO goes to one 32-bit staging register, shared by every table. A write to
-DIR_HI or LEAF_HI commits: the word is built from the staging register and the HI data, the check
-bits are computed, and the injection mask is XORed into all 64 stored bits when INJECT_CTRL.ARMED is
-set, which then clears while the mask keeps its value. The write response is sent once the word
-is in the bank. A read returns the stored bits of the half that it names, check bits and injected
-errors included. Stored bits that are not listed are written 0 and read back as stored.
+DIR_HI or LEAF_HI commits: the word is built from the staging register as last written and the HI
+data, the check bits are computed, and the injection mask is XORed into all 64 stored bits when
+INJECT_CTRL.ARMED is set, which then clears while the mask keeps its value. The write response is
+sent once the word is in the bank. A read returns the stored bits of the half that it names, check
+bits and injected errors included. Stored bits that are not listed are written 0 and read back as
+stored.
 
 Check bits
 ~~~~~~~~~~
@@ -490,13 +491,16 @@ Core reset
 
 A reset of the core domain discards every TLP and piece in the block, holds every ing{p}_ready and
 egr{p}_valid low, disables every window, and clears CTRL, IRQ_STATUS, IRQ_ENABLE, the error log,
-the injection registers, the staging registers and the counters. egr{p}_valid falls at the same
-edge as the ready outputs, and the piece that it offered is discarded unless it was taken at that
-edge. Window fields other than ENABLE, and the contents of the directory and leaf tables, are kept,
-but no lookup reaches them until a window is enabled again. No ingress transfer completes from the
-edge at which the port's logic clears until the reset has ended. ing{p}_ready is high at the
-fourth rising edge after the pin rises, unless the port is paused, so a header offered in the
-cycle before that edge is accepted at it and translated as usual.
+the injection registers and the counters. egr{p}_valid falls at the same edge as the ready
+outputs, and the piece that it offered is discarded unless it was taken at that edge. Window
+fields other than ENABLE, and the contents of the directory and leaf tables, are kept, but no
+lookup reaches them until a window is enabled again. The staging registers of windows and tables
+keep their contents, and a commit after the reset uses what software last wrote to them. Because
+they have no reset, their contents after power-up are unknown until software writes them. No
+ingress transfer completes from the edge at which the port's logic clears until the reset has
+ended. ing{p}_ready is high at the fourth rising edge after the pin rises, unless the port is
+paused, so a header offered in the cycle before that edge is accepted at it and translated as
+usual.
 
 An AXI command in progress when the core domain is reset is answered SLVERR, unless its response is
 already presented on B or R, which then stays as it is. A command is in
