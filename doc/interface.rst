@@ -250,8 +250,9 @@ malformed request leaves with its header unchanged, OFFSET 0 and the request's f
 it carries no data).
 DROP = 1, LAST = 1 for the last piece, MEMORY = 1.
 
-A piece reads its directory word only when a window encloses it, and its leaf entry only when that
-word is valid for the slice and has no uncorrectable error. A single-bit error in a word that is
+A piece of a memory request reads its directory word only when it is not malformed, a window
+encloses it and S is below 4,096, and its leaf entry only when that word is valid for the slice and
+has no uncorrectable error. No other piece reads either table. A single-bit error in a word that is
 read is corrected, counted and the piece is translated.
 
 Pass-through TLPs
