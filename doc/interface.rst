@@ -299,7 +299,8 @@ here, is answered SLVERR (BRESP or RRESP = 10) and has no effect. Every other ac
 OKAY. Writes to read-only fields are ignored, and bits that no field names read 0. A register
 marked RC keeps its value when read and is cleared by any write. The front end takes one command at a time. It holds
 AWREADY, WREADY and ARREADY low until the response of the command in progress has been taken,
-and when a write and a read are both waiting, the write goes first.
+and when a write and a read are both waiting, the write goes first. A write is waiting when
+AWVALID or WVALID is high.
 
 Global registers
 ~~~~~~~~~~~~~~~~
