@@ -436,7 +436,8 @@ sets every field of ERR_INFO, ERR_ADDR_LO and ERR_ADDR_HI to 0.
 
 IRQ_STATUS.ERROR_LOGGED is set by every report, UNCORRECTABLE by every drop of class 3 or 5, and
 CORRECTED by every corrected single-bit error, including one in a directory word read for a piece
-that is dropped for another reason.
+that is dropped for another reason. An event in the cycle of a write that clears its IRQ_STATUS bit
+leaves the bit set.
 
 Programming and concurrency
 ---------------------------
