@@ -439,6 +439,16 @@ CORRECTED by every corrected single-bit error, including one in a directory word
 that is dropped for another reason. An event in the cycle of a write that clears its IRQ_STATUS bit
 leaves the bit set.
 
+On an idle port with no bank conflict, a corrected error in the directory word of piece i is
+counted in CNT_CORRECTED and IRQ_STATUS 7 + i cycles after the ingress transfer of its TLP. The
+drop report of piece i and a corrected error in its leaf entry take effect in ERR_INFO, ERR_ADDR,
+IRQ_STATUS and CNT_CORRECTED 11 + i cycles after that transfer, and MORE counts a report one cycle
+later. In every case an event takes effect no later than one cycle after the first rising edge at
+which egr{p}_valid is high for the piece, and MORE counts it no later than two cycles after that
+edge. CNT_PIECES, CNT_DROPS and CNT_DROPS_PORTp count a piece one cycle after its egress transfer.
+Each of these times runs from the rising edge of the transfer to the rising edge at which the
+register takes its new value.
+
 Programming and concurrency
 ---------------------------
 
