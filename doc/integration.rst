@@ -40,16 +40,16 @@ Registers
 ---------
 
 The register map is the interface specification's (Register map). Release 1.3 added four
-read-clear counters, release 1.5 made them saturate by a metal-only fix, and release 1.6 carries
-that in its RTL; no other register changed its address, reset value or meaning.
+counters that a write clears, release 1.5 made them saturate by a metal-only fix, and release 1.6
+carries that in its RTL; no other register changed its address, reset value or meaning.
 
 ========  ================  ====  ===========================================================
 Address   Name              Acc   Counts
 ========  ================  ====  ===========================================================
-0x0040    CNT_DROPS_PORT0   RC    Pieces that left egress port 0 with DROP = 1
-0x0044    CNT_DROPS_PORT1   RC    The same for egress port 1
-0x0048    CNT_DROPS_PORT2   RC    The same for egress port 2
-0x004C    CNT_DROPS_PORT3   RC    The same for egress port 3
+0x0040    CNT_DROPS_PORT0   WC    Pieces that left egress port 0 with DROP = 1
+0x0044    CNT_DROPS_PORT1   WC    The same for egress port 1
+0x0048    CNT_DROPS_PORT2   WC    The same for egress port 2
+0x004C    CNT_DROPS_PORT3   WC    The same for egress port 3
 ========  ================  ====  ===========================================================
 
 From release 1.5 each of these counters stops at 0xFFFFFFFF: a drop of its port while it reads

@@ -297,10 +297,10 @@ Access rules
 Registers are 32 bits. A write with WSTRB other than 1111, and any access to an address not listed
 here, is answered SLVERR (BRESP or RRESP = 10) and has no effect. Every other access is answered
 OKAY. Writes to read-only fields are ignored, and bits that no field names read 0. A register
-marked RC keeps its value when read and is cleared by any write. The front end takes one command at a time. It holds
-AWREADY, WREADY and ARREADY low until the response of the command in progress has been taken,
-and when a write and a read are both waiting, the write goes first. A write is waiting when
-AWVALID or WVALID is high.
+marked WC keeps its value when read and is cleared by a write with all four strobes, whatever its
+data. The front end takes one command at a time. It holds AWREADY, WREADY and ARREADY low until the
+response of the command in progress has been taken, and when a write and a read are both waiting,
+the write goes first. A write is waiting when AWVALID or WVALID is high.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -314,22 +314,21 @@ Address   Name              Acc   Fields
 0x000C    CONFIG_INFO       RO    [7:0] NUM_WINDOWS, [11:8] number of slices (4).
 0x0010    IRQ_STATUS        W1C   [0] ERROR_LOGGED, [1] UNCORRECTABLE, [2] CORRECTED.
 0x0014    IRQ_ENABLE        RW    [2:0], one bit per IRQ_STATUS bit. Reset 0.
-0x0018    ERR_INFO          RO    [0] VALID, [3:1] CLASS, [5:4] SLICE, [15:8] MORE. A write of any
-                                  value clears the log.
+0x0018    ERR_INFO          WC    [0] VALID, [3:1] CLASS, [5:4] SLICE, [15:8] MORE. A write clears
+                                  the whole log.
 0x001C    ERR_ADDR_LO       RO    Host byte address [31:0] of the logged piece.
 0x0020    ERR_ADDR_HI       RO    Host byte address [63:32] of the logged piece.
 0x0024    INJECT_CTRL       RW    [0] ARMED. Cleared by the table commit that uses it.
 0x0028    INJECT_LO         RW    Bits [31:0] of the injection mask.
 0x002C    INJECT_HI         RW    Bits [63:32] of the injection mask.
-0x0030    CNT_PIECES        RC    Pieces that left any egress port. A write clears it.
-0x0034    CNT_DROPS         RC    Pieces that left with DROP = 1. A write clears it.
-0x0038    CNT_CORRECTED     RC    Corrected single-bit errors, directory and leaf. A write
-                                  clears it.
-0x0040    CNT_DROPS_PORT0   RC    Pieces that left egress port 0 with DROP = 1. A write clears
-                                  it. From release 1.3; saturates from release 1.5.
-0x0044    CNT_DROPS_PORT1   RC    As CNT_DROPS_PORT0, for egress port 1. From release 1.3.
-0x0048    CNT_DROPS_PORT2   RC    As CNT_DROPS_PORT0, for egress port 2. From release 1.3.
-0x004C    CNT_DROPS_PORT3   RC    As CNT_DROPS_PORT0, for egress port 3. From release 1.3.
+0x0030    CNT_PIECES        WC    Pieces that left any egress port.
+0x0034    CNT_DROPS         WC    Pieces that left with DROP = 1.
+0x0038    CNT_CORRECTED     WC    Corrected single-bit errors, directory and leaf.
+0x0040    CNT_DROPS_PORT0   WC    Pieces that left egress port 0 with DROP = 1. From release 1.3;
+                                  saturates from release 1.5.
+0x0044    CNT_DROPS_PORT1   WC    As CNT_DROPS_PORT0, for egress port 1. From release 1.3.
+0x0048    CNT_DROPS_PORT2   WC    As CNT_DROPS_PORT0, for egress port 2. From release 1.3.
+0x004C    CNT_DROPS_PORT3   WC    As CNT_DROPS_PORT0, for egress port 3. From release 1.3.
 ========  ================  ====  ===============================================================
 
 The counters are 32 bits. CNT_PIECES, CNT_DROPS and CNT_CORRECTED wrap. From release 1.5,
