@@ -285,8 +285,9 @@ Directory banks
 
 The directory is held in four banks interleaved on region[1:0]. Each bank serves one read per core
 cycle. When more than one slice reads one bank in a cycle, the bank grants them round robin: the
-slice after the last one granted comes first. A slice waits at the head of its own queue until it is
-granted, so its own pieces keep their order. Which of two slices is served first is free.
+first requesting slice after the last one it granted, in the order 0, 1, 2, 3, 0, comes first.
+After a core reset the lowest requesting slice goes first. A slice waits at the head of its own
+queue until it is granted, so its own pieces keep their order.
 
 Register map
 ------------
@@ -471,8 +472,7 @@ Leaf commit against lookups on the    The same, for the entry.
 same entry
 Table access against lookups on the   A commit or a register read takes its bank for one cycle and
 same bank                             the lookups of that bank wait one cycle. Results are as above.
-Two slices on one directory bank      Round robin, as in Directory banks. Both are served, in an
-                                      order that is free.
+Two slices on one directory bank      Round robin, as in Directory banks. Both are served.
 Back-to-back window commits           The second CONFIG write is not taken before the first one's
                                       B response, so each window is written with its own fields.
 Pause                                 CTRL.PAUSE[s] stops port s from accepting headers. No header is
