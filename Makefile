@@ -148,6 +148,7 @@ clean-slice:
 # Top level
 include flow/whelk_atu/top.mk
 include flow/whelk_atu/saturation.mk
+include flow/whelk_atu/staging_reset.mk
 include flow/handoff.mk
 include flow/power.mk
 
