@@ -193,6 +193,61 @@ if {$boundary_low eq ""} {
   puts "flat-timing: boundary smallest margin [lindex $boundary_low 0] ps at [lindex $boundary_low 1] [lindex $boundary_low 2]"
 }
 
+# Crossings between the clock ports
+# Worst slack each way between the registers on core_clk and those on
+# axi_clk, with the pin skew window of the constraints applied. The window
+# plus the slack is the skew that each side meets: a late axi_clk costs hold
+# into axi_clk and setup into core_clk, an early one the reverse. In shift
+# both ports carry scan_clk, so the axi_clk registers are told apart by name.
+foreach side {late early} {
+  if {![info exists ::axi_clk_$side]} {
+    error "the constraints set no axi_clk_$side"
+  }
+  set window($side) [set ::axi_clk_$side]
+}
+set axi_patterns {u_axi_frontend.* u_axi_reset_sync.*}
+proc on_axi {pin} {
+  global axi_patterns
+  foreach pattern $axi_patterns {
+    if {[string match $pattern [get_full_name $pin]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set register_pins [dict create]
+foreach kind {clock_pins data_pins} {
+  foreach pin [all_registers -edge_triggered -$kind] {
+    dict lappend register_pins [expr {[on_axi $pin] ? "axi" : "core"}]_$kind $pin
+  }
+}
+if {$mode eq "func"} {
+  set named [llength [dict get $register_pins axi_clock_pins]]
+  set clocked [llength [all_registers -clock axi_clk -edge_triggered -clock_pins]]
+  if {$named != $clocked} {
+    error "$named registers named as axi_clk's, $clocked clocked by it"
+  }
+}
+line ""
+line [format "%-22s %10s %10s" crossing setup hold]
+set crossing [dict create]
+foreach {from to} {core axi axi core} {
+  foreach side {max min} {
+    set paths [find_timing_paths -from [dict get $register_pins ${from}_clock_pins] \
+      -to [dict get $register_pins ${to}_data_pins] -path_delay $side -group_path_count 1]
+    if {[llength $paths] == 0} {
+      error "no path from the $from registers to the $to registers"
+    }
+    dict set crossing $from$to$side [get_property [lindex $paths 0] slack]
+  }
+  line [format "%-22s %10.1f %10.1f" "${from}_clk to ${to}_clk" [dict get $crossing ${from}${to}max] \
+    [dict get $crossing ${from}${to}min]]
+}
+set late [expr {$window(late) + min([dict get $crossing coreaximin], [dict get $crossing axicoremax])}]
+set early [expr {$window(early) + min([dict get $crossing coreaximax], [dict get $crossing axicoremin])}]
+line [format "axi_clk skew met: up to %.1f ps late and %.1f ps early (window %s and %s ps)" \
+  $late $early $window(late) $window(early)]
+
 # Worst paths
 line ""
 close $report
