@@ -38,8 +38,10 @@ Clocks, resets and test
 Port               Dir  Width   Function
 =================  ===  ======  =================================================================
 core_clk           in   1       Core clock, 900 MHz.
-axi_clk            in   1       Register port clock, core_clk divided by 2, rising edges aligned
-                                with core_clk's at the pins.
+axi_clk            in   1       Register port clock, core_clk divided by 2. Each rising edge
+                                reaches the pin between 25 ps before and 50 ps after the
+                                rising edge of core_clk that it belongs to, at every corner and
+                                in both modes.
 core_rst_n         in   1       Asynchronous active-low reset of the core domain.
 axi_rst_n          in   1       Asynchronous active-low reset of the register port.
 test_mode          in   1       0 in functional mode. 1 in scan shift: clock gates open and the

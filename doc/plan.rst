@@ -115,11 +115,22 @@ axi_clk     axi_clk, generated from      2,222 ps    func    AXI front end, irq 
 scan_clk    core_clk and axi_clk         10 ns       shift   Every scan flop.
 ==========  ===========================  ==========  ======  =================================
 
-The switch's clock unit divides core_clk by two and delivers both clocks with their rising edges
-aligned at the pins. We declare axi_clk as a generated clock of core_clk at its own port, so the
-paths between the two domains are timed as synchronous. Each of them gets one core period in
-either direction, because the closest capturing edge of the other clock comes 1,111 ps after
-the launch.
+The switch's clock unit divides core_clk by two. We declare axi_clk as a generated clock of
+core_clk at its own port, so the paths between the two domains are timed as synchronous. Each of
+them gets one core period in either direction, because the closest capturing edge of the other
+clock comes 1,111 ps after the launch.
+
+The two rising edges need not meet exactly at the pins. The block takes axi_clk up to 50 ps late
+or 25 ps early against core_clk. A divider flop alone (DFFHQNx1 with 2.6 fF and a 20 ps clock
+slew) delays axi_clk by 39 ps at FF and 84 ps at SS, so a clock unit that pads core_clk by a
+matching cell lands inside the window at every corner. In func the constraints add the window to
+the uncertainty between the two clocks, the late side to hold into axi_clk and setup into
+core_clk and the early side the other way round. In shift both ports carry scan_clk, so the
+window is a source latency range at the axi_clk port, and the timer's reconvergence credit keeps
+it off paths with both ends on axi_clk. Every repair and sign-off then times the crossings
+against it. The crossings themselves keep far more room (flat timing reports how much), but in
+shift the register port's outputs count from the core registers' mean arrival and lose the early
+side one for one, so the early side stays at 25 ps.
 
 ============  =========  =======  ============================================================
 Mode          test_mode  scan_en  Clocks
