@@ -20,7 +20,11 @@ if {$mode eq "func"} {
   create_clock -name core_clk -period 1111 [get_ports core_clk]
   create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 [get_ports axi_clk]
 } else {
-  create_clock -name scan_clk -period 10000 [get_ports {core_clk axi_clk}]
+  # The tester drives both clock ports with the scan clock. Each port gets a
+  # clock of its own, with the same waveform, so that the pin skew window
+  # below can lie between them as it does in func.
+  create_clock -name scan_clk -period 10000 [get_ports core_clk]
+  create_clock -name scan_axi_clk -period 10000 [get_ports axi_clk]
 }
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -28,22 +32,17 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Pin skew between core_clk and axi_clk
 # The clock unit may deliver axi_clk's rising edge up to 50 ps after or 25 ps
 # before core_clk's at the pins (a divider flop's clock-to-output with core_clk
-# partly padded to match). In func the window widens the uncertainty between
-# the two clocks: an early axi_clk costs setup into axi_clk and hold into
-# core_clk, a late one the reverse. In shift both ports carry scan_clk, so the
-# window is a source latency range at the axi_clk port, which the timer's
-# reconvergence credit removes from paths with both ends on axi_clk.
+# partly padded to match). The window widens the uncertainty between the two
+# clocks of the mode: an early axi_clk costs setup into axi_clk and hold into
+# core_clk, a late one the reverse.
 set axi_clk_late 50
 set axi_clk_early 25
-if {$mode eq "func"} {
-  set_clock_uncertainty -from core_clk -to axi_clk -setup [expr {30 + $axi_clk_early}]
-  set_clock_uncertainty -from core_clk -to axi_clk -hold [expr {8 + $axi_clk_late}]
-  set_clock_uncertainty -from axi_clk -to core_clk -setup [expr {30 + $axi_clk_late}]
-  set_clock_uncertainty -from axi_clk -to core_clk -hold [expr {8 + $axi_clk_early}]
-} else {
-  set_clock_latency -source -clock scan_clk -early [expr {-$axi_clk_early}] [get_ports axi_clk]
-  set_clock_latency -source -clock scan_clk -late $axi_clk_late [get_ports axi_clk]
-}
+set core_side [expr {$mode eq "func" ? "core_clk" : "scan_clk"}]
+set axi_side [expr {$mode eq "func" ? "axi_clk" : "scan_axi_clk"}]
+set_clock_uncertainty -from $core_side -to $axi_side -setup [expr {30 + $axi_clk_early}]
+set_clock_uncertainty -from $core_side -to $axi_side -hold [expr {8 + $axi_clk_late}]
+set_clock_uncertainty -from $axi_side -to $core_side -setup [expr {30 + $axi_clk_late}]
+set_clock_uncertainty -from $axi_side -to $core_side -hold [expr {8 + $axi_clk_early}]
 
 # Test controls
 # Functional mode holds scan off, the clock gates' test enables low and the

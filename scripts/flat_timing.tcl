@@ -197,35 +197,18 @@ if {$boundary_low eq ""} {
 # Worst slack each way between the registers on core_clk and those on
 # axi_clk, with the pin skew window of the constraints applied. The window
 # plus the slack is the skew that each side meets: a late axi_clk costs hold
-# into axi_clk and setup into core_clk, an early one the reverse. In shift
-# both ports carry scan_clk, so the axi_clk registers are told apart by name.
+# into axi_clk and setup into core_clk, an early one the reverse.
 foreach side {late early} {
   if {![info exists ::axi_clk_$side]} {
     error "the constraints set no axi_clk_$side"
   }
   set window($side) [set ::axi_clk_$side]
 }
-set axi_patterns {u_axi_frontend.* u_axi_reset_sync.*}
-proc on_axi {pin} {
-  global axi_patterns
-  foreach pattern $axi_patterns {
-    if {[string match $pattern [get_full_name $pin]]} {
-      return 1
-    }
-  }
-  return 0
-}
+set port_clocks [expr {$mode eq "func" ? {core core_clk axi axi_clk} : {core scan_clk axi scan_axi_clk}}]
 set register_pins [dict create]
-foreach kind {clock_pins data_pins} {
-  foreach pin [all_registers -edge_triggered -$kind] {
-    dict lappend register_pins [expr {[on_axi $pin] ? "axi" : "core"}]_$kind $pin
-  }
-}
-if {$mode eq "func"} {
-  set named [llength [dict get $register_pins axi_clock_pins]]
-  set clocked [llength [all_registers -clock axi_clk -edge_triggered -clock_pins]]
-  if {$named != $clocked} {
-    error "$named registers named as axi_clk's, $clocked clocked by it"
+dict for {side clock} $port_clocks {
+  foreach kind {clock_pins data_pins} {
+    dict set register_pins ${side}_$kind [all_registers -clock $clock -edge_triggered -$kind]
   }
 }
 line ""

@@ -19,6 +19,14 @@ name = "shift"
 sdc = ["constraints/whelk_atu.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# In shift the axi_clk port carries a scan clock of its own, with scan_clk's
+# waveform, so that the pin skew window can lie between the two.
+[[timing.clock]]
+name = ["scan_axi_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 # Scan ports in func mode, where scan_en holds the chains off but the last
 # flop of each chain still drives its scan_out
 [[timing.port]]

@@ -1,5 +1,5 @@
 # Hold in scan shift, repaired on the clock tree stage's database
-# Shift mode has constraints of its own (scan_clk on both clock ports, every
+# Shift mode has constraints of its own (a scan clock on each clock port, every
 # port against it), so it is read in a session of its own. Its hold misses
 # are scan paths and the removal checks of the reset synchronizers.
 
