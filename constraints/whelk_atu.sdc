@@ -30,13 +30,13 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Pin skew between core_clk and axi_clk
-# The clock unit may deliver axi_clk's rising edge up to 50 ps after or 25 ps
-# before core_clk's at the pins (a divider flop's clock-to-output with core_clk
-# partly padded to match). The window widens the uncertainty between the two
-# clocks of the mode: an early axi_clk costs setup into axi_clk and hold into
-# core_clk, a late one the reverse.
-set axi_clk_late 50
-set axi_clk_early 25
+# The clock unit may deliver axi_clk's rising edge up to 100 ps after or 50 ps
+# before core_clk's at the pins, which covers a divider flop's clock-to-output
+# at every corner without padding on core_clk. The window widens the
+# uncertainty between the two clocks of the mode: an early axi_clk costs setup
+# into axi_clk and hold into core_clk, a late one the reverse.
+set axi_clk_late 100
+set axi_clk_early 50
 set core_side [expr {$mode eq "func" ? "core_clk" : "scan_clk"}]
 set axi_side [expr {$mode eq "func" ? "axi_clk" : "scan_axi_clk"}]
 set_clock_uncertainty -from $core_side -to $axi_side -setup [expr {30 + $axi_clk_early}]
@@ -126,12 +126,32 @@ if {$mode eq "func"} {
   set_false_path -hold -from $reset_ports -to $synchronizer_pins
 }
 
-# scan_clk: every port
+# Scan clocks: every port
+# The register port and the axi_clk chain's scan ports count from the axi_clk
+# port's own clock, as the register port does in func, so the pin skew window
+# falls on the crossings inside the block and not on these ports.
 if {$mode eq "shift"} {
+  set axi_shift_in [concat $register_in [get_ports {scan_in[35]}]]
+  set axi_shift_out [concat $register_out [get_ports {scan_out[35]}]]
+  set axi_names [lmap port [concat $axi_shift_in $axi_shift_out] { get_name $port }]
+  set core_shift_in [lmap port [all_inputs -no_clocks] {
+    if {[get_name $port] in $axi_names} continue
+    set port
+  }]
+  set core_shift_out [lmap port [all_outputs] {
+    if {[get_name $port] in $axi_names} continue
+    set port
+  }]
+
   set shift_outside [at_mean_arrival scan_clk]
-  set shift_in [all_inputs -no_clocks]
-  set_input_delay {*}$shift_outside -max 4000 $shift_in
-  set_input_delay {*}$shift_outside -min 0 $shift_in
-  set_output_delay {*}$shift_outside -max 4000 [all_outputs]
-  set_output_delay {*}$shift_outside -min 0 [all_outputs]
+  set_input_delay {*}$shift_outside -max 4000 $core_shift_in
+  set_input_delay {*}$shift_outside -min 0 $core_shift_in
+  set_output_delay {*}$shift_outside -max 4000 $core_shift_out
+  set_output_delay {*}$shift_outside -min 0 $core_shift_out
+
+  set axi_outside [at_mean_arrival scan_axi_clk]
+  set_input_delay {*}$axi_outside -max 4000 $axi_shift_in
+  set_input_delay {*}$axi_outside -min 0 $axi_shift_in
+  set_output_delay {*}$axi_outside -max 4000 $axi_shift_out
+  set_output_delay {*}$axi_outside -min 0 $axi_shift_out
 }
