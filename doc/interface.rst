@@ -39,7 +39,7 @@ Port               Dir  Width   Function
 =================  ===  ======  =================================================================
 core_clk           in   1       Core clock, 900 MHz.
 axi_clk            in   1       Register port clock, core_clk divided by 2. Each rising edge
-                                reaches the pin between 25 ps before and 50 ps after the
+                                reaches the pin between 50 ps before and 100 ps after the
                                 rising edge of core_clk that it belongs to, at every corner and
                                 in both modes.
 core_rst_n         in   1       Asynchronous active-low reset of the core domain.

@@ -105,39 +105,42 @@ test are computed from the remainder register and written back to it within one 
 Clocks, resets and modes
 ------------------------
 
-==========  ===========================  ==========  ======  =================================
-Clock       Applied at                   Period      Mode    Reaches
-==========  ===========================  ==========  ======  =================================
-core_clk    core_clk                     1,111 ps    func    Everything except the AXI front
+============  =========================  ==========  ======  =================================
+Clock         Applied at                 Period      Mode    Reaches
+============  =========================  ==========  ======  =================================
+core_clk      core_clk                   1,111 ps    func    Everything except the AXI front
                                                              end.
-axi_clk     axi_clk, generated from      2,222 ps    func    AXI front end, irq and error
-            core_clk, divided by 2                           outputs.
-scan_clk    core_clk and axi_clk         10 ns       shift   Every scan flop.
-==========  ===========================  ==========  ======  =================================
+axi_clk       axi_clk, generated from    2,222 ps    func    AXI front end, irq and error
+              core_clk, divided by 2                         outputs.
+scan_clk      core_clk                   10 ns       shift   Every scan flop on core_clk.
+scan_axi_clk  axi_clk, with scan_clk's   10 ns       shift   Every scan flop on axi_clk.
+              waveform
+============  =========================  ==========  ======  =================================
 
 The switch's clock unit divides core_clk by two. We declare axi_clk as a generated clock of
 core_clk at its own port, so the paths between the two domains are timed as synchronous. Each of
 them gets one core period in either direction, because the closest capturing edge of the other
 clock comes 1,111 ps after the launch.
 
-The two rising edges need not meet exactly at the pins. The block takes axi_clk up to 50 ps late
-or 25 ps early against core_clk. A divider flop alone (DFFHQNx1 with 2.6 fF and a 20 ps clock
-slew) delays axi_clk by 39 ps at FF and 84 ps at SS, so a clock unit that pads core_clk by a
-matching cell lands inside the window at every corner. In func the constraints add the window to
-the uncertainty between the two clocks, the late side to hold into axi_clk and setup into
-core_clk and the early side the other way round. In shift both ports carry scan_clk, so the
-window is a source latency range at the axi_clk port, and the timer's reconvergence credit keeps
-it off paths with both ends on axi_clk. Every repair and sign-off then times the crossings
-against it. The crossings themselves keep far more room (flat timing reports how much), but in
-shift the register port's outputs count from the core registers' mean arrival and lose the early
-side one for one, so the early side stays at 25 ps.
+The two rising edges need not meet exactly at the pins. The block takes axi_clk up to 100 ps
+late or 50 ps early against core_clk. A divider flop alone (DFFHQNx1 with 2.6 fF and a 20 ps
+clock slew) delays axi_clk by 39 ps at FF and 84 ps at SS, so a clock unit that divides with a
+flop and pads nothing lands inside the window at every corner. The constraints add the window
+to the uncertainty between the two clocks, the late side to hold into axi_clk and setup into
+core_clk and the early side the other way round, so every repair and sign-off times the
+crossings against it. In shift each clock port carries a scan clock of its own for the same
+reason, and the register port and the axi_clk scan chain count their port budgets from the
+axi_clk port's clock, as the register port does in func. The window was set from the crossings'
+slack: with 50 and 25 ps applied, flat timing found the crossings meeting axi_clk up to 107 ps
+late and 68 ps early at FF, and further at SS (development build). Flat timing reports the
+crossings' slack and the skew they meet on every run.
 
 ============  =========  =======  ============================================================
 Mode          test_mode  scan_en  Clocks
 ============  =========  =======  ============================================================
 func          0          0        core_clk and axi_clk as above.
-shift         1          1        scan_clk on both clock ports. Clock gates are open and the
-                                  reset synchronizers are bypassed.
+shift         1          1        scan_clk and scan_axi_clk, one on each clock port. Clock
+                                  gates are open and the reset synchronizers are bypassed.
 ============  =========  =======  ============================================================
 
 core_rst_n and axi_rst_n are asynchronous and active low. Each passes through a two-stage
