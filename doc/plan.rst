@@ -690,10 +690,11 @@ off. The axi_clk registers then see the clock at 426 to 428 ps at SS, against 40
 core_clk, and the paths between the two clocks meet setup and hold in flat timing. Over its own
 registers the top reads 404 ps of mean latency and 35.8 ps of skew at SS (release 1.2).
 
-In shift mode every port has 4,000 ps of input and output delay against scan_clk. The tester holds
-both resets released through shift, so the constraints hold core_rst_n and axi_rst_n at 1 in that
-mode. Left free, their ports took hold padding for shift that broke their functional 300 ps
-bound.
+In shift mode every port has 4,000 ps of input and output delay, against scan_axi_clk for the
+register port, irq, the error outputs and the axi_clk chain's scan_in[35] and scan_out[35], and
+against scan_clk for the rest. The tester holds both resets released through shift, so the
+constraints hold core_rst_n and axi_rst_n at 1 in that mode. Left free, their ports took hold
+padding for shift that broke their functional 300 ps bound.
 
 Release 1.3: per-port drop counters
 -----------------------------------
