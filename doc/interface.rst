@@ -539,7 +539,7 @@ Test
 ----
 
 In functional mode test_mode and scan_en are 0. In scan shift, test_mode and scan_en are 1 and a
-10 ns clock is applied to both core_clk and axi_clk. Each chain holds at most 1,000 flops, never
-mixes the core_clk and axi_clk trees, and inverts, because every scan flop has only an inverted
-output. The reset synchronizers are not on a chain. The chain order is given with the hand-off
-netlists.
+10 ns clock is applied to both core_clk and axi_clk, with axi_clk's rising edge inside the window
+that its port row gives. Each chain holds at most 1,000 flops, never mixes the core_clk and
+axi_clk trees, and inverts, because every scan flop has only an inverted output. The reset
+synchronizers are not on a chain. The chain order is given with the hand-off netlists.
