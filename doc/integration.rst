@@ -36,12 +36,42 @@ DRC and router violations                0 and 0                  0 and 0
 Lookup latency, slots per port cycle     13 and 1.0               13 and 1.0
 =======================================  =======================  ==========================
 
+Clocks
+------
+
+core_clk runs at 900 MHz and axi_clk is core_clk divided by two, each on a pin of its own.
+axi_clk's rising edge may reach its pin up to 100 ps after or 50 ps before the core_clk edge that
+it belongs to, at every corner and in scan shift too (interface specification, Clocks, resets and
+test). A divider flop with no padding on core_clk delays axi_clk by about 39 ps at FF and 84 ps
+at SS in this kit, which the window takes. The top's constraints add the window to the
+uncertainty between the two clocks in both modes, so the release run's sign-off and flat timing
+prove it. The hand-off's timing views keep no path between the two clocks, so a chip-level run
+sees neither these crossings nor the skew, and the clock unit must be checked against the window
+itself.
+
+The crossings keep more room than the window. Flat timing in the release run, with the window
+applied:
+
+=====================  ==============  ==============  ==============  ==============
+Crossing               Setup at SS     Hold at SS      Setup at FF     Hold at FF
+=====================  ==============  ==============  ==============  ==============
+core_clk to axi_clk    +25.3 ps        +273.8 ps       +523.3 ps       +81.7 ps
+axi_clk to core_clk    +28.4 ps        +167.7 ps       +526.3 ps       +44.5 ps
+=====================  ==============  ==============  ==============  ==============
+
+With the window added back, the crossings meet axi_clk up to 128.4 ps late and 75.3 ps early,
+both bounded by setup at SS. In shift the register port, irq, the error outputs and the axi_clk
+scan chain's ports count from the axi_clk pin, as in func.
+
 Registers
 ---------
 
 The register map is the interface specification's (Register map). Release 1.3 added four
 counters that a write clears, release 1.5 made them saturate by a metal-only fix, and release 1.6
-carries that in its RTL; no other register changed its address, reset value or meaning.
+carries that in its RTL; no other register changed its address, reset value or meaning. From
+release 1.7 a core reset no longer clears the window and table staging registers, so a commit that
+a reset cut can be repeated alone, and firmware must stage every field after power-up before its
+first commit.
 
 ========  ================  ====  ===========================================================
 Address   Name              Acc   Counts
