@@ -15,19 +15,19 @@ atu_slice,timed_endpoints,26422
 atu_slice,wire_length_um,190229
 whelk_atu,bench_lookup_latency_cycles,13
 whelk_atu,bench_slots_per_port_cycle,1
-whelk_atu,cell_area_um2,2143.16
+whelk_atu,cell_area_um2,2130.78
 whelk_atu,core_area_um2,94453.6
 whelk_atu,die_area_um2,95973.5
 whelk_atu,excepted_endpoints,8
 whelk_atu,exceptions,7
-whelk_atu,hold_slack_ns,0.008358
+whelk_atu,hold_slack_ns,0.007438
 whelk_atu,max_delays_ns,0.3
 whelk_atu,period_ns,1.111
-whelk_atu,power_mw,115.725
-whelk_atu,setup_slack_ns,0.011697
-whelk_atu,synth_cells,8385
+whelk_atu,power_mw,115.676
+whelk_atu,setup_slack_ns,0.017448
+whelk_atu,synth_cells,8638
 whelk_atu,timed_endpoints,15562
-whelk_atu,wire_length_um,392409
+whelk_atu,wire_length_um,384209
 whelk_atu_eco,bench_lookup_latency_cycles,13
 whelk_atu_eco,bench_slots_per_port_cycle,1
 whelk_atu_eco,cell_area_um2,2084.24
