@@ -11,26 +11,26 @@ its pins face east. The ports and registers are defined in the WHELK-ATU interfa
 specification, and the floorplan and budgets in the WHELK-ATU design plan.
 
 The summary below, Spare cells, Power, Sign-off state and Open items come from the release run of
-release 1.6, a clean ``make signoff`` from a fresh clone of commit b5bab13 with an empty build
+release 1.7, a clean ``make signoff`` from a fresh clone of commit e8bce48 with an empty build
 folder, followed by ``make handoff`` in the same checkout at the same commit
-(runs/release_1_6.rst). Release 1.6 is a new base of both levels whose RTL carries the saturating
-drop counters of release 1.5 (see Registers), laid out again for power: both levels mapped to
-RVT, LVT cells only where paths need them, and clock gates on the slice's idle register sets
-(see Power). Both levels end in SIGNOFF PASS, flat timing passes in both modes, every slice
-boundary group meets its minimum in both modes, and every project check passes, so ``make
-signoff`` ends without a failure.
+(runs/release_1_7.rst). Release 1.7 keeps release 1.6's slice, byte for byte, and lays the top out
+again with two repairs: a core reset keeps the window and table staging registers (see
+Registers), and the constraints time the crossings between the two clocks against a pin skew
+window (see Clocks). Release 1.6's power work carries over. Both levels end in SIGNOFF PASS, flat
+timing passes in both modes, every slice boundary group meets its minimum in both modes, and every
+project check passes, so ``make signoff`` ends without a failure.
 
 =======================================  =======================  ==========================
 Release run                              atu_slice                whelk_atu
 =======================================  =======================  ==========================
 Sign-off verdict                         SIGNOFF PASS, 28 checks  SIGNOFF PASS, 29 checks
-Setup at SS, func                        +2.0 ps                  +11.7 ps
-Hold at FF, func and shift               +9.5 ps and +9.5 ps      +9.0 ps and +8.4 ps
-Flat timing, setup and hold                                       +5.4 ps and +8.9 ps
-Mean clock arrival at SS                 177.6 ps                 437.8 ps, own registers
-Clock skew                               25.7 ps                  29.2 ps
+Setup at SS, func                        +2.0 ps                  +17.4 ps
+Hold at FF, func and shift               +9.5 ps and +9.5 ps      +7.4 ps and +7.4 ps
+Flat timing, setup and hold                                       +5.4 ps and +9.3 ps
+Mean clock arrival at SS                 177.6 ps                 439.2 ps, own registers
+Clock skew                               25.7 ps                  38.5 ps
 Static IR drop, VDD and VSS              0.22% and 0.20%          1.04% and 1.01%
-Power on the workload at TT              23.19 mW                 115.72 mW with the slices
+Power on the workload at TT              23.19 mW                 115.68 mW with the slices
 Spare cells                              196 in 14 clusters       160 in 10 clusters, none used
 DRC and router violations                0 and 0                  0 and 0
 Lookup latency, slots per port cycle     13 and 1.0               13 and 1.0
@@ -99,7 +99,7 @@ Spare cells
 -----------
 
 Both levels carry spare cells for a metal-only fix: 14 clusters in the slice (196 cells, in every
-copy) and 10 at the top (160 cells); none is used in release 1.6. Each hand-off folder lists its
+copy) and 10 at the top (160 cells); none is used in release 1.7. Each hand-off folder lists its
 level's spares in ``LEVEL_spares.tsv``: instance, master, function, location in um, orientation,
 and the cluster's tie-high and tie-low cells. A cluster holds two scan flops (SDFHx1, QN output),
 two inverters, two NANDs, a NOR, an AOI, an OAI, an XOR, an AND-OR cell for a multiplexer and a
@@ -143,26 +143,26 @@ Power
 
 From release 1.6 the project's power report gives the block's power on sign-off's workload at TT
 and its leakage at SS 0.63 V 100 C and at TT (``make power-report``). The figures below come from
-the release runs of releases 1.5 and 1.6 (``runs/power/release_1_5/`` and
-``runs/power/release_1_6/``).
+the release runs of releases 1.5, 1.6 and 1.7 (``runs/power/release_1_5/`` to
+``runs/power/release_1_7/``).
 
-=================================================  ===============  ===============
-Figure                                             Release 1.5      Release 1.6
-=================================================  ===============  ===============
-Slice, workload at TT (tool, banks' model)         13.62 mW         13.27 mW
-Slice, sign-off's figure (2.5 mW a bank added)     23.53 mW         23.19 mW
-Top's own cells and banks, workload at TT          13.08 mW         13.07 mW
-Block, sign-off's figure                           117.08 mW        115.72 mW
-Block outside the SRAMs, workload at TT            16.41 mW         15.03 mW
-Block SRAM model, workload at TT                   51.15 mW         51.14 mW
-Block standard-cell leakage, SS 0.63 V 100 C       502.3 uW         382.1 uW
-Block standard-cell leakage, TT                    45.1 uW          31.9 uW
-=================================================  ===============  ===============
+=================================================  ============  ============  ============
+Figure                                             Release 1.5   Release 1.6   Release 1.7
+=================================================  ============  ============  ============
+Slice, workload at TT (tool, banks' model)         13.62 mW      13.27 mW      13.27 mW
+Slice, sign-off's figure (2.5 mW a bank added)     23.53 mW      23.19 mW      23.19 mW
+Top's own cells and banks, workload at TT          13.08 mW      13.07 mW      13.02 mW
+Block, sign-off's figure                           117.08 mW     115.72 mW     115.68 mW
+Block outside the SRAMs, workload at TT            16.41 mW      15.03 mW      14.98 mW
+Block SRAM model, workload at TT                   51.15 mW      51.14 mW      51.14 mW
+Block standard-cell leakage, SS 0.63 V 100 C       502.3 uW      382.1 uW      377.6 uW
+Block standard-cell leakage, TT                    45.1 uW       31.9 uW       31.5 uW
+=================================================  ============  ============  ============
 
-Outside the SRAMs the block's power at TT is mostly the clock: in release 1.6 the clock trees draw
-6.49 mW, the registers' clock pins 6.15 mW and the clock gates 0.55 mW, against 1.16 mW for
-the combinational logic. Of the standard-cell leakage at SS, 137.2 uW is in LVT cells; a slice's
-standard cells leak 82.5 uW at SS and 6.9 uW at TT, the top's own 52.2 uW and 4.3 uW. The 20
+Outside the SRAMs the block's power at TT is mostly the clock: in release 1.7 the clock trees draw
+6.43 mW, the registers' clock pins 6.15 mW and the clock gates 0.54 mW, against 1.17 mW for
+the combinational logic. Of the standard-cell leakage at SS, 133.1 uW is in LVT cells; a slice's
+standard cells leak 82.5 uW at SS and 6.9 uW at TT, the top's own 47.7 uW and 3.9 uW. The 20
 banks draw 51.14 mW on the workload at TT by the model, about 2.56 mW each, of which 128.9 uW
 each is the model's leakage, the same at every corner since the model is typical only.
 
@@ -171,7 +171,7 @@ edge whether a bank is selected or not and has typical views only; a compiled me
 its own clock on its select would draw less, so the banks are reported apart. The hand-off's
 Liberty views give each level's leakage at their corner (cell_leakage_power), the banks' and at
 the top the slices' included, at the tool's default input states: 588.8 uW for the slice and
-2,914.7 uW for the block at SS. The views that the top is built and signed off with carry none,
+2,911.1 uW for the block at SS. The views that the top is built and signed off with carry none,
 since sign-off adds each slice's own run.
 
 Sign-off state
@@ -187,25 +187,25 @@ Item (release run)                                                  atu_slice   
 Testbench on RTL and netlists, coverage and mutants                 Passed           Passed
 Equivalence of each netlist with the RTL                            Passed           Passed
 Clock-domain crossings                                              Passed           Passed
-Setup and hold in func and shift at SS and FF, extracted, 5% OCV    Passed, +2.0     Passed, +11.7
-                                                                    and +9.5 ps      and +8.4 ps
-Port budgets and skew at the port registers                         Passed, 9.9 ps   Passed, 16.8 ps
+Setup and hold in func and shift at SS and FF, extracted, 5% OCV    Passed, +2.0     Passed, +17.4
+                                                                    and +9.5 ps      and +7.4 ps
+Port budgets and skew at the port registers                         Passed, 9.9 ps   Passed, 13.6 ps
 Slew, capacitance and fanout                                        Passed           Passed
 Placement and routing                                               Passed           Passed
 Antennas                                                            Not checked      Not checked
 Power grid and static IR drop                                       Passed, 0.22%    Passed, 1.04%
-Power on the workload against release 1.5's (goal)                  Passed, 23.19    Passed, 115.72
+Power on the workload against release 1.5's (goal)                  Passed, 23.19    Passed, 115.68
                                                                     mW               mW
 DRC and LVS                                                         Passed           Passed
 Flat timing in func and shift at SS and FF, with every slice        With the top     Passed, +5.4
-boundary group at its minimum                                                        and +8.9 ps
+boundary group at its minimum                                                        and +9.3 ps
 Scan shift through every chain                                      Passed           Passed
 Four-state simulation after reset, RTL and netlist                  Passed           Passed
 Slice insertion within 200 ps                                       Passed, 195 ps   Not applicable
-Placed cells against 97,000                                         20,659 each      Passed, 96,148
+Placed cells against 97,000                                         20,659 each      Passed, 96,307
                                                                                      for the block
 Spare cells tied and open, every function present                   Passed, 196      Passed, 160
-Saturation runs on the RTL and the routed netlist                    Not applicable   Passed
+Saturation and staging reset runs, RTL and routed netlist           Not applicable   Passed
 IR split between the levels, SLVT cells                             Passed           Passed
 Latency (cycles) and slots per port and cycle                       13 and 1.0       13 and 1.0
 ==================================================================  ===============  ===============
@@ -214,8 +214,9 @@ The slice's utilization after routing is 55.0% in its sign-off. Equivalence and 
 compare the functional mode only (scan_en and test_mode at 0), and the scan outputs are left
 out. LVS traces the metal and vias of the GDS to the cells' pins, since the kit has no LVS deck,
 and extracts no devices. The DRC deck ran on a sample of windows (36 of 144 in the slice and
-202 of 1,007 in the top), and 18,755 and 125,510 markers lie in rules that stock blocks break
-too, which are not judged; it ran once more with another sample at each level
+202 of 1,007 in the top), and 18,755 and 124,877 markers lie in rules that stock blocks break
+too, which are not judged. It ran once more with another sample on the release top
+(runs/release_1_7.rst) and twice more on the slice's same GDS in release 1.6
 (runs/release_1_6.rst).
 
 Open items
@@ -226,15 +227,19 @@ Open items
 =============================================  ========  ===================================
 Path                                           Slack     Where measured
 =============================================  ========  ===================================
-u_slice3's header outputs against their        +2.0 ps   flat timing, boundary, shift at SS
-minimum output delay
+u_slice1's ingress ready output against its    +1.0 ps   flat timing, boundary, FF, both
+minimum output delay                                     modes
+u_slice3's configuration inputs against their  +2.4 ps   flat timing, boundary, FF
+minimum input delay (10 ps)
+u_slice3's ingress ready output                +2.6 ps   flat timing, boundary, SS
 egr_ready into a copied egress clock gate      +2.0 ps   slice's sign-off, setup at SS
-u_slice1's directory inputs against their      +2.2 ps   flat timing, boundary, FF
-minimum input delay (45 ps)
 Window compare into the match stage's          +5.4 ps   flat timing, setup at SS
-too-far flags, every slice
-Header inputs into the slices' input gates     +10.1 ps  flat timing, setup at SS
-ing3_hdr[4] into slice 3, hold at FF, shift    +8.4 ps   top's sign-off, slices as models
+too-far flags
+ing3_hdr[68] into slice 3, hold at FF          +7.4 ps   top's sign-off, slices as models,
+                                                         func and shift
+Header inputs into the slices' input gates     +12.2 ps  flat timing, setup at SS
+Crossings between core_clk and axi_clk, with   +25.3 ps  flat timing, setup at SS
+the pin skew window applied
 =============================================  ========  ===================================
 
 Flat timing by the layout tool's timer and by OpenSTA alone differ by about 1.4 ps on the header
@@ -242,14 +247,22 @@ inputs, since each picks its own register at the mean clock arrival to count the
 from; the release run at 2293d8c read +0.5 ps there with the one and -0.9 ps with the other,
 which the top's recovery now keeps clear (runs/release_1_6.rst, t14).
 
-*Leakage.* The block's standard-cell leakage at SS 100 C is 23.9% under release 1.5's, short
+*Leakage.* The block's standard-cell leakage at SS 100 C is 24.8% under release 1.5's, short
 of the 30% that release 1.6 aimed at; the clock gates' LVT copies, the registers and the top's
 cells behind its 20 ps floor hold the rest (runs/release_1_6.rst, Power against the targets).
 
 *Global-route margin at the top.* The global route ends with no overflow, but only with the
 settings that release 1.6's development runs found together (M2 at 0.45 and M6 with no reserve,
 on release 1.4's keep-outs and bands); nearby settings left 1 to 5 tracks at bank 1's edges. The
-stage stops the flow when any is left.
+stage stops the flow when any is left. In release 1.7 a first form of the clock window that put
+433 hold buffers on the register port's inputs left one track (runs/release_1_7.rst, d2).
+
+*Clock window.* The pin skew window between core_clk and axi_clk is proved by static timing alone.
+No simulation skews the two clock pins, and the hand-off's timing views keep no crossing, so the
+switch's own timing run cannot check the clock unit against the window.
+
+*Staging reset runs.* The test places a core reset between BASE_HI and LIMIT_LO and between MATCH
+and CONFIG, not between every pair of staging writes, and no run cuts a staging write itself.
 
 *Directory input budget.* The slice's directory inputs are held to 45 ps of minimum delay (55 ps
 before release 1.6), since the new top brought slice 1's earliest response to 52.5 ps; the

@@ -17,7 +17,7 @@ fix's development tries.
 
 ``runs/signoff.csv`` holds the figures that the sign-off command records with ``--record``, one
 row a configuration and figure, replaced by each recorded run of that configuration. The
-atu_slice and whelk_atu rows come from release 1.6's release run, and the whelk_atu_eco rows from
+atu_slice and whelk_atu rows come from release 1.7's release run, and the whelk_atu_eco rows from
 release 1.5's run of the fixed top; the rows that earlier releases recorded under those names
 were replaced then, and their figures are in their records.
 
@@ -89,6 +89,9 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 `release 1.6`_ (2293d8c), top       sign-off       +11.7     0         +10.3      0         0      521.96 x 183.87 um, 62.3%
 `release 1.6`_, atu_slice           sign-off       +2.0      0         +9.5       0         0      118.04 x 113.67 um, 55.0%
 `release 1.6`_, whelk_atu           sign-off       +11.7     0         +8.4       0         0      521.96 x 183.87 um, 62.3%
+`release 1.7`_ (d2)                 global route   n/a       n/a       n/a        1         n/a    521.96 x 183.87 um
+`release 1.7`_, atu_slice           sign-off       +2.0      0         +9.5       0         0      118.04 x 113.67 um, 55.0%
+`release 1.7`_, whelk_atu           sign-off       +17.4     0         +7.4       0         0      521.96 x 183.87 um, 62.3%
 ==================================  =============  ========  ========  =========  ========  =====  ===========================
 
 .. _atu_slice first placement: atu_slice_first_placement.rst
@@ -109,3 +112,4 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 .. _release 1.4: release_1_4.rst
 .. _release 1.5: release_1_5.rst
 .. _release 1.6: release_1_6.rst
+.. _release 1.7: release_1_7.rst
