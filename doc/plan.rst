@@ -1063,3 +1063,15 @@ Spare cells
 The spare stage runs as in release 1.4. The drop counters take two clusters, each beside half of
 their cells, with four AND2, four AND4 and two AO21 on top of the mix: release 1.5's fix needed
 gates from five clusters, and its 11-input form missed from seven.
+
+Release 1.7: staging across a core reset and the clock window
+--------------------------------------------------------------
+
+Release 1.7 changes the top's RTL and constraints and keeps the slice as it is. In the register
+file the window and table staging registers (base_lo, base_hi, limit_lo, limit_hi, match and
+table_staging) lose their reset, and their clock gates open only on a write, so a commit after a
+core reset uses what software staged (interface specification, Core reset). No budget changes
+with it. The constraints take the pin skew window of Clocks, resets and modes, which adds hold
+buffers on the crossings between the two clocks at the west end; with the window applied their
+setup at SS is about 25 ps in the release run. The slice's views, GDS and sign-off are release
+1.6's, and the top is laid out again from its synthesis with release 1.6's settings.
