@@ -3,7 +3,7 @@
 # A testbench of its own, beside the locked bench files, that commits a leaf
 # entry, a directory word and a window around core resets.
 STAGING := build/staging_reset
-STAGING_BENCH = model/fakeram_256x64.sv model/atu_model_pkg.sv tb/staging_reset_tb.sv
+STAGING_BENCH = +incdir+tb model/fakeram_256x64.sv model/atu_model_pkg.sv tb/staging_reset_tb.sv
 
 .PHONY: staging-reset staging-reset-base staging-reset-gates
 
