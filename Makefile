@@ -126,7 +126,8 @@ signoff-quick-%:
 # Continuous integration
 # Every check runs, each prints one line, and any failure fails the run.
 CI_CHECKS := signoff-quick-atu_slice signoff-quick-whelk_atu check-slvt-case check-log-case place-slice check-spares-case \
-  check-floorplan check-slvt equivalence-slice signoff-early-slice signoff-early-top staging-reset staging-reset-base
+  check-floorplan check-slvt equivalence-slice signoff-early-slice signoff-early-top staging-reset staging-reset-base \
+  round-robin round-robin-base
 
 ci:
 	@mkdir -p build/ci
@@ -149,12 +150,13 @@ clean-slice:
 include flow/whelk_atu/top.mk
 include flow/whelk_atu/saturation.mk
 include flow/whelk_atu/staging_reset.mk
+include flow/whelk_atu/round_robin.mk
 include flow/handoff.mk
 include flow/power.mk
 
 # Every level to GDS, the sign-off runs of both levels, then the project's
-# own checks on them, the saturation and staging reset runs and the power
-# report among them.
+# own checks on them, the saturation, staging reset and round robin runs and
+# the power report among them.
 # Each sign-off target fails unless its run ends in SIGNOFF PASS. Releases 1.3
 # and 1.5, the fixes on the tops of releases 1.2 and 1.4, are built from their
 # own commits (README, Releases).
@@ -163,6 +165,7 @@ signoff:
 	$(MAKE) signoff-top
 	$(MAKE) flat-timing checks CHECK_STAGE=final CLOCK_STAGE=final
 	$(MAKE) drop-saturation drop-saturation-base drop-saturation-gates staging-reset staging-reset-base staging-reset-gates
+	$(MAKE) round-robin round-robin-base round-robin-gates
 	$(MAKE) risk-slack
 	$(MAKE) power-report check-power-report-case
 .PHONY: signoff

@@ -94,6 +94,9 @@ Run                                 Stage reached  WNS (ps)  TNS (ps)  Hold (ps)
 `release 1.7`_, whelk_atu           sign-off       +17.4     0         +7.4       0         0      521.96 x 183.87 um, 62.3%
 ==================================  =============  ========  ========  =========  ========  =====  ===========================
 
+Tests that change no layout have records of their own: runs/round_robin.rst gives the directory
+arbitration test, run on release 1.7's routed netlists.
+
 .. _atu_slice first placement: atu_slice_first_placement.rst
 .. _whelk_atu first placement: whelk_atu_first_placement.rst
 .. _atu_slice sign-off: atu_slice_signoff.rst
