@@ -2,12 +2,12 @@ Directory arbitration test
 ==========================
 
 Each directory bank grants the slices that read it round robin (interface specification,
-Directory banks). No test looked at that order. The bench's translation set gives port p
-windows in regions that bank p holds, so most runs never meet a conflict, and the conflicts run,
-in which ports 0 and 1 share bank 0, checks only that the pieces leave. An arbiter that granted
-the lowest requesting slice first therefore passed every test in CI. One such fault is a single
-inverted condition in ``rtl/rr_arbiter.sv``, which then keeps its last grant only in a cycle
-without requests, so the mask of slices after the last grant stays empty::
+Directory banks). The bench's translation set gives port p windows in regions that bank p holds,
+so most of its runs meet no conflict, and its conflicts run, in which ports 0 and 1 share bank 0,
+checks only that the pieces leave. Neither shows an arbiter that grants the lowest requesting
+slice first, such as one with a single inverted condition in ``rtl/rr_arbiter.sv``, which then
+keeps its last grant only in a cycle without requests, so the mask of slices after the last grant
+stays empty::
 
   old: end else if (request != '0) begin
   new: end else if (!(request != '0)) begin
