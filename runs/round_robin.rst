@@ -54,21 +54,30 @@ Target                      Design                                          Resu
                             make writes it from ``rtl/rr_arbiter.sv``
 ==========================  ==============================================  =====================
 
-The refused run stops in its first step::
+The refused run stops in its first step, as the excerpt below shows. The RTL run takes under a
+second in the simulator and the gate run about two.
 
+CI runs the RTL run and the refused case, and ``make signoff`` all three. CI passed all 15
+checks in 895 s on commit 10ec056. One ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone
+of commit 45a0890 with an empty build folder ran 57 minutes and exited 0. It rebuilt both GDS
+files to release 1.7's hashes, recorded the same rows in ``runs/signoff.csv``, and ran the three
+targets among the rest::
+
+  SIGNOFF PASS atu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS whelk_atu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  round-robin: PASS
   BENCH FAIL round_robin at cycle 1041: ports 0011 on bank 0: port 0 left a piece at cycle 974 after port 0, expected port 1
-
-CI runs the RTL run and the refused case, and ``make signoff`` all three. The RTL run takes under
-a second in the simulator and the gate run about two.
+  round-robin-base: PASS, the inverted arbiter refused
+  round-robin-gates: PASS
 
 Seven other one-line changes of the arbiter were tried by hand with the same test, and were not
-kept as targets. Six were refused: a mask of slices after the last grant ORed in rather than ANDed,
-the selection between the masked and the plain grant inverted, the plain grant alone, the mask
-that includes the slice just granted or is not inverted, and the masked grant taken from all
-requests. In the
-seventh the mask resets to all ones rather than zero. It grants exactly as the design does in
-every cycle, because with a full mask the masked grant is the lowest request, the same as the
-plain grant, and the first request replaces the mask in both, so no output can show it.
+kept as targets. Six were refused: a mask of slices after the last grant ORed in rather than
+ANDed, the selection between the masked and the plain grant inverted, the plain grant alone, the
+mask that includes the slice just granted or is not inverted, and the masked grant taken from all
+requests. In the seventh the mask resets to all ones rather than zero. It grants exactly as the
+design does in every cycle, because with a full mask the masked grant is the lowest request, the
+same as the plain grant, and the first request replaces the mask in both, so no output can show
+it.
 
 What is not checked
 -------------------
